@@ -1,0 +1,350 @@
+====================
+eg_cluster interface
+====================
+
+eg_cluster takes one row of NUM_ETA core towers per clk cycle on its tower
+input, exchanges two edge towers each way with its neighbours on the halo
+ports, and reports up to four candidates per row on the candidate port. Its
+tables and control registers sit behind an APB slave on pclk. The function that
+turns towers into candidates (windows, maxima, ring sums, bins and
+calibration) is given in the eg_cluster specification, sections Function and
+Bins and indices. This document gives everything else that is seen at the ports
+and registers. Widths are for NUM_ETA = 16 where a number is given.
+
+Cycle t is the period of a clock that ends with its rising edge t. A register
+that samples its inputs in cycle t shows them in cycle t + 1. A value "in cycle
+t" is the value that is sampled at edge t.
+
+Ports
+=====
+
++----------------------+-----+--------------+-------+----------------------+
+| Port                 | Dir | Width        | Clock | Contents             |
++======================+=====+==============+=======+======================+
+| clk                  | in  | 1            |       | main clock           |
++----------------------+-----+--------------+-------+----------------------+
+| rst_n                | in  | 1            |       | clk-domain reset,    |
+|                      |     |              |       | active low,          |
+|                      |     |              |       | synchronized inside  |
++----------------------+-----+--------------+-------+----------------------+
+| pclk                 | in  | 1            |       | APB clock,           |
+|                      |     |              |       | asynchronous to clk  |
++----------------------+-----+--------------+-------+----------------------+
+| presetn              | in  | 1            |       | pclk-domain reset,   |
+|                      |     |              |       | active low,          |
+|                      |     |              |       | synchronized inside  |
++----------------------+-----+--------------+-------+----------------------+
+| tower_data           | in  | 10 x NUM_ETA | clk   | bits [10c+9:10c] are |
+|                      |     |              |       | core tower c         |
++----------------------+-----+--------------+-------+----------------------+
+| tower_valid          | in  | 1            | clk   | the cycle carries a  |
+|                      |     |              |       | row                  |
++----------------------+-----+--------------+-------+----------------------+
+| tower_first          | in  | 1            | clk   | the row is row 0 of  |
+|                      |     |              |       | a region             |
++----------------------+-----+--------------+-------+----------------------+
+| halo_lo_in           | in  | 20           | clk   | [9:0] column 0       |
+|                      |     |              |       | (never read),        |
+|                      |     |              |       | [19:10] column 1     |
++----------------------+-----+--------------+-------+----------------------+
+| halo_hi_in           | in  | 20           | clk   | [9:0] column NUM_ETA |
+|                      |     |              |       | + 2, [19:10] column  |
+|                      |     |              |       | NUM_ETA + 3          |
++----------------------+-----+--------------+-------+----------------------+
+| halo_lo_out          | out | 20           | clk   | [9:0] core tower 0,  |
+|                      |     |              |       | [19:10] core tower 1 |
++----------------------+-----+--------------+-------+----------------------+
+| halo_hi_out          | out | 20           | clk   | [9:0] core tower     |
+|                      |     |              |       | NUM_ETA - 2, [19:10] |
+|                      |     |              |       | core tower NUM_ETA - |
+|                      |     |              |       | 1                    |
++----------------------+-----+--------------+-------+----------------------+
+| cand_data            | out | 92           | clk   | slot i in bits       |
+|                      |     |              |       | [23i+22:23i]         |
++----------------------+-----+--------------+-------+----------------------+
+| cand_valid           | out | 4            | clk   | bit i for slot i     |
++----------------------+-----+--------------+-------+----------------------+
+| psel, penable,       | in  | 1 each       | pclk  | APB3, without PSTRB  |
+| pwrite               |     |              |       | and PPROT            |
++----------------------+-----+--------------+-------+----------------------+
+| paddr                | in  | 10           | pclk  | byte address         |
++----------------------+-----+--------------+-------+----------------------+
+| pwdata               | in  | 32           | pclk  | write data           |
++----------------------+-----+--------------+-------+----------------------+
+| prdata               | out | 32           | pclk  | read data            |
++----------------------+-----+--------------+-------+----------------------+
+| pready               | out | 1            | pclk  | 0 only while the     |
+|                      |     |              |       | pclk domain is in    |
+|                      |     |              |       | reset                |
++----------------------+-----+--------------+-------+----------------------+
+| pslverr              | out | 1            | pclk  | error response       |
++----------------------+-----+--------------+-------+----------------------+
+| scan_en              | in  | 1            |       | 0 in functional use, |
+|                      |     |              |       | scan shift enable    |
+|                      |     |              |       | and clock-gate test  |
+|                      |     |              |       | enable               |
++----------------------+-----+--------------+-------+----------------------+
+| scan_mode            | in  | 1            |       | 0 in functional use, |
+|                      |     |              |       | bypasses both reset  |
+|                      |     |              |       | synchronizers        |
++----------------------+-----+--------------+-------+----------------------+
+| scan_in              | in  | SCAN_CHAINS  |       | chain inputs, 10 at  |
+|                      |     |              |       | NUM_ETA 16           |
++----------------------+-----+--------------+-------+----------------------+
+| scan_out             | out | SCAN_CHAINS  |       | chain outputs, tied  |
+|                      |     |              |       | to 0 in the RTL and  |
+|                      |     |              |       | driven by the chains |
+|                      |     |              |       | once the flow has    |
+|                      |     |              |       | stitched them        |
++----------------------+-----+--------------+-------+----------------------+
+
+Every output comes straight from a flop, except pready, which comes from the
+last stage of the pclk reset synchronizer through the scan bypass mux. No path
+runs from an input to an output without a flop. The ports of a domain take
+nothing while that domain is in reset (clk_in_reset or pclk_in_reset, see the
+specification, section Resets, for when each is asserted and released).
+
+Tower input
+===========
+
+There is no back-pressure. A row is taken in cycle t when tower_valid is 1,
+active is 1 and the clk domain is not in reset in cycle t. active is the clk
+domain's copy of CTRL.enable (see Enable and active below).
+
+Rows are numbered within a region by next_index, which holds the index of the
+next row (1 to 23) or NONE. It is updated at the end of every cycle by the
+first rule that applies:
+
+#. In reset, or with active = 0, it becomes NONE.
+#. With tower_valid and tower_first, it becomes 1.
+#. With tower_valid and next_index not NONE, it counts up by one, and after 23
+   it becomes NONE.
+#. Otherwise it is unchanged.
+
+A taken row has index 0 if tower_first is 1 and next_index otherwise. It is in
+a region if tower_first is 1 or next_index is not NONE. A taken row with index i
+in 4 to 23 reports window row i - 2, with phi index i - 4, and its candidates
+appear in cycle t + 13. Taken rows with index 0 to 3, and taken rows outside a
+region, report nothing. tower_first has no effect while tower_valid is 0.
+
+For a region sent back to back with row 0 in cycle t0, row i is on tower_data
+in cycle t0 + i, and the candidates of rows 4 to 23 appear in cycles t0 + 17 to
+t0 + 36. A gap (tower_valid = 0) delays the rest of the region by one cycle and
+changes no result. The next region may begin with its tower_first in cycle
+t0 + 24.
+
+Halo ports
+==========
+
+halo_lo_out and halo_hi_out come straight from the tower input register, which
+loads tower_data in every cycle, also in reset, while disabled and while
+tower_valid is 0. In every cycle t + 1 they therefore carry core towers 0 and 1
+and NUM_ETA - 2 and NUM_ETA - 1 of tower_data in cycle t.
+
+The halo towers that belong to the row on tower_data in cycle t must be on
+halo_lo_in and halo_hi_in in cycle t + 2. The block samples them only in that
+cycle of a taken row, and their value in any other cycle has no effect. This is
+what one register between the neighbour's halo output and this halo input
+gives. The exchange on the chip must therefore have exactly one clk register in
+each direction.
+
+Every instance in a system must see the same tower_valid and tower_first in
+the same cycle. The halo port has no valid of its own, so an instance that sees
+a gap which its neighbours do not would pair its rows with their halo towers of
+another row.
+
+Candidates
+==========
+
++---------+----------+---------------------------------------------------+
+| Bits    | Field    | Contents                                          |
++=========+==========+===================================================+
+| [11:0]  | energy   | calibrated energy C, 4095 for a saturated window  |
++---------+----------+---------------------------------------------------+
+| [16:12] | eta      | core eta index c of the window's lower-left tower |
++---------+----------+---------------------------------------------------+
+| [21:17] | phi      | window row - 2, 0 to 19                           |
++---------+----------+---------------------------------------------------+
+| [22]    | isolated | 1 when the ring sum is at most the threshold      |
++---------+----------+---------------------------------------------------+
+
+The maxima of one window row are sorted by c. Slot 0 holds the lowest c, valid
+slots are packed from slot 0, and maxima beyond the fourth are dropped. A
+reporting row with no maximum gives cand_valid = 0.
+
+cand_valid is 1 for one cycle per candidate. A cand_data slot holds its last
+valid value while the slot is not valid, and it is unknown until it is first
+loaded. A candidate leaves only if active is 1 and the clk domain is not in
+reset in every cycle from its row's cycle t to cycle t + 12. In particular
+cand_valid is 0 from the cycle after active falls.
+
+APB
+===
+
+The slave is APB3 with zero wait states. A setup phase is a cycle with psel = 1
+and penable = 0, and an access phase a cycle with psel = 1 and penable = 1. As
+APB requires, the master follows every setup phase with an access phase.
+
+* pready is 1 in every cycle in which the pclk domain is not in reset.
+* At the end of the setup phase the block registers the response, an error
+  flag and read data. In the access phase pslverr shows the flag and prdata the
+  data, which is 0 for a write or an error.
+* A write takes effect at the end of its access phase if pready is 1 in that
+  cycle and the flag is 0. A write therefore happens exactly when it is
+  acknowledged without error.
+* An access phase without a registered setup phase ends with pslverr = 1 and
+  changes nothing. This happens when the setup phase, or part of the access
+  phase, falls into a pclk reset. In an access phase pslverr is 1 unless the
+  cycle before was a setup phase outside reset.
+* In every cycle that is not an access phase, prdata and pslverr are 0.
+
+For example, a read of CONFIG with its setup phase in cycle s has psel = 1 and
+penable = 0 in cycle s, psel = penable = 1 in cycle s + 1, and in cycle s + 1
+pready = 1, pslverr = 0 and prdata = NUM_ETA. prdata is 0 again in cycle s + 2
+unless that cycle is the access phase of the next transfer.
+
+Register map
+============
+
++------------+----------------+------------+-------------------------------+
+| Offset     | Register       | Access     | Contents                      |
++============+================+============+===============================+
+| 0x000      | CTRL           | read-write | bit 0 enable, cleared by the  |
+|            |                |            | pclk reset                    |
++------------+----------------+------------+-------------------------------+
+| 0x004      | STATUS         | read-only  | bit 0 active, the pclk copy   |
+|            |                |            | of the clk domain's active    |
++------------+----------------+------------+-------------------------------+
+| 0x008      | CONFIG         | read-only  | NUM_ETA                       |
++------------+----------------+------------+-------------------------------+
+| 0x100 + 4i | CAL[i], i < 64 | read-write | bits [9:0], calibration       |
+|            |                |            | factor                        |
++------------+----------------+------------+-------------------------------+
+| 0x200 + 4i | THR[i], i < 32 | read-write | bits [11:0], isolation        |
+|            |                |            | threshold                     |
++------------+----------------+------------+-------------------------------+
+
+paddr is a byte address. Bits of a register outside its field read 0 and writes
+ignore them. The tables are not reset, and an entry reads as unknown until it is
+written. An access gets pslverr = 1, changes nothing and reads 0 when it is:
+
+* to an unmapped address: 0x00C to 0x0FC, 0x280 to 0x3FC, or any address with
+  paddr[1:0] other than 0
+* a write to STATUS or CONFIG
+* a write to CAL or THR while CTRL.enable is 1 or STATUS.active is 1, both as
+  seen in the setup phase
+
+CTRL writes are always accepted, and reads of mapped registers always are.
+
+Enable and active
+=================
+
+CTRL.enable passes into clk through a two-flop synchronizer, cleared by the clk
+reset, and becomes active. active takes a new value of CTRL.enable from the
+second clk edge after the pclk edge that wrote it, or from the third when the
+first stage samples close to the change. active passes back into pclk through
+another two-flop synchronizer, cleared by the pclk reset, and STATUS.active
+takes its value in the same way from the second or third pclk edge. After
+active rises, the block starts at the next taken tower_first.
+
+Software writes the tables while CTRL.enable and STATUS.active are both 0, then
+sets CTRL.enable. To rewrite them it clears CTRL.enable and waits until
+STATUS.active reads 0.
+
+Clock ratio
+-----------
+
+The write rule is safe when clk is at least twice as fast as pclk. A table
+write is accepted only when CTRL.enable was 0 in its setup phase, so the write
+that cleared it ended at least two pclk periods before the table write ends
+(the clearing transfer's access phase, then the table write's setup and access
+phases). active falls at most three clk periods after that clear, which is at
+most 1.5 pclk periods at the ratio of 2. active is therefore 0 before any
+accepted write changes a table, and it cannot rise again before the next
+CTRL.enable write, which ends two pclk periods after the table write at the
+earliest. The stage 9 and 12 registers that read the tables capture only while
+active is 1, so none of them captures a changing entry.
+
+At the ratios of both kits (5 on ASAP7, 3.3 on IHP) three clk periods are also
+shorter than one pclk period. An enable pulse of a single transfer then always
+shows in STATUS.active in the setup phase of the next transfer after the one
+that clears it, so a table write right after such a pulse is refused.
+
+Outcomes where requests meet
+============================
+
++-------------------------------------+------------------------------------+
+| Case                                | Outcome                            |
++=====================================+====================================+
+| table write while CTRL.enable or    | pslverr = 1, the entry keeps its   |
+| STATUS.active is 1                  | value                              |
++-------------------------------------+------------------------------------+
+| table write in the cycle in which   | the value in the setup phase       |
+| STATUS.active changes               | decides                            |
++-------------------------------------+------------------------------------+
+| unmapped address, read or write     | pslverr = 1, prdata = 0, nothing   |
+|                                     | changes                            |
++-------------------------------------+------------------------------------+
+| write to STATUS or CONFIG           | pslverr = 1, nothing changes       |
++-------------------------------------+------------------------------------+
+| CTRL write at any time              | accepted, and CTRL.enable changes  |
+|                                     | at the end of the access phase     |
++-------------------------------------+------------------------------------+
+| read of a table while the clk       | the order is free. APB and the     |
+| domain reads it                     | four read ports of each table read |
+|                                     | the same flops independently, and  |
+|                                     | no write can be accepted           |
+|                                     | meanwhile.                         |
++-------------------------------------+------------------------------------+
+| CTRL.enable cleared in the middle   | active falls as above and          |
+| of a region                         | cand_valid is 0 from the cycle     |
+|                                     | after. The rows in flight and the  |
+|                                     | rest of the region are lost. When  |
+|                                     | enable is set again, processing    |
+|                                     | starts at the next tower_first.    |
++-------------------------------------+------------------------------------+
+| CTRL.enable set in the middle of a  | rows before the next tower_first   |
+| region                              | are taken outside a region and     |
+|                                     | report nothing                     |
++-------------------------------------+------------------------------------+
+| tower_first before row 23 of the    | that row becomes row 0 of a new    |
+| current region                      | region. Rows of the old region     |
+|                                     | that have not reported yet never   |
+|                                     | do, and candidates already in the  |
+|                                     | pipeline leave normally.           |
++-------------------------------------+------------------------------------+
+| rows after row 23, or tower_first   | the rows are taken outside a       |
+| later than the cycle after row 23   | region and report nothing. The     |
+|                                     | halo outputs carry them as always. |
++-------------------------------------+------------------------------------+
+| tower_first with tower_valid = 0    | no effect                          |
++-------------------------------------+------------------------------------+
+| more than four maxima in one window | the four with the lowest c leave   |
+| row                                 | in slots 0 to 3, the rest are      |
+|                                     | dropped without any indication     |
++-------------------------------------+------------------------------------+
+| saturated towers (1023)             | a window that contains one has C = |
+|                                     | 4095 and so t_bin 7. Maxima and    |
+|                                     | ring sums use the value 1023 like  |
+|                                     | any other.                         |
++-------------------------------------+------------------------------------+
+| clk reset in the middle of a region | rows taken in the two cycles       |
+|                                     | before the domain enters reset,    |
+|                                     | and every row in flight, are lost. |
+|                                     | cand_data holds, and the halo      |
+|                                     | outputs keep following tower_data. |
++-------------------------------------+------------------------------------+
+| pclk reset in the middle of a       | a transfer whose access phase ends |
+| transfer                            | before the domain enters reset     |
+|                                     | completes normally. Otherwise      |
+|                                     | pready is 0 until the reset ends,  |
+|                                     | and the access phase then ends     |
+|                                     | with pslverr = 1 and changes       |
+|                                     | nothing.                           |
++-------------------------------------+------------------------------------+
+| both resets                         | active stays 0 until CTRL.enable   |
+|                                     | is written, provided rst_n rises   |
+|                                     | no earlier than presetn            |
+|                                     | (specification, section Resets)    |
++-------------------------------------+------------------------------------+
+

@@ -1,0 +1,774 @@
+========================
+eg_cluster specification
+========================
+
+eg_cluster finds electron and photon candidates for a calorimeter trigger. In
+every cycle of its main clock it takes one phi row of NUM_ETA core tower
+energies, joins two halo towers from each neighbouring module, forms 2x2 window
+sums over the last rows, keeps the windows that are local maxima, sums the ring
+of twelve towers around each, and reports up to four maxima per row with a
+calibrated energy and an isolation bit. The same RTL is hardened as one flat,
+logic-only block on ASAP7 at 1.0 GHz (level eg_cluster_asap7) and on IHP SG13G2
+at 6.0 ns (level eg_cluster_ihp).
+
+The ports, the registers and every outcome seen at them are specified in the
+eg_cluster interface document.
+
+NUM_ETA is a parameter of the package eg_cluster_pkg, and every width that
+depends on it follows it. It is 16 for now. After the first synthesis one value
+between 12 and 20 is chosen for both kits, the one that brings the placed cell
+counts nearest their targets of 46,000 on ASAP7 and 33,000 on IHP. The run
+record in runs/ that makes the choice gives the cell counts behind it. All
+figures below are for NUM_ETA = 16.
+
+Function
+========
+
+Rows, columns and regions
+-------------------------
+
+We count columns on the extended row of NUM_ETA + 4 towers. Columns 0 and 1 are
+the low-eta halo (from halo_lo_in), columns 2 to NUM_ETA + 1 are the core, with
+core index c = column - 2, and columns NUM_ETA + 2 and NUM_ETA + 3 are the
+high-eta halo (from halo_hi_in). A region is 24 rows, counted from the row that
+carries tower_first (row 0): two halo rows, 20 core rows and two halo rows.
+Regions may follow each other back to back, so a region takes 24 cycles at one
+row per cycle.
+
+Formats
+-------
+
+Every word is unsigned and bit-exact against the reference model
+(model/eg_cluster_model.py).
+
++-----------------------+---------+----------------------------------------+
+| Quantity              | Width   | Definition                             |
++=======================+=========+========================================+
+| tower energy          | 10 bits | 0.5 GeV LSB, 1023 means saturated      |
++-----------------------+---------+----------------------------------------+
+| window sum W(r, k)    | 12 bits | towers (r, k), (r, k+1), (r+1, k) and  |
+|                       |         | (r+1, k+1)                             |
++-----------------------+---------+----------------------------------------+
+| window saturation bit | 1 bit   | one of the four towers of the window   |
+|                       |         | is 1023                                |
++-----------------------+---------+----------------------------------------+
+| 4x4 sum               | 14 bits | rows r-1 to r+2, columns k-1 to k+2    |
++-----------------------+---------+----------------------------------------+
+| ring sum              | 14 bits | 4x4 sum minus W(r, k)                  |
++-----------------------+---------+----------------------------------------+
+| calibration factor F  | 10 bits | 8 fraction bits, entry of the table    |
+|                       |         | CAL                                    |
++-----------------------+---------+----------------------------------------+
+| calibrated energy C   | 12 bits | min(4095, (E x F + 128) >> 8), or 4095 |
+|                       |         | if the window is saturated             |
++-----------------------+---------+----------------------------------------+
+| isolation threshold   | 12 bits | 0.5 GeV LSB, entry of the table THR    |
++-----------------------+---------+----------------------------------------+
+
+E is the raw window sum W(r, k) of the candidate. A candidate is isolated when
+its ring sum is at most the threshold. The candidate word that packs C, c, the
+phi index and the isolation bit is given in the interface document.
+
+The window and ring sums are unit-weight two-dimensional FIR sums. Their word
+growth is the base-2 logarithm of the number of taps, rounded up (FIR Filter
+Structures, section Fixed-Point Considerations), so four 10-bit towers need 12
+bits and sixteen need 14. The product E x F is kept at full precision and
+rounded half-up once, at the end, for the reason given in the same section.
+
+Window ownership and the local-maximum rule
+-------------------------------------------
+
+The module owns the windows W(r, k) with r in 2 to 21 and k in 2 to NUM_ETA + 1,
+that is, the windows whose lower corner is a core tower of a core row. Window
+(r, k) is a candidate when it is a local maximum::
+
+    W(r,k) >= W(r-1,k-1), W(r-1,k), W(r-1,k+1), W(r,k-1)
+    W(r,k) >  W(r,k+1),   W(r+1,k-1), W(r+1,k), W(r+1,k+1)
+
+The first line holds the four neighbours that come earlier in phi-then-eta
+order and the second the four that come later. A plateau of equal windows
+therefore yields one candidate, its last window in that order. The
+neighbours of owned windows reach window columns 1 to NUM_ETA + 2, and their
+4x4 squares reach tower columns 1 to NUM_ETA + 3 and rows 1 to 23. Column 0
+(halo_lo_in[9:0]) and row 0 are received but read by no owned window. We keep
+two halo towers each way anyway, so that every module sends the same two edge
+towers to each side.
+
+The square of window row r spans rows r-1 to r+2, so window row r is complete
+when row r + 2 arrives. Rows 4 to 23 of a region therefore each report one
+window row, r = row - 2, with phi index r - 2.
+
+Comparator sharing
+------------------
+
+Each window has eight neighbours, and a naive finder would give each window
+sum eight comparators across three rows and both neighbouring slices. We compare
+each neighbouring pair once, as g = earlier > later. The earlier window uses g
+(it needs strictly greater towards its later neighbours) and the later window
+uses its complement, later >= earlier. This halves the comparators to four per
+window.
+
+The comparisons are made when the newer of the two window rows forms. In the
+cycle that W(r+1) is new, the block compares it with W(r) (three comparisons per
+column) and along itself (one per column), and it keeps these bits in the
+compare store until the next valid row. The flag of W(r) is then the AND of five
+held bits (against W(r-1) and along W(r)) and three new bits (against W(r+1)),
+so every window sum feeds comparators only in its own and the adjacent columns.
+
+Worked example
+--------------
+
+Take a region with one tower of 40 at row 10, core tower 7 (column 9), and
+zero elsewhere. The four windows that contain it all sum to 40. W(9, 8) loses to
+its later neighbour W(9, 9), W(9, 9) to W(10, 8), and W(10, 8) to W(10, 9), so
+W(10, 9) is the only candidate, with E = 40, c = 7 and phi = 8. Its 4x4 square
+covers rows 9 to 12 and columns 8 to 11, and the tower lies inside the window,
+so the ring sum is 0. The calibration index is {7, 1} = 29 (E is between 32 and
+127). With CAL[29] = 300, C = (40 x 300 + 128) >> 8 = 47, which gives t_bin 2,
+eta_region 1 and threshold index 10. Any THR[10] gives an isolated candidate,
+because the ring is 0. Row 12 completes the square, so if row 0 is on
+tower_data in cycle t0 and the rows come back to back, the candidate leaves in
+slot 0 in cycle t0 + 25 as the word 0x50702F.
+
+Bins and indices
+----------------
+
++-------------------+---------------------------+--------------------------+
+| Index             | Bits                      | Definition               |
++===================+===========================+==========================+
+| calibration index | {eta_bin[3:0],            | eta_bin = floor(16 c /   |
+|                   | e_bin[1:0]}               | NUM_ETA), e_bin = 0, 1,  |
+|                   |                           | 2 or 3 for E below 32,   |
+|                   |                           | below 128, below 512,    |
+|                   |                           | and above                |
++-------------------+---------------------------+--------------------------+
+| threshold index   | {eta_region[1:0],         | eta_region = floor(4 c / |
+|                   | t_bin[2:0]}               | NUM_ETA), t_bin = 0 for  |
+|                   |                           | C below 16, else min(7,  |
+|                   |                           | floor(log2 C) - 3)       |
++-------------------+---------------------------+--------------------------+
+
+At NUM_ETA 16 eta_bin is c itself and eta_region is c / 4. A saturated window
+has C = 4095, so it uses t_bin 7 whatever its E and F.
+
+Selection
+---------
+
+The maxima of one window row are sorted by c. Slot 0 holds the lowest c, the
+valid slots are packed from slot 0, and maxima beyond the fourth are dropped.
+
+Pipeline
+========
+
+"Cycle t" is the clock period that ends with rising edge t. A register that
+samples its inputs in cycle t shows them in cycle t + 1. Stage n is the
+register bank whose contents appear in cycle t + n, where the row that completes
+a 4x4 square (row r + 2 for window row r) is on tower_data in cycle t.
+
++-------+----------------------+---------------------+---------------------+
+| Stage | Unit                 | Registers           | Logic before the    |
+|       |                      |                     | register            |
++=======+======================+=====================+=====================+
+| 1     | row pipeline         | tower input         | none (45 % of the   |
+|       |                      | register, loaded    | period is outside)  |
+|       |                      | every cycle, with   |                     |
+|       |                      | the taken, report   |                     |
+|       |                      | and index bits      |                     |
++-------+----------------------+---------------------+---------------------+
+| 2     | row pipeline         | core delay register | none                |
++-------+----------------------+---------------------+---------------------+
+| 3     | row pipeline, halo   | row 0 (core from    | none (65 % of the   |
+|       | merge                | stage 2, halo       | period is outside   |
+|       |                      | towers from the     | for the halo)       |
+|       |                      | pins), rows 1 to 3  |                     |
++-------+----------------------+---------------------+---------------------+
+| 4     | window summer,       | newest window row   | 4-input 10-bit adds |
+|       | isolation summer     | W(r+1) with a       |                     |
+|       |                      | saturation bit per  |                     |
+|       |                      | window, older row   |                     |
+|       |                      | W(r), column sums   |                     |
+|       |                      | of rows r-1 to r+2  |                     |
++-------+----------------------+---------------------+---------------------+
+| 5     | local-maximum        | new compare bits    | 12-bit compares,    |
+|       | finder, isolation    | (W(r) against       | 4-input 12-bit adds |
+|       | summer               | W(r+1), along       |                     |
+|       |                      | W(r+1)) and the     |                     |
+|       |                      | held ones, a copy   |                     |
+|       |                      | of W(r) with its    |                     |
+|       |                      | saturation bit, 4x4 |                     |
+|       |                      | sums                |                     |
++-------+----------------------+---------------------+---------------------+
+| 6     | local-maximum        | per core column:    | AND of 8 bits,      |
+|       | finder, isolation    | maximum flag, E,    | 14-bit subtract     |
+|       | summer               | ring sum,           |                     |
+|       |                      | saturation bit      |                     |
++-------+----------------------+---------------------+---------------------+
+| 7     | selector             | per core column:    | prefix count        |
+|       |                      | count of lower      |                     |
+|       |                      | maxima (0 to 3, or  |                     |
+|       |                      | 4 and more) with    |                     |
+|       |                      | the column's flag,  |                     |
+|       |                      | E, ring sum and     |                     |
+|       |                      | saturation bit      |                     |
++-------+----------------------+---------------------+---------------------+
+| 8     | selector             | four slots: valid,  | NUM_ETA:1 AND-OR    |
+|       |                      | E, ring sum,        | per slot, eta and   |
+|       |                      | saturation bit, c,  | energy bins         |
+|       |                      | phi, calibration    |                     |
+|       |                      | index               |                     |
++-------+----------------------+---------------------+---------------------+
+| 9     | calibration          | F per slot, enabled | 64:1 table read     |
+|       |                      | by slot valid and   |                     |
+|       |                      | active              |                     |
++-------+----------------------+---------------------+---------------------+
+| 10    | calibration          | E x F + 128 in      | partial products    |
+|       |                      | carry-save form     | and compression     |
++-------+----------------------+---------------------+---------------------+
+| 11    | calibration          | C                   | 22-bit add, shift,  |
+|       |                      |                     | saturation and      |
+|       |                      |                     | saturation override |
++-------+----------------------+---------------------+---------------------+
+| 12    | cut                  | threshold per slot, | t_bin of C, 32:1    |
+|       |                      | enabled by slot     | table read          |
+|       |                      | valid and active    |                     |
++-------+----------------------+---------------------+---------------------+
+| 13    | cut                  | cand_data (per      | 14-bit compare      |
+|       |                      | slot, enabled by    |                     |
+|       |                      | slot valid and      |                     |
+|       |                      | active), cand_valid |                     |
++-------+----------------------+---------------------+---------------------+
+
+The latency is 13 cycles, against the limit of 14. The row that completes a
+square is on tower_data in cycle t and its candidates are on cand_data and
+cand_valid in cycle t + 13.
+
+Halo alignment
+--------------
+
+The halo exchange between neighbouring modules has one register on the chip.
+The 65 % output and 65 % input budgets add to 130 % of a period, so no
+unregistered exchange can meet both. A neighbour sends its edge towers straight
+from its tower input register, one cycle after its row was on tower_data, and
+the exchange register adds a second cycle. The halo towers of the row that is
+on tower_data in cycle t therefore arrive on halo_lo_in and halo_hi_in in cycle
+t + 2. The core row waits for them in the tower input register and then the core
+delay register, and joins them in row 0 at stage 3. This second core stage is
+what makes the latency 13, and it leaves one spare cycle.
+
+Stores and valids
+-----------------
+
+Every stage carries a valid bit, and every valid advances only while active is
+1 and the clk domain is not in reset. The row store, the window store and the
+compare store shift only on a valid row at their stage, so they hold across
+gaps in tower_valid. The other registers follow their valid.
+
+Two details follow from the stores. First, the window store shifts on every
+valid row, so by stage 6 it has moved on when rows come back to back. Stage 5
+therefore copies W(r) with its saturation bit in the one cycle in which W(r) is
+always the older window row, and stage 6 forms E and the ring from that copy.
+Second, stage 7 carries each column's flag, E, ring and saturation bit beside
+its count, because stage 6 is overwritten by the next row. Stages 1 to 7 are
+per-column registers in generate blocks named g_col[k], and the floorplan keeps
+them in their slice.
+
+The row store plays the part of the small line buffers that let a
+two-dimensional filter run on a raster-scan stream without a frame buffer (An
+Efficient Implementation of Radix 3 Multiplier Less Stream Processor Using
+Verilog HDL, section Methodology). Here it holds four rows, which is the height
+of the 4x4 square.
+
+Tables and APB
+==============
+
+The calibration table (64 x 10) and the threshold table (32 x 12) are flip-flops
+in the pclk domain. Each has four combinational read ports into the clk domain,
+one per slot, and one read port for APB. Stage 8 registers the calibration
+index, so stage 9 is the 64:1 read alone, and the tables sit between the four
+lanes that read them. Stage 12 forms t_bin from C and reads the threshold.
+
+APB writes the tables only while the block is disabled. A write to a table is
+refused unless both CTRL.enable and STATUS.active are 0, and the stage 9 and 12
+registers capture only while active is 1. A table therefore never changes while
+a register that reads it can capture. The tables are not reset. The APB
+protocol, the register map and the write rule are specified in the interface
+document.
+
+Clocks
+======
+
++-------+--------+---------+---------------------------------------+
+| Clock | ASAP7  | IHP     | Registers (estimate)                  |
++=======+========+=========+=======================================+
+| clk   | 1.0 ns | 6.0 ns  | datapath and control, about 4,600     |
++-------+--------+---------+---------------------------------------+
+| pclk  | 5.0 ns | 20.0 ns | APB, CTRL and the tables, about 1,100 |
++-------+--------+---------+---------------------------------------+
+
+The two clocks are asynchronous. Setup is signed off at ASAP7 SS, 0.63 V, 100 C
+and at IHP slow, 1.08 V, 125 C, and hold at the fast corners. The uncertainty is
+30 ps setup and 10 ps hold on ASAP7 and 180 ps and 50 ps on IHP, with 5 % OCV
+at every corner. clk must be at least twice as fast as pclk for the table write
+rule. The kits run it 5 and 3.3 times as fast.
+
+Resets
+======
+
+Each reset pin (rst_n for clk, presetn for pclk) goes through a two-flop
+synchronizer in its own clock (eg_reset_sync). The synchronizer's flops have no
+reset of their own, and the second stage is the domain's reset state::
+
+    rst_sync[0]  <= rst_n        prst_sync[0]  <= presetn
+    rst_sync[1]  <= rst_sync[0]  prst_sync[1]  <= prst_sync[0]
+    clk_in_reset  = !rst_sync[1]  pclk_in_reset = !prst_sync[1]
+
+Every clear in the block is synchronous and derived from clk_in_reset or
+pclk_in_reset, and so are the table write gating and pready. No flop has an
+asynchronous reset or set. Both edges of a reset therefore act at a clock edge,
+two cycles after the pin: if the pin is first sampled low at the edge that ends
+cycle a, the domain is in reset from cycle a + 2, and if the pin is first
+sampled high at the edge that ends cycle b, the domain is out of reset from
+cycle b + 2. During the two cycles of assertion delay the domain works on
+normally. A write that the APB master sees acknowledged is therefore always
+done, and every valid of the pipeline clears at one edge.
+
+What each reset does
+--------------------
+
++------------+------------------------------+------------------------------+
+| Reset      | Clears                       | Keeps                        |
++============+==============================+==============================+
+| clk alone  | active, the enable           | CTRL, the tables, the data   |
+|            | synchronizer, next_index and | registers (cand_data holds), |
+|            | every pipeline valid, so     | and the tower input          |
+|            | cand_valid is 0 from cycle a | register, which loads every  |
+|            | + 3 and no row is taken      | cycle, so the halo outputs   |
+|            |                              | keep following tower_data    |
++------------+------------------------------+------------------------------+
+| pclk alone | CTRL.enable, the active      | the tables                   |
+|            | synchronizer (STATUS.active  |                              |
+|            | reads 0) and the APB         |                              |
+|            | response state, and pready   |                              |
+|            | is 0 while pclk_in_reset is  |                              |
+|            | 1                            |                              |
++------------+------------------------------+------------------------------+
+
+A pclk reset alone stops the clk domain as a disable does. CTRL.enable falls in
+cycle a + 3 of pclk, active follows through the enable synchronizer, partial
+regions are discarded and cand_valid drops in the cycle after active falls.
+Software must set CTRL.enable again afterwards.
+
+STATUS.active samples active at pclk edges and follows it two pclk cycles late,
+so a clk reset that keeps active low for less than one pclk period may not show
+in it. The block promises nothing about that.
+
+Minimum length
+--------------
+
+Each reset must be held low for at least 4 cycles of its own clock with that
+clock running. Two cycles fill the synchronizer with the low level, which works
+from any start state because its flops have no reset. One cycle of
+clk_in_reset (or pclk_in_reset) then clears every valid, the enable
+synchronizer and next_index (or CTRL.enable, the active synchronizer and the
+APB response state) at one edge. The fourth cycle covers the first sample of an
+asynchronous pin, which can resolve either way. A reset of 4 cycles keeps the
+domain in reset for 4 cycles.
+
+Release
+-------
+
+With the cycles counted as above, rst_n first sampled high in cycle b, and
+CTRL.enable at 1 throughout, clk_in_reset is 0 from cycle b + 2. The enable
+synchronizer was cleared in cycle b + 1 and needs two cycles to fill, so active
+is 1 from cycle b + 4. The first row is taken in cycle b + 4, and the first
+region starts at a tower_first in cycle b + 4 or later.
+
+With presetn first sampled high in pclk cycle b, pready is 1 from cycle b + 2.
+The first transfer taken has its setup phase in cycle b + 2 and its access
+phase in cycle b + 3. A setup phase in cycle b + 1 or earlier falls into the
+reset and is not registered, so its access phase ends in cycle b + 2 with
+pslverr and changes nothing.
+
+Both resets
+-----------
+
+The clk domain reads CTRL.enable through the enable synchronizer like any other
+change, and a pclk reset clears CTRL.enable only two pclk cycles after
+presetn falls. When both resets are applied, active stays 0 after release until
+software sets CTRL.enable, provided rst_n rises no earlier than presetn. If the
+clk domain leaves reset before CTRL.enable has been cleared, it runs on the
+value from before the reset until the clear arrives through the enable
+synchronizer, at most three clk cycles later.
+
+Worked timeline
+---------------
+
+Here rst_n is low in cycles 10 to 13 (the minimum), CTRL.enable is 1 and
+tower_valid is 1 in every cycle. A row is taken when tower_valid, active and
+!clk_in_reset are all 1.
+
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+| Cycle | rst_n | rst_sync[0] | rst_sync[1] | clk_in_reset | en_sync[0] | active | Taken |
++=======+=======+=============+=============+==============+============+========+=======+
+| 9     | 1     | 1           | 1           | 0            | 1          | 1      | yes   |
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+| 10    | 0     | 1           | 1           | 0            | 1          | 1      | yes   |
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+| 11    | 0     | 0           | 1           | 0            | 1          | 1      | yes   |
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+| 12    | 0     | 0           | 0           | 1            | 1          | 1      | no    |
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+| 13    | 0     | 0           | 0           | 1            | 0          | 0      | no    |
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+| 14    | 1     | 0           | 0           | 1            | 0          | 0      | no    |
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+| 15    | 1     | 1           | 0           | 1            | 0          | 0      | no    |
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+| 16    | 1     | 1           | 1           | 0            | 0          | 0      | no    |
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+| 17    | 1     | 1           | 1           | 0            | 1          | 0      | no    |
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+| 18    | 1     | 1           | 1           | 0            | 1          | 1      | yes   |
++-------+-------+-------------+-------------+--------------+------------+--------+-------+
+
+The valids clear at the edge that ends cycle 12, so rows taken in cycles 10 and
+11 never leave, and cand_valid is 0 from cycle 13. A tower_first in cycle 17 is
+lost, and every row after it is taken outside a region and reports nothing
+until the next tower_first. A region that starts in cycle 18 can report its
+first window row (row 4) in cycle 35 at the earliest.
+
+Modes
+=====
+
++-------+-----------------+------------------+-----------------------------+
+| Mode  | clk             | pclk             | Case analysis               |
++=======+=================+==================+=============================+
+| func  | 1.0 ns / 6.0 ns | 5.0 ns / 20.0 ns | scan_en = 0, scan_mode = 0  |
++-------+-----------------+------------------+-----------------------------+
+| shift | 10 ns / 40 ns   | same as clk      | scan_mode = 1, scan_en free |
++-------+-----------------+------------------+-----------------------------+
+
+Periods are given as ASAP7 / IHP. In the shift mode scan_en is not held by case
+analysis. It has an input delay like the other ports, so its tree to every
+scan-enable pin and every clock-gate test pin is timed at the shift clock. A
+port held at one value in every mode would leave that tree untimed.
+
+Clock-domain crossings
+======================
+
++------------------------------+------+------+-----------------------------+
+| Crossing                     | From | To   | Handling                    |
++==============================+======+======+=============================+
+| rst_n                        | pin  | clk  | eg_reset_sync, two plain    |
+|                              |      |      | flops                       |
++------------------------------+------+------+-----------------------------+
+| presetn                      | pin  | pclk | eg_reset_sync, two plain    |
+|                              |      |      | flops                       |
++------------------------------+------+------+-----------------------------+
+| CTRL.enable to active        | pclk | clk  | eg_sync2 (en_sync), cleared |
+|                              |      |      | by clk_in_reset             |
++------------------------------+------+------+-----------------------------+
+| active to STATUS.active      | clk  | pclk | eg_sync2 (act_sync),        |
+|                              |      |      | cleared by pclk_in_reset    |
++------------------------------+------+------+-----------------------------+
+| CAL outputs to stage 9, THR  | pclk | clk  | qualified by active through |
+| outputs to stage 12          |      |      | the enable synchronizer     |
++------------------------------+------+------+-----------------------------+
+
+Every crossing keeps a delay bound, set_max_delay with -ignore_clock_latency,
+and has its hold check removed. The synchronizer inputs are bounded at one
+period of the capturing clock. The table paths are bounded at one clk period.
+A table entry changes only at an accepted write, which comes at least two pclk
+periods after CTRL.enable fell, and the stage 9 and 12 registers capture only
+while active is 1. The enable synchronizer brings active to 0 before the write
+and keeps it there for at least two pclk periods after it, so no capture can
+see a table output that is changing. A hold check between the asynchronous
+clocks would test an event that cannot occur. The bound of one clk period is
+shorter than any time the rule leaves, which keeps the check independent of the
+clock ratio. The derivation of the ratio condition is in the interface
+document.
+
+The table read index comes from stage 8 and stage 11 in clk, so the path from
+the index register through the read multiplexer to the capture register is an
+ordinary clk path and is timed as one.
+
+Scan
+====
+
+Every flop is a mux-D scan flop except the eight synchronizer stages, which
+stay plain flops on no chain. A chain therefore never ends on a synchronizer's
+first stage, where the scan output would load a node that may be metastable.
+The flow stitches the chains by placement, one clock to a chain, with at most
+600 flops in a chain. At NUM_ETA 16 that gives 8 chains on clk (about 575
+flops each) and 2 on pclk (about 550 each), so SCAN_CHAINS is 10. The scan
+ports are declared in the RTL, scan_out is tied to 0 there and scan_in is
+unread. The chain count, and with it the width of scan_in and scan_out, follows
+the final flop count.
+
+scan_en drives the scan-enable pin of every flop and the test enable of every
+clock gate. scan_mode bypasses both reset synchronizers with a mux in
+eg_reset_sync, so that in test the domain is in reset whenever its pin is low
+and the tester controls both resets.
+
+Clock gating
+============
+
+Clock gates are instantiated through the wrapper eg_clock_gate, which selects
+the kit cell by define (ICGx1_ASAP7_75t_R on ASAP7, sg13g2_slgcp_1 on IHP).
+The following registers are gated:
+
+* per column, the row store on a valid row at stage 2, the window store at
+  stage 3 and the compare store at stage 4
+* per slot, the stage 8 to 13 registers on slot valid and active
+* per table entry, the entry on its write
+
+The remaining registers, among them the tower input register, the core delay
+register and every valid bit, load every cycle. IHP allows no clock net to
+drive more than 8 pins. A table entry of 10 or 12 bits is just over that limit,
+so it gets two gates (5 and 5 bits for CAL, 6 and 6 for THR), which keeps the
+table branches one level shallower than a buffer below a single gate would. The
+larger gated groups, such as the 40 flops of a row store, get a buffer level
+from the tree builder below their gate. The tables alone take 192 gates.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 2:1 rectangle, wide side horizontal, at 58 % starting
+utilization on both kits. The core area is the cell area after the scan swap
+divided by 0.58, its height is the square root of half that area, rounded to
+whole rows, and its width follows. The flow adds a margin of four rows (ASAP7)
+or two rows (IHP) around the core. The estimate below assumes a mean cell area
+for the cells that are not flops. It is re-derived from the real cell area at
+the first synthesis, and the floorplan script computes the outline from the
+netlist in the same way.
+
++------------------------+------------------------+------------------------+
+| Outline estimate       | ASAP7                  | IHP                    |
++========================+========================+========================+
+| placed cells           | 46,000                 | 33,000                 |
++------------------------+------------------------+------------------------+
+| flops, at the scan     | 5,700 x 0.365 um2 =    | 5,700 x 64 um2 =       |
+| flop area              | 2,080 um2              | 364,800 um2            |
++------------------------+------------------------+------------------------+
+| other cells, at an     | 40,300 x 0.10 um2 =    | 27,300 x 10.5 um2 =    |
+| assumed mean area      | 4,030 um2              | 286,650 um2            |
++------------------------+------------------------+------------------------+
+| cell area              | 6,110 um2              | 651,450 um2            |
++------------------------+------------------------+------------------------+
+| core area at 58 %      | 10,530 um2             | 1,123,190 um2          |
++------------------------+------------------------+------------------------+
+| core height            | 72.6 um (269 rows of   | 748.4 um (198 rows of  |
+|                        | 0.27 um)               | 3.78 um)               |
++------------------------+------------------------+------------------------+
+| core width             | 145 um                 | 1,501 um               |
++------------------------+------------------------+------------------------+
+
+So the outline is about 145 x 72 um on ASAP7 and about 1,500 x 750 um on IHP
+(estimates).
+
+Bands
+-----
+
+The data flow runs from top to bottom, and the core is divided into three
+bands.
+
+* The upper band, the top 55 % of the core, holds one slice column for each
+  extended eta column. A slice holds its tower input register, the core delay
+  register, rows 0 to 3, the window sums, compare bits, column and 4x4 sums, the
+  maximum flag and the stage 7 registers of its column. The floorplan script
+  finds these registers by their g_col[k] names and places each in its slice
+  region, and the slice report checks every one. Column 0 has no registers,
+  because its tower is never read.
+* The selector band, the next 15 %, holds stage 8 across the full width.
+* The lower band, the bottom 30 %, holds the tables in its centre (30 % of the
+  width) and two calibration and cut lanes on each side (slots 0 and 1 on the
+  left, 2 and 3 on the right), above the candidate pins. The APB logic sits at
+  the bottom right beside its pins.
+
+Slices and tower pins
+---------------------
+
+The slice pitch is the core width divided by NUM_ETA + 4, which is 7.25 um on
+ASAP7 and 75 um on IHP. The ten pins of core tower c sit on the top edge over
+the slice of column c + 2, spread at a tenth of the slice width. That is 0.725
+um on ASAP7, about 15 tracks of M5 (48 nm pitch), and 7.5 um on IHP, about 15
+tracks of Metal2 (0.48 um pitch), so the pins never crowd their slice.
+tower_valid and tower_first sit over the slice of column 1.
+
+Pins
+----
+
++--------+-----------------------------+------+----------------------------+
+| Edge   | Ports                       | Pins | Placement                  |
++========+=============================+======+============================+
+| top    | tower_data, tower_valid,    | 162  | over their slices, in eta  |
+|        | tower_first                 |      | order                      |
++--------+-----------------------------+------+----------------------------+
+| left   | halo_lo_in, halo_lo_out     | 40   | upper quarter of the edge, |
+|        |                             |      | inputs and outputs         |
+|        |                             |      | interleaved                |
++--------+-----------------------------+------+----------------------------+
+| right  | halo_hi_in, halo_hi_out     | 40   | upper quarter of the edge, |
+|        |                             |      | inputs and outputs         |
+|        |                             |      | interleaved                |
++--------+-----------------------------+------+----------------------------+
+| bottom | rst_n, scan_en, scan_mode,  | 23   | left fifth of the edge     |
+|        | scan_in, scan_out           |      |                            |
++--------+-----------------------------+------+----------------------------+
+| bottom | cand_valid, cand_data, clk  | 97   | centre, slots 0 and 1 left |
+|        |                             |      | of clk and slots 2 and 3   |
+|        |                             |      | right of it                |
++--------+-----------------------------+------+----------------------------+
+| bottom | pclk, presetn and the APB   | 81   | right quarter of the edge  |
+|        | ports                       |      |                            |
++--------+-----------------------------+------+----------------------------+
+
+Pins on the top and bottom edges use M5 on ASAP7 and Metal2 on IHP, and pins on
+the side edges M4 and Metal3. The densest row is the APB group on ASAP7, 81
+pins over 36 um, or about 9 M5 tracks a pin.
+
+Port budgets
+------------
+
+A port budget is the share of the period that the outside takes, counted from
+the mean clock arrival at the registers. The rest is left inside for the path
+between the pin and its register, less uncertainty and OCV.
+
++------------+--------------+---------------+-------------+----------------+
+| Ports      | Outside      | Inside, ASAP7 | Inside, IHP | Path inside    |
++============+==============+===============+=============+================+
+| tower_*    | 45 %         | 550 ps        | 3.3 ns      | input buffer   |
+|            |              |               |             | to the tower   |
+|            |              |               |             | input register |
+|            |              |               |             | directly below |
+|            |              |               |             | the pin        |
++------------+--------------+---------------+-------------+----------------+
+| halo_*_in  | 65 %         | 350 ps        | 2.1 ns      | input buffer   |
+|            |              |               |             | to row 0 of    |
+|            |              |               |             | the halo slice |
+|            |              |               |             | beside the pin |
++------------+--------------+---------------+-------------+----------------+
+| halo_*_out | 65 %         | 350 ps        | 2.1 ns      | tower input    |
+|            |              |               |             | register to    |
+|            |              |               |             | the side pin,  |
+|            |              |               |             | wire and       |
+|            |              |               |             | output buffer  |
+|            |              |               |             | only           |
++------------+--------------+---------------+-------------+----------------+
+| cand_*     | 40 %         | 600 ps        | 3.6 ns      | stage 13       |
+|            |              |               |             | register in    |
+|            |              |               |             | its lane to    |
+|            |              |               |             | the pin below  |
+|            |              |               |             | it             |
++------------+--------------+---------------+-------------+----------------+
+| APB        | 50 % of pclk | 2.5 ns        | 10 ns       | decode and     |
+|            |              |               |             | read           |
+|            |              |               |             | multiplexer    |
+|            |              |               |             | into the       |
+|            |              |               |             | response       |
+|            |              |               |             | register,      |
+|            |              |               |             | response       |
+|            |              |               |             | register to    |
+|            |              |               |             | the pins       |
++------------+--------------+---------------+-------------+----------------+
+
+The halo output is the tight one. halo_lo_out comes from the tower input
+registers of core towers 0 and 1, which sit in the slices of columns 2 and 3,
+at most four slice widths (29 um on ASAP7, 300 um on IHP) from the left edge,
+and the same holds on the right. On ASAP7 the 350 ps lose 30 ps of
+uncertainty, about 30 ps for the port register's clock arriving later than the
+mean and about 10 ps of OCV, which leaves about 280 ps. We estimate the path at
+about 200 ps (clock to output, an output buffer, 30 um of M4 into the 10 fF
+load). On IHP, after 180 ps of uncertainty and about 160 ps of clock offset and
+OCV, about 1.76 ns is left for an estimated 0.9 ns. Both are estimates until
+placement. In the slices of columns 2 and 3 (and NUM_ETA and NUM_ETA + 1) the
+tower input registers must therefore sit at the top of the band, near the upper
+end of the side edge, so that the pull of the halo pins does not move them out
+of their slice.
+
+Clock trees
+-----------
+
+clk enters at the bottom centre between the candidate pins. Its tree serves the
+slice columns and the lanes, with the port registers balanced to their mean
+arrival. pclk enters beside the APB pins and has its own small tree in the
+lower band for the APB logic and the tables.
+
+Power grid
+==========
+
++---------------+-----------------------------+----------------------------+
+| Kit           | ASAP7                       | IHP                        |
++===============+=============================+============================+
+| rails         | M1 and M2 followpins, 0.018 | Metal1 followpins, 0.44 um |
+|               | um                          |                            |
++---------------+-----------------------------+----------------------------+
+| straps        | M8 (horizontal) and M9      | Metal5 (horizontal), 2.0   |
+|               | (vertical), 1.6 um, pitch   | um, and TopMetal1          |
+|               | 24 um                       | (vertical), 2.2 um, pitch  |
+|               |                             | 75.6 um                    |
++---------------+-----------------------------+----------------------------+
+| vias          | stacks from M2 to M9, two   | stacks from Metal1 to      |
+|               | cuts wide                   | TopMetal1                  |
++---------------+-----------------------------+----------------------------+
+| supply pins   | the M9 straps               | the TopMetal1 straps       |
++---------------+-----------------------------+----------------------------+
+| signal layers | M1 to M7                    | Metal1 to Metal5,          |
+|               |                             | TopMetal2 left to the chip |
++---------------+-----------------------------+----------------------------+
+
+The supply nets are VDD and VSS. The static IR-drop limit is 3 % per rail on
+ASAP7 (21 mV of the 0.7 V nominal supply) and 2 % on IHP (24 mV of 1.2 V). In a
+hierarchy the limit is shared between the levels, since their drops add. This
+block is signed off flat, as one level, so it has the whole limit.
+
+IR-drop estimate
+----------------
+
+We take the power at the typical corner from the clock and the logic. On ASAP7
+the clock switches about 4.4 pF (4,600 clock pins of 0.48 fF and as much again
+in tree and wire), 2.2 mW at 0.7 V and 1 GHz, and the logic about 9 pF (41,000
+cells, 1.5 fF each at an activity of 0.15), 4.5 mW. We plan with 10 mW to cover
+leakage and glitches, which is 14 mA or 1.36e-6 A per um2 of core. On IHP the
+same count, with clock pins of 2.9 fF and 6 fF per logic cell at 1.2 V and
+166 MHz, gives about 12 mW, and we plan with 15 mW, or 1.1e-8 A per um2.
+
+For ASAP7 we assume that each M9 strap is fed only at its two ends, at the top
+and bottom edges, where the chip's M9 joins it. A rail segment between two via
+stacks is fed from both ends, and a strap carries the current of its share of
+the core.
+
++------------------------+----------------------------------+--------------+
+| Part (ASAP7, estimate) | Arithmetic                       | Drop         |
++========================+==================================+==============+
+| rail                   | 0.73 uA/um x 28 ohm/um x (24     | 1.5 mV       |
+|                        | um)^2 / 8                        |              |
++------------------------+----------------------------------+--------------+
+| via stack              | 17.5 uA x 40 ohm                 | 0.7 mV       |
++------------------------+----------------------------------+--------------+
+| M9 strap               | 2.35 mA x 18 ohm / 8             | 5.3 mV       |
++------------------------+----------------------------------+--------------+
+| total                  |                                  | 7.5 mV of 21 |
++------------------------+----------------------------------+--------------+
+
+The rail current is the current density times the 0.54 um of core that each
+VDD rail serves, and its resistance is that of M1 and M2 in parallel at 0.018 um
+(70 and 46 ohm/um). A two-cut stack from M2 to M9 has about 40 ohm. An M9 strap
+of 1.6 um at about 0.4 ohm per square has 18 ohm over the 72 um height and
+serves a 24 um wide strip. The drop grows with the square of the pitch in the
+rails and in proportion to it in the straps, and it would reach the limit at a
+pitch of about 54 um. The 24 um pitch keeps it near a third of the limit and
+puts a strap pair every three or four slices.
+
+On IHP the same arithmetic gives well under 1 mV. A Metal1 rail of 0.44 um
+(0.31 ohm/um) between TopMetal1 straps 75.6 um apart drops about 20 uV, and a
+TopMetal1 strap (7 ohm over 750 um) carrying 0.6 mA drops about 0.6 mV. The IR
+drop does not set the pitch here. We keep 75.6 um, which is 20 rows and about
+one slice, so that every slice has a strap pair over it. The Metal5 straps take
+Metal5 signal tracks, so they are no denser than the TopMetal1 straps. The chip
+joins the TopMetal1 straps from TopMetal2 along their length, which only
+lowers the drop. These figures are estimates, and the sign-off IR check with
+the real sources decides.

@@ -1,0 +1,2 @@
+include = "signoff/eg_cluster_ihp.limits.toml"
+design = "designs/eg_cluster_ihp.json"
