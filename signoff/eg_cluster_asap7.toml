@@ -1,2 +1,61 @@
 include = "signoff/eg_cluster_asap7.limits.toml"
 design = "designs/eg_cluster_asap7.json"
+
+[files]
+synth = "build/eg_cluster_asap7/synth/eg_cluster.v"
+def = "build/eg_cluster_asap7/flow/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eg_cluster_asap7_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eg_cluster_asap7_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched by placement, after synthesis"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin enters only the first stage of its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and the tester holds both resets while it shifts"
+
+# enable handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ctrl_enable*"]
+to = ["u_control.u_enable_sync.stage0*"]
+gated_by = ["u_control.u_clk_reset_sync.u_sync.stage1*"]
+reason = "CTRL.enable becomes active through a two-flop synchronizer cleared by the clk reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_enable_sync.stage1*"]
+to = ["u_control.u_active_sync.stage0*"]
+gated_by = ["u_control.u_pclk_reset_sync.u_sync.stage1*"]
+reason = "active returns as STATUS.active through a two-flop synchronizer cleared by the pclk reset"
+
+# table read ports
+[[crossing]]
+scheme = "qualified"
+from = ["u_tables.*"]
+to = ["u_calib.g_slot*.s9_factor*", "u_cut.g_slot*.s12_threshold*"]
+reason = "the tables are written only while active is 0, and the capture registers load only on slot valid and active, the enable synchronizer's output"
+
+[[allow]]
+what = "unread_input"
+names = ["halo_lo_in[0]", "halo_lo_in[1]", "halo_lo_in[2]", "halo_lo_in[3]", "halo_lo_in[4]",
+         "halo_lo_in[5]", "halo_lo_in[6]", "halo_lo_in[7]", "halo_lo_in[8]", "halo_lo_in[9]"]
+reason = "column 0, the outer low-eta halo tower, belongs to no owned window; the port keeps two towers each way so that every module sends the same edge towers"

@@ -1,0 +1,82 @@
+# Netlist to detailed placement, one database per stage
+
+FLOW_DIR ?= $(BUILD)/flow
+NETLIST  ?= $(BUILD)/synth/eg_cluster.v
+SDC_FUNC ?= constraints/$(LEVEL)_func.sdc
+
+# stage settings shared by both kits
+DESIGN               := eg_cluster
+SYNC_STAGE_REGEXP    := (^|\.)stage[01]($$|\$$|\[)
+SLICE_COLUMN_OFFSETS ?=
+SCAN_MAX_FLOPS       := 600
+REPORT_PATHS         := 5
+
+FLOW_VARIABLES := NETLIST SDC_FUNC FLOW_DIR DESIGN PLATFORM_DIR \
+  LIB_SLOW TECH_LEF SC_LEF SET_RC_TCL MAKE_TRACKS DONT_USE_CELLS \
+  PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
+  IO_PLACER_H IO_PLACER_V HALO_PIN_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  SLICE_BAND_SHARE SLICE_DENSITY SLICE_MAX_SHARE SLICE_COLUMN_OFFSETS \
+  TAP_CELL_NAME TAPCELL_DISTANCE PDN_PIN_LAYER PDN_RAILS PDN_STRAPS \
+  PDN_RAIL_CONNECTS PDN_MESH_STRAPS PDN_MESH_CONNECTS PDN_LAYER_RC SUPPLY_VOLTAGE IR_INPUT_ACTIVITY \
+  REGISTER_MASTERS CLOCK_GATE_MASTERS SYNC_STAGE_REGEXP SCAN_FLOP_MAP \
+  SCAN_IN_PIN SCAN_ENABLE_PIN SCAN_OUT_PIN CLOCK_GATE_TEST_PIN TIE_HIGH_CELL TIE_HIGH_PIN \
+  MAX_FANOUT SCAN_MAX_FLOPS SCAN_OUT_BUFFER SCAN_OUT_BUFFER_PINS \
+  PLACE_DENSITY GPL_TIMING_DRIVEN REPORT_PATHS
+export THREADS $(FLOW_VARIABLES)
+
+# The flow's settings go into a file of their own, rewritten only when they
+# change, so that other lines of the kit's make file leave the stages alone.
+FLOW_SETTINGS := $(FLOW_DIR)/settings.txt flow/load.tcl
+FLOW_SDC      := $(sort $(wildcard constraints/*.sdc))
+
+$(FLOW_DIR)/settings.txt: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@printf '%s\n' $(foreach name,$(FLOW_VARIABLES),'$(name)=$($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+
+# Each stage reruns when the content of its script, the settings or the
+# previous database changes; the stamp keeps its date otherwise.
+define flow_stage
+$(FLOW_DIR)/$(1).stamp: $(FLOW_SETTINGS) $(3) FORCE
+	@$$(STAMP) $$@ flow/$(2).tcl $(FLOW_SETTINGS) $(3)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
+	@mkdir -p $(FLOW_DIR)
+	@echo "flow: $(1)"
+	@start=$$$$(date +%s); \
+	$(PNR) flow/$(2).tcl > $(FLOW_DIR)/$(1).log 2>&1; status=$$$$?; \
+	echo "flow: $(1) took $$$$(( $$$$(date +%s) - start )) s, status $$$$status"; \
+	if [ $$$$status -ne 0 ]; then tail -n 30 $(FLOW_DIR)/$(1).log; rm -f $$@; fi; \
+	exit $$$$status
+endef
+
+$(eval $(call flow_stage,1_floorplan,floorplan,$(NETLIST) $(FLOW_SDC)))
+$(eval $(call flow_stage,2_slices,slices,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,3_grid,grid,$(FLOW_DIR)/2_slices.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,4_scan,scan,$(FLOW_DIR)/3_grid.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,5_global_place,global_place,$(FLOW_DIR)/4_scan.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,6_stitch,stitch,$(FLOW_DIR)/5_global_place.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,7_detail_place,detail_place,$(FLOW_DIR)/6_stitch.odb $(FLOW_SDC)))
+
+# The detailed placement stage also writes these
+$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_detail_place.odb
+	@test -s $@ || (echo "flow: $@ is missing; remove $< to redo the stage"; exit 1)
+
+# Layout picture in the open layout viewer
+LAYOUT_VIEWER ?= openroad
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/placed.def scripts/layout_picture.tcl
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
+	  $(LAYOUT_VIEWER) -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1; \
+	  test -s $@ || (tail -n 20 $(FLOW_DIR)/picture.log; exit 1)
+
+.PHONY: floorplan place picture check-placed
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/7_detail_place.odb
+picture: $(FLOW_DIR)/layout.png
+
+check-placed: $(FLOW_DIR)/placed.def
+	$(PYTHON) scripts/check_placed.py --settings flow/$(KIT).mk --def $(FLOW_DIR)/placed.def \
+	  --floorplan-def $(FLOW_DIR)/4_scan.def \
+	  --lef $(TECH_LEF) $(SC_LEF)

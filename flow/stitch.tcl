@@ -1,0 +1,178 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage 5_global_place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set twins {}
+foreach pair $::env(SCAN_FLOP_MAP) {
+  lappend twins [lindex [split $pair :] 1]
+}
+
+# Scan flops by clock
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $twins [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set clock [driving_port [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    error "No clock port behind [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $clock [list $inst $x $y]
+}
+
+# Chains per clock in proportion to its flops, at least one each
+set num_chains [llength [get_ports scan_in*]]
+set clocks [lsort -command {apply {{a b} {
+  upvar domains domains
+  expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
+}}} [dict keys $domains]]
+set total 0
+dict for {clock flops} $domains {
+  incr total [llength $flops]
+}
+if {[llength $clocks] > $num_chains} {
+  error "[llength $clocks] clocks for $num_chains scan chains"
+}
+set counts [dict create]
+set assigned 0
+foreach clock $clocks {
+  set share [expr {max(1, int(double([llength [dict get $domains $clock]]) * $num_chains / $total))}]
+  dict set counts $clock $share
+  incr assigned $share
+}
+while {$assigned < $num_chains} {
+  set worst ""
+  set worst_length 0
+  foreach clock $clocks {
+    set length [expr {double([llength [dict get $domains $clock]]) / [dict get $counts $clock]}]
+    if {$length > $worst_length} {
+      set worst $clock
+      set worst_length $length
+    }
+  }
+  dict incr counts $worst
+  incr assigned
+}
+while {$assigned > $num_chains} {
+  set best ""
+  set best_length 1e9
+  foreach clock $clocks {
+    set chains [dict get $counts $clock]
+    if {$chains == 1} {
+      continue
+    }
+    set length [expr {double([llength [dict get $domains $clock]]) / ($chains - 1)}]
+    if {$length < $best_length} {
+      set best $clock
+      set best_length $length
+    }
+  }
+  dict incr counts $best -1
+  incr assigned -1
+}
+
+# Order by location: columns of equal count from left to right, each
+# walked up and down in bands of a few rows
+set site [[lindex [$block getRows] 0] getSite]
+set band [expr {4 * [$site getHeight]}]
+proc snake {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+set chains {}
+foreach clock $clocks {
+  set flops [lsort -integer -index 1 [dict get $domains $clock]]
+  set chain_count [dict get $counts $clock]
+  set size [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+  if {$size > $::env(SCAN_MAX_FLOPS)} {
+    error "Chains on $clock would hold $size flops, over $::env(SCAN_MAX_FLOPS)"
+  }
+  for {set i 0} {$i < $chain_count} {incr i} {
+    set part [lrange $flops [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+    lappend chains [list $clock [snake $part $band]]
+  }
+}
+
+# The scan outputs lose their constant drivers
+proc remove_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+        lappend inputs [$other getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {[llength [$input getITerms]] > 0 && [llength [$input getBTerms]] == 0} {
+        set loads 0
+        foreach other [$input getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == 0} {
+          remove_driver $input
+        }
+      }
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
+lassign [split $::env(SCAN_OUT_BUFFER_PINS) :] buffer_in buffer_out
+set report [open $::env(FLOW_DIR)/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+  lassign $chain clock flops
+  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set previous $scan_in
+  foreach inst $flops {
+    set scan_pin [$inst findITerm $::env(SCAN_IN_PIN)]
+    $scan_pin connect $previous
+    set output [$inst findITerm $::env(SCAN_OUT_PIN)]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${index}_[$inst getId]"]
+      $output connect $previous
+    }
+  }
+  remove_driver $scan_out
+  set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
+  if {$scan_out eq "NULL"} {
+    set scan_out [odb::dbNet_create $block "scan_out_net_$index"]
+    [$block findBTerm "scan_out\[$index\]"] connect $scan_out
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm $buffer_in] connect $previous
+  [$buffer findITerm $buffer_out] connect $scan_out
+  lassign [[lindex $flops end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  puts $report "chain $index clock $clock flops [llength $flops] first [plain_name [lindex $flops 0]] last [plain_name [lindex $flops end]]"
+  puts "Stitch: chain $index on $clock, [llength $flops] flops"
+  incr index
+}
+close $report
+
+global_connect
+save_stage 6_stitch
