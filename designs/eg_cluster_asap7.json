@@ -64,7 +64,9 @@
       "+case=apb +kit=asap7 +pclk_ns=5.0",
       "+case=enable +kit=asap7 +pclk_ns=5.0",
       "+case=reset_single +kit=asap7 +pclk_ns=5.0",
-      "+case=reset_both +kit=asap7 +pclk_ns=5.0"
+      "+case=reset_both +kit=asap7 +pclk_ns=5.0",
+      "+case=datapath +kit=asap7 +pclk_ns=5.0",
+      "+case=scan +kit=asap7 +pclk_ns=5.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -64,7 +64,9 @@
       "+case=apb +kit=ihp +pclk_ns=20.0",
       "+case=enable +kit=ihp +pclk_ns=20.0",
       "+case=reset_single +kit=ihp +pclk_ns=20.0",
-      "+case=reset_both +kit=ihp +pclk_ns=20.0"
+      "+case=reset_both +kit=ihp +pclk_ns=20.0",
+      "+case=datapath +kit=ihp +pclk_ns=20.0",
+      "+case=scan +kit=ihp +pclk_ns=20.0"
     ]
   },
   "spec": "doc/spec.rst",
