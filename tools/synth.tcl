@@ -1,0 +1,61 @@
+# Synthesis with gatesyn at the slow corner, flat, for the flow's scan swap and the equivalence check
+
+set_thread_count $env(SYNTH_THREADS)
+
+# Libraries
+foreach lib $env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+set_dont_use $env(SYNTH_DONT_USE)
+if {$env(SYNTH_LEF) ne ""} {
+    read_lef $env(SYNTH_LEF)
+}
+
+# Every register of the RTL keeps its name and its polarity, so the layout's scan swap and the
+# register-by-register checks against the RTL find it
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Design
+read_rtl -top $env(SYNTH_TOP) -define $env(SYNTH_DEFINE) $env(SYNTH_RTL)
+link_design
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+# The clock gate wrapper's cells stay even where an enable turns out constant
+set_dont_touch [get_cells -hierarchical *.u_icg]
+
+# Each reset synchronizer's scan bypass is built apart from the logic that it feeds. Merged into
+# that logic, the raw reset pin kept arcs that case analysis on scan_mode does not cut, and the
+# timer saw presetn reach pready in functional mode.
+set_dont_touch [get_nets -hierarchical *.in_reset]
+
+synthesize -stages $env(SYNTH_STAGES)
+
+# Netlist and reports
+write_netlist -flat $env(SYNTH_NETLIST)
+report_results > $env(SYNTH_REPORTS)/results.txt
+report_cell_usage > $env(SYNTH_REPORTS)/cells.txt
+report_design_area > $env(SYNTH_REPORTS)/area.txt
+report_checks -path_count 10 -format end > $env(SYNTH_REPORTS)/setup_paths.txt
+report_checks -path_count 10 > $env(SYNTH_REPORTS)/setup_detail.txt
+
+# Summary: cells, registers, clock gates and area
+proc count_masters {patterns} {
+    set count 0
+    foreach pattern $patterns {
+        incr count [llength [get_cells -quiet -filter "ref_name =~ $pattern" *]]
+    }
+    return $count
+}
+set area 0.0
+foreach cell [get_cells *] {
+    set area [expr {$area + [get_property $cell area]}]
+}
+set summary [open $env(SYNTH_REPORTS)/summary.txt w]
+puts $summary [format "%-12s %10d" cells [llength [get_cells *]]]
+puts $summary [format "%-12s %10d" registers [count_masters $env(SYNTH_REGISTERS)]]
+puts $summary [format "%-12s %10d" clock_gates [count_masters $env(SYNTH_CLOCK_GATES)]]
+puts $summary [format "%-12s %10.1f" area_um2 $area]
+puts $summary [format "%-12s %10s" worst_slack [sta::worst_slack -max]]
+close $summary
