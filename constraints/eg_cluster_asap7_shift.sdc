@@ -1,0 +1,6 @@
+# eg_cluster on ASAP7, scan shift mode
+
+set sdc_mode shift
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir asap7.sdc]
+source [file join $sdc_dir eg_cluster.sdc]

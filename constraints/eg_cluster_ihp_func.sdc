@@ -1,0 +1,6 @@
+# eg_cluster on IHP SG13G2, functional mode
+
+set sdc_mode func
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir ihp.sdc]
+source [file join $sdc_dir eg_cluster.sdc]
