@@ -74,8 +74,10 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/asap7.mk",
+    "sdc": [
+      "constraints/eg_cluster_asap7_func.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_region_cycles",

@@ -74,8 +74,10 @@
   "macros": [],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/ihp.mk",
+    "sdc": [
+      "constraints/eg_cluster_ihp_func.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_region_cycles",
