@@ -1,7 +1,7 @@
 # Netlist to detailed placement, one database per stage
 
-FLOW_DIR ?= $(BUILD)/flow
-NETLIST  ?= $(BUILD)/synth/eg_cluster.v
+FLOW_DIR := $(BUILD)/flow
+NETLIST  := $(BUILD)/synth/eg_cluster.v
 SDC_FUNC ?= constraints/$(LEVEL)_func.sdc
 
 # stage settings shared by both kits
