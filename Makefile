@@ -1,6 +1,7 @@
 # eg_cluster build: make KIT=asap7|ihp TARGET
 
 KIT       ?= asap7
+FLOW_HOME ?= /opt/orfs/flow
 LEVEL     := eg_cluster_$(KIT)
 BUILD     := build/$(LEVEL)
 THREADS   ?= 4

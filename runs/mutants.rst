@@ -1,0 +1,46 @@
+===================
+Mutants and answers
+===================
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic, and the bench must catch 26 and 14 of them. The first run with
+the eight original bench runs (NUM_ETA 20, commit bcc4e25) passed the bars but
+left survivors, and each reachable one got a better test (commit 37444e5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor (first draw, ASAP7)
+     - Why no run caught it
+     - Answer
+   * - rtl/eg_cut.sv:49, t_bin 5 read as 4
+     - neighbouring THR entries were often close
+     - THR entries alternate 0 and 4095 by index, so a one-bit index error flips the isolated bit
+   * - rtl/eg_selector.sv:113, bit 10 of E stuck at 0
+     - no window energy between 1024 and 1535 met distinct CAL entries
+     - energies at every bin edge and in 1024 to 1535 in every column, all CAL entries distinct
+   * - rtl/eg_calib.sv:134, carry bit 6 of slot 2 stuck at 0
+     - products rarely set it
+     - products next to a multiple of 256 in every slot
+   * - rtl/eg_reset_sync.sv:20, the scan-mode bypass
+     - every run held scan_mode at 0
+     - a scan run with scan_mode = 1 (flag in the vector header) and resets of both domains
+   * - rtl/eg_cut.sv:117, slot 3 output loading in the first reset cycle
+     - no reset started with four slots busy
+     - six clk resets that start with all four slots busy at stages 11 to 13
+
+After the change no mutant survives at the default draw on either kit. With
+the draws of seeds 1 to 3 three survivors remain, which no input can show:
+
+- rtl/eg_row_pipeline.sv:58, ``running`` without ``clk_in_reset``: in the
+  first reset cycle the row and window stores shift once more, but every valid
+  is cleared a cycle later and four fresh rows refill the stores before a new
+  region can report.
+- rtl/eg_window_sum.sv:33, ``s4_valid`` stuck at 1 or with its qualifier lost
+  (two mutants): ``s4_valid`` only enables the compare store, and an extra
+  shift happens only with no valid row at stage 4, so the store holds the same
+  bits by the time a row reports.
+
+Line and branch coverage of all runs together is 100 % (231 of 231 lines,
+37 of 37 branches) on both kits. The ten runs take 21 s on ASAP7 and 11 s on
+IHP in Verilator, most of it the build.
