@@ -76,3 +76,8 @@ eqcheck: $(EQ_REF_DIR)/ref_noscan.v
 	@$(PYTHON) tools/drop_ports.py --top $(SYNTH_TOP) --port $(EQ_SCAN_OUT) \
 	  -o $(BUILD)/eqcheck/$(EQ_NAME).noscan.v $(EQ_NETLIST)
 	$(call eq_run,$(BUILD)/eqcheck/$(EQ_NAME),$(EQ_REF_DIR)/ref_noscan.v,$(BUILD)/eqcheck/$(EQ_NAME).noscan.v)
+
+# The names that the rest of the project uses
+.PHONY: equiv-synth equiv
+equiv-synth: eqcheck-synth
+equiv: eqcheck
