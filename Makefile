@@ -35,9 +35,9 @@ vectors-check:
 
 # Equivalence of the placed netlist, scan stitched, against the RTL
 
-.PHONY: eqcheck-placed
-eqcheck-placed: place
-	$(MAKE) KIT=$(KIT) THREADS=$(THREADS) eqcheck EQ_NETLIST=$(FLOW_DIR)/placed.v EQ_NAME=placed
+.PHONY: equiv-placed
+equiv-placed: place
+	$(MAKE) KIT=$(KIT) THREADS=$(THREADS) equiv EQ_NETLIST=$(FLOW_DIR)/placed.v EQ_NAME=placed
 
 # Sign-off runs, each in a folder of its own
 

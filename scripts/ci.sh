@@ -38,7 +38,7 @@ flow_kit() {
     local kit=$1
     make KIT="$kit" THREADS="$THREADS" place &&
         make KIT="$kit" THREADS="$THREADS" check-placed &&
-        make KIT="$kit" THREADS="$THREADS" eqcheck-placed
+        make KIT="$kit" THREADS="$THREADS" equiv-placed
 }
 
 # stage 1: model, vectors and the two flows side by side

@@ -63,7 +63,7 @@ placed netlist equal to the RTL and runs the early sign-off on each placed layou
 line `ci: N passed, N failed`.
 
 Other targets take `KIT=asap7` or `KIT=ihp`: `make synth`, `make place`, `make picture`,
-`make check-placed`, `make eqcheck-placed`, `make signoff-function`, `make signoff-early`. Every
+`make check-placed`, `make equiv-placed`, `make signoff-function`, `make signoff-early`. Every
 stage saves a database under `build/eg_cluster_KIT/` and reruns only when the content of its
 inputs changes.
 
