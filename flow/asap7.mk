@@ -81,3 +81,33 @@ SYNTH_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQNx1_ASAP7_75t_L DFFHQNx2* DFFH
 SYNTH_DONT_USE   += AO222x2* OA222x2*
 SDC_FUNC         := constraints/eg_cluster_asap7_func.sdc
 SDC_SHIFT        := constraints/eg_cluster_asap7_shift.sdc
+
+# clock tree; clock wires are estimated on M5, where the tree is routed
+CLOCK_WIRE_LAYER   := M5
+CTS_BUFFERS        := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+CTS_ROOT_BUFFER    := BUFx12_ASAP7_75t_R
+CTS_CLUSTER_SIZE   :=
+CTS_CLUSTER_DIAMETER :=
+CTS_MAX_SKEW       := 20
+CTS_MAX_SLEW       := 50
+CLOCK_MAX_FANOUT   :=
+CLOCK_FANOUT_BUFFER := BUFx4_ASAP7_75t_R
+
+# timing repair after the tree, at both corners
+LIB_FAST           := $(filter-out %_250407.lib.gz,$(LIB_FAST))
+SETUP_MARGIN       := 5
+HOLD_MARGIN        := 5
+PORT_BUFFER        := BUFx2_ASAP7_75t_R
+
+# global route; no antenna rules in this kit
+GRT_LAYER_ADJUSTMENTS :=
+ANTENNA_DIODE      :=
+ANTENNA_MARGIN     := 10
+
+# detailed route and extraction
+RCX_RULES          := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# fill and layout; fill comes after routing, so no decap cells with their metal
+FILL_CELLS         := $(foreach vt,$(ASAP7_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+CELL_GDS           := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH       := $(PLATFORM_DIR)/KLayout/asap7.lyt

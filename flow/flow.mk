@@ -80,3 +80,52 @@ check-placed: $(FLOW_DIR)/placed.def
 	$(PYTHON) scripts/check_placed.py --settings flow/$(KIT).mk --def $(FLOW_DIR)/placed.def \
 	  --floorplan-def $(FLOW_DIR)/4_scan.def \
 	  --lef $(TECH_LEF) $(SC_LEF)
+
+# Clock tree to layout, with settings of their own so that these stages
+# can be tuned without placing again
+ROUTE_VARIABLES := LIB_FAST CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
+  CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_MAX_FANOUT CLOCK_FANOUT_BUFFER \
+  PORT_BUFFER SETUP_MARGIN HOLD_MARGIN GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN \
+  RCX_RULES FILL_CELLS
+export $(ROUTE_VARIABLES)
+
+ROUTE_SETTINGS := $(FLOW_DIR)/route_settings.txt flow/corners.tcl
+
+$(FLOW_DIR)/route_settings.txt: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@printf '%s\n' $(foreach name,$(ROUTE_VARIABLES),'$(name)=$($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(eval $(call flow_stage,8_clock_tree,clock_tree,$(FLOW_DIR)/7_detail_place.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
+$(eval $(call flow_stage,9_repair,repair,$(FLOW_DIR)/8_clock_tree.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
+$(eval $(call flow_stage,10_global_route,global_route,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
+$(eval $(call flow_stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_route.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
+$(eval $(call flow_stage,12_eco,eco,$(FLOW_DIR)/11_detail_route.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
+$(eval $(call flow_stage,13_finish,finish,$(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/placed.def $(ROUTE_SETTINGS) $(FLOW_SDC)))
+
+# The finishing stage also writes these
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/13_finish.odb
+	@test -s $@ || (echo "flow: $@ is missing; remove $< to redo the stage"; exit 1)
+
+# Cells' layout merged under the routed DEF
+PYTHON_EXE ?= python3
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py
+	@echo "flow: final.gds"
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $< --lef $(TECH_LEF) $(SC_LEF) --gds $(CELL_GDS) --tech $(KLAYOUT_TECH) \
+	  --out $@ > $(FLOW_DIR)/gds_merge.log 2>&1 || (tail -n 20 $(FLOW_DIR)/gds_merge.log; rm -f $@; exit 1)
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
+	  $(LAYOUT_VIEWER) -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1; \
+	  test -s $@ || (tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1)
+
+.PHONY: clock_tree repair global_route route eco final final-picture
+clock_tree: $(FLOW_DIR)/8_clock_tree.odb
+repair: $(FLOW_DIR)/9_repair.odb
+global_route: $(FLOW_DIR)/10_global_route.odb
+route: $(FLOW_DIR)/11_detail_route.odb
+eco: $(FLOW_DIR)/12_eco.odb
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds
+final-picture: $(FLOW_DIR)/final.png

@@ -72,3 +72,32 @@ SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 SYNTH_DONT_USE   := sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
 SDC_FUNC         := constraints/eg_cluster_ihp_func.sdc
 SDC_SHIFT        := constraints/eg_cluster_ihp_shift.sdc
+
+# clock tree; the fanout limit of 8 holds on every clock net, the gates' outputs too
+CLOCK_WIRE_LAYER   :=
+CTS_BUFFERS        := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER    := sg13g2_buf_16
+CTS_CLUSTER_SIZE   := 8
+CTS_CLUSTER_DIAMETER :=
+CTS_MAX_SKEW       := 0.15
+CTS_MAX_SLEW       := 0.3
+CLOCK_MAX_FANOUT   := 8
+CLOCK_FANOUT_BUFFER := sg13g2_buf_4
+
+# timing repair after the tree, at both corners
+SETUP_MARGIN       := 0.05
+HOLD_MARGIN        := 0.06
+PORT_BUFFER        := sg13g2_buf_2
+
+# global route; Metal2 is held back most, since crowding it slows detailed routing
+GRT_LAYER_ADJUSTMENTS := Metal2:0.65 Metal3:0.2 Metal4:0.15 Metal5:0.15
+ANTENNA_DIODE      := sg13g2_antennanp
+ANTENNA_MARGIN     := 10
+
+# detailed route and extraction
+RCX_RULES          := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# fill and layout; plain fill cells only, since decap cells break M1.b
+FILL_CELLS         := sg13g2_fill_1 sg13g2_fill_2
+CELL_GDS           := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+KLAYOUT_TECH       := $(PLATFORM_DIR)/sg13g2.lyt

@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] corners.tcl]
+load_corners_stage 8_clock_tree
+
+set report $::env(FLOW_DIR)/9_repair.rpt
+file delete $report
+estimate_parasitics -placement
+propagate_clocks
+
+# Every port that switches meets a buffer alone; inputs under case
+# analysis are left out by buffer_ports and get theirs one by one
+set block [ord::get_db_block]
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk pclk} || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $::env(PORT_BUFFER)} {
+      set bare 1
+    }
+  }
+  if {$bare && [llength [$net getITerms]] > 0} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+      -buffer_name port_buffer -net_name port_net
+    incr added
+  }
+}
+puts "Repair: $added ports buffered one by one"
+
+# Sizing for hold would turn port buffers into delay cells
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getName] ni {clk pclk} && [$bterm getSigType] ni {POWER GROUND}} {
+    foreach iterm [$net getITerms] {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+detailed_placement
+
+# Slew, load and fanout, then setup and hold at both corners
+if {$::env(MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage $report
+
+save_stage 9_repair
