@@ -7,137 +7,184 @@ through it: single towers and plateaus row by row, pin and area counts against
 the floorplan, the port budgets across the boundary, the clock and power plans,
 and the resets and crossings. Every fault below was shown with its failing
 case. Two later findings, D1 and D2, changed the architecture and were reviewed
-the same way. No target was eased for any of them.
+the same way. Row T1 records the clock-ratio condition on which the table
+write rule rests. No target was eased for any of them.
 
-The bench runs named below are workload (sustained traffic), random (random
-towers and traffic), edges (directed cases at module and region edges), apb
-(register and protocol cases), enable (enable and disable in mid-traffic) and
-resets (each reset alone and both, at minimum length, from a random start
-state). Layout items are covered by the sign-off check or flow run named.
+The bench runs named below are those of the design files of both levels, and
+each plays the same scenario on both kits:
 
-+------+----------------------------------+----------+-------------------------+-------------------+
-| Item | Failing case                     | Severity | Fix, or reason for none | Covered by        |
-+======+==================================+==========+=========================+===================+
-| R1   | A single tower of 40 at row 10,  | serious  | Each window gets a      | edges (single     |
-|      | core tower 7, with rows back to  |          | saturation bit at stage | towers and        |
-|      | back. When the energy and ring   |          | 4, and stage 5 copies   | plateaus back to  |
-|      | of W(10, 9) were formed, the     |          | W(r) in the one cycle   | back and with a   |
-|      | window store had already moved   |          | in which it is always   | gap in each       |
-|      | on, so the block reported energy |          | the older window row.   | position), random |
-|      | 0 and ring 40 instead of 40 and  |          |                         |                   |
-|      | 0, and with a gap after the row  |          |                         |                   |
-|      | the same case came out right.    |          |                         |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R2   | scan_en was held by case         | serious  | In the shift mode       | sign-off timing,  |
-|      | analysis in both modes, 0 in     |          | scan_en is left free    | shift mode at     |
-|      | func and 1 in shift, so its net  |          | with an input delay and | both corners,     |
-|      | to every scan-enable and         |          | timed at the shift      | with paths from   |
-|      | clock-gate test pin was timed in |          | clock. scan_mode stays  | scan_en           |
-|      | no mode.                         |          | held at 1.              |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R3   | The comparator sharing was       | minor    | Each pair is compared   | edges (a single   |
-|      | stated backwards, with           |          | once as earlier >       | tower at each     |
-|      | greater-or-equal on the earlier  |          | later. The earlier      | corner of a       |
-|      | window. Every single-tower       |          | window uses the result  | module and of a   |
-|      | cluster moved by one row and one |          | and the later one its   | region)           |
-|      | column, and at a module edge to  |          | complement.             |                   |
-|      | the other module.                |          |                         |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R4   | The selector's count stage had   | minor    | Stage 7 carries them    | edges and random  |
-|      | no copy of each column's flag,   |          | beside the count,       | (the cases of     |
-|      | energy, ring and saturation bit, |          | inside each slice.      | R1), slice report |
-|      | and the stage before it is       |          |                         |                   |
-|      | overwritten when rows come back  |          |                         |                   |
-|      | to back.                         |          |                         |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R5   | A clk reset of minimum length on | minor    | None in the logic. The  | resets            |
-|      | ASAP7 keeps active low for five  |          | specification no longer | (STATUS.active is |
-|      | or six clk cycles, about one     |          | promises it and says    | checked for a     |
-|      | pclk period, which pclk can      |          | that STATUS.active      | long clk reset    |
-|      | miss, so STATUS.active need not  |          | follows active two pclk | only)             |
-|      | show it.                         |          | cycles late.            |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R6   | Both resets together at minimum  | minor    | The clk reset clears    | resets (both at   |
-|      | length. The enable synchronizer  |          | the enable              | minimum length    |
-|      | was not cleared by the clk       |          | synchronizer.           | from a random     |
-|      | reset, so stale stages carried   |          |                         | start state,      |
-|      | CTRL.enable = 1 past the pclk    |          |                         | tower_first in    |
-|      | reset and raised active for a    |          |                         | each of the first |
-|      | cycle after release.             |          |                         | cycles after      |
-|      |                                  |          |                         | release)          |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R7   | The capture registers of the     | minor    | Stages 9 and 12 are     | sign-off crossing |
-|      | table outputs were enabled by    |          | enabled by slot valid   | check with the    |
-|      | slot valid alone, so the table   |          | and active, so the      | table crossing as |
-|      | crossing could only be declared  |          | crossing is qualified   | qualified, enable |
-|      | static, without a qualifier.     |          | by the enable           |                   |
-|      |                                  |          | synchronizer.           |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R8   | At NUM_ETA 20 the clk domain's   | minor    | The chain count and the | scan shift        |
-|      | flops no longer fit in 8 chains  |          | scan port width follow  | simulation        |
-|      | of 600.                          |          | the final flop count.   | through every     |
-|      |                                  |          |                         | chain, CI scan    |
-|      |                                  |          |                         | settings check    |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R9   | The halo port has no valid. If   | minor    | None in the block.      | no test, a stated |
-|      | one instance sees a link gap     |          | Every instance must see | requirement on    |
-|      | that its neighbours do not,      |          | the same tower_valid    | the system        |
-|      | their edge windows shift by a    |          | and tower_first in the  |                   |
-|      | row.                             |          | same cycle, a system    |                   |
-|      |                                  |          | requirement stated in   |                   |
-|      |                                  |          | the interface and       |                   |
-|      |                                  |          | integration documents.  |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R10  | The table placement was stated   | minor    | The tables sit in the   | placed timing at  |
-|      | two ways, and the table read     |          | centre of the lower     | the slow corner   |
-|      | stages had little slack on RVT   |          | band with two lanes on  | (flow through     |
-|      | at ASAP7 SS.                     |          | each side, and the      | global placement, |
-|      |                                  |          | calibration index is    | sign-off timing)  |
-|      |                                  |          | registered one stage    |                   |
-|      |                                  |          | earlier, so the read    |                   |
-|      |                                  |          | has a stage of its own. |                   |
-|      |                                  |          | The spare cycle goes to |                   |
-|      |                                  |          | a read stage that does  |                   |
-|      |                                  |          | not close.              |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R11  | A 12 x 10 multiply in one stage  | minor    | Stage 10 holds the      | placed timing,    |
-|      | takes about 925 ps on RVT at     |          | product with the        | SLVT share in     |
-|      | ASAP7 SS, which leaves no room   |          | rounding constant in    | sign-off          |
-|      | in a 1 ns stage.                 |          | carry-save form and     |                   |
-|      |                                  |          | stage 11 does the final |                   |
-|      |                                  |          | add and saturation, so  |                   |
-|      |                                  |          | no SLVT is needed       |                   |
-|      |                                  |          | there.                  |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| R12  | IHP allows a clock net to drive  | minor    | Two gates per entry, 5  | sign-off          |
-|      | at most 8 pins, and one gate per |          | and 5 bits for CAL and  | electrical check  |
-|      | table entry drives 10 or 12      |          | 6 and 6 for THR.        | on IHP (fanout)   |
-|      | flops.                           |          |                         |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| D1   | The plan asserted each reset     | serious  | Both edges of each      | resets            |
-|      | asynchronously into synchronous  |          | reset pass the two-flop |                   |
-|      | logic. presetn falling just      |          | synchronizer, so        |                   |
-|      | before the pclk edge that ends   |          | assertion is            |                   |
-|      | an acknowledged write could      |          | synchronous too. Every  |                   |
-|      | clear CTRL and the response      |          | clear is derived from   |                   |
-|      | state before the write, so a     |          | its output, pready      |                   |
-|      | write the master saw             |          | comes from it, and a    |                   |
-|      | acknowledged was lost. In clk    |          | write takes effect at   |                   |
-|      | the asynchronous clear reached   |          | the end of its access   |                   |
-|      | the valids at different times,   |          | phase only when         |                   |
-|      | so some cleared before an edge   |          | acknowledged.           |                   |
-|      | and others after it, and part of |          |                         |                   |
-|      | a row could leave.               |          |                         |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
-| D2   | The halo alignment assumed an    | serious  | A second core delay     | random (halo      |
-|      | unregistered exchange between    |          | stage makes the core    | towers arrive two |
-|      | modules. The 65 % output and 65  |          | row wait two cycles,    | cycles after      |
-|      | % input budgets add to 130 % of  |          | and the latency becomes | their row), the   |
-|      | a period, so the exchange needs  |          | 13 against the limit of | interface         |
-|      | one register, and the            |          | 14. The exchange        | statement of the  |
-|      | neighbour's halo towers arrive a |          | register is stated as   | exchange register |
-|      | cycle later than the core row    |          | an interface            |                   |
-|      | expected them. Every edge window |          | requirement.            |                   |
-|      | then mixed towers of two rows.   |          |                         |                   |
-+------+----------------------------------+----------+-------------------------+-------------------+
++------------------+---------------------------------------------------------+
+| Run              | Contents                                                |
++==================+=========================================================+
+| workload         | 64 realistic regions back to back                       |
++------------------+---------------------------------------------------------+
+| regions_random   | dense, saturated, sparse and plateau regions, rows with |
+|                  | more than four maxima, random tower_valid gaps          |
++------------------+---------------------------------------------------------+
+| regions_directed | single towers with a gap before each row in turn,       |
+|                  | plateaus, single towers near every corner of the module |
+|                  | and of the region, showers in and beside the halo       |
++------------------+---------------------------------------------------------+
+| region_edges     | tower_first early, late, on idle cycles and on          |
+|                  | consecutive rows                                        |
++------------------+---------------------------------------------------------+
+| apb              | register and protocol cases, refused table writes,      |
+|                  | access phases left over across a pclk reset             |
++------------------+---------------------------------------------------------+
+| enable           | enable and disable at and inside region edges, a short  |
+|                  | enable pulse                                            |
++------------------+---------------------------------------------------------+
+| reset_single     | each reset alone in mid-traffic, a pclk reset during a  |
+|                  | write                                                   |
++------------------+---------------------------------------------------------+
+| reset_both       | both resets at minimum length, together and skewed      |
++------------------+---------------------------------------------------------+
+| datapath         | chosen energies, rings and tables at every bin edge     |
++------------------+---------------------------------------------------------+
+| scan             | scan_mode = 1 with short resets of both domains         |
++------------------+---------------------------------------------------------+
 
+Every run starts with both resets low and writes every table entry before it
+enables the block. The full contents are in the document Testbench vectors,
+section Cases. Layout items are covered by the flow run or sign-off check
+named.
+
++------+----------------------------------+----------+-------------------------+-------------------------+
+| Item | Failing case                     | Severity | Fix, or reason for none | Covered by              |
++======+==================================+==========+=========================+=========================+
+| R1   | A single tower of 40 at row 10,  | serious  | Each window gets a      | regions_directed        |
+|      | core tower 7, with rows back to  |          | saturation bit at stage | (single towers with a   |
+|      | back. When the energy and ring   |          | 4, and stage 5 copies   | gap before each row in  |
+|      | of W(10, 9) were formed, the     |          | W(r) in the one cycle   | turn), regions_random   |
+|      | window store had already moved   |          | in which it is always   | (random gaps), workload |
+|      | on, so the block reported energy |          | the older window row.   | (back to back)          |
+|      | 0 and ring 40 instead of 40 and  |          |                         |                         |
+|      | 0. With a gap after the row the  |          |                         |                         |
+|      | same case came out right.        |          |                         |                         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R2   | scan_en was held by case         | serious  | In the shift mode       | sign-off timing in the  |
+|      | analysis in both modes, 0 in     |          | scan_en is left free    | shift mode at both      |
+|      | func and 1 in shift, so its net  |          | with an input delay and | corners, not run yet    |
+|      | to every scan-enable and clock-  |          | timed at the shift      |                         |
+|      | gate test pin was timed in no    |          | clock. scan_mode stays  |                         |
+|      | mode.                            |          | held at 1.              |                         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R3   | The comparator sharing was       | minor    | Each pair is compared   | regions_directed        |
+|      | stated backwards, with greater-  |          | once as earlier >       | (single towers at every |
+|      | or-equal on the earlier window.  |          | later. The earlier      | position near each      |
+|      | Every single-tower cluster moved |          | window uses the result  | corner of the module    |
+|      | by one row and one column, and   |          | and the later one its   | and of the region,      |
+|      | at a module edge to the other    |          | complement.             | plateaus),              |
+|      | module.                          |          |                         | regions_random          |
+|      |                                  |          |                         | (plateaus)              |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R4   | The selector's count stage had   | minor    | Stage 7 carries them    | the runs of R1          |
+|      | no copy of each column's flag,   |          | beside the count.       |                         |
+|      | energy, ring and saturation bit, |          |                         |                         |
+|      | and the stage before it is       |          |                         |                         |
+|      | overwritten when rows come back  |          |                         |                         |
+|      | to back.                         |          |                         |                         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R5   | A clk reset of minimum length on | minor    | None in the logic. The  | reset_single (a long    |
+|      | ASAP7 keeps active low for five  |          | specification no longer | clk reset, and          |
+|      | or six clk cycles, about one     |          | promises it and says    | STATUS.active read in   |
+|      | pclk period, which pclk can      |          | that STATUS.active      | every pclk cycle around |
+|      | miss, so STATUS.active need not  |          | follows active two pclk | short ones, compared    |
+|      | show it.                         |          | cycles late.            | with the model)         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R6   | Both resets together at minimum  | minor    | The clk reset clears    | reset_both (both at     |
+|      | length. The enable synchronizer  |          | both stages of the      | minimum length,         |
+|      | was not cleared by the clk       |          | enable synchronizer.    | together and skewed,    |
+|      | reset, so stale stages carried   |          |                         | after random traffic,   |
+|      | CTRL.enable = 1 past the pclk    |          |                         | and resets in each      |
+|      | reset and raised active for a    |          |                         | cycle of the enable     |
+|      | cycle after release.             |          |                         | transfer into clk)      |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R7   | The capture registers of the     | minor    | Stages 9 and 12 are     | apb (table writes       |
+|      | table outputs were enabled by    |          | enabled by slot valid   | refused while enabled   |
+|      | slot valid alone, so the table   |          | and active, so the      | or while STATUS.active  |
+|      | crossing could only be declared  |          | crossing is qualified   | is 1), enable; the      |
+|      | static, without a qualifier.     |          | by the enable           | sign-off crossing check |
+|      |                                  |          | synchronizer.           | is not run yet          |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R8   | At NUM_ETA 20 the clk domain's   | minor    | The chain count and the | the placed-design check |
+|      | flops no longer fit in 8 chains  |          | scan port width follow  | on both kits (every     |
+|      | of 600.                          |          | the flop count.         | chain within 600 flops, |
+|      |                                  |          | SCAN_CHAINS is 11.      | on one clock, ending at |
+|      |                                  |          |                         | its scan_out); no shift |
+|      |                                  |          |                         | simulation yet          |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R9   | The halo port has no valid. If   | minor    | None in the block.      | no test, a stated       |
+|      | one instance sees a link gap     |          | Every instance must see | requirement on the      |
+|      | that its neighbours do not,      |          | the same tower_valid    | system                  |
+|      | their edge windows shift by a    |          | and tower_first in the  |                         |
+|      | row.                             |          | same cycle, a system    |                         |
+|      |                                  |          | requirement stated in   |                         |
+|      |                                  |          | the interface and       |                         |
+|      |                                  |          | integration documents.  |                         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R10  | The table placement was stated   | minor    | The calibration index   | placed timing at the    |
+|      | two ways, and the table read     |          | is registered one stage | slow corner (setup met  |
+|      | stages had little slack on RVT   |          | earlier, so the read    | on both kits, run       |
+|      | at ASAP7 SS.                     |          | has a stage of its own. | record Placement on     |
+|      |                                  |          | The tables and lanes    | both kits, NUM_ETA 20)  |
+|      |                                  |          | have no region and are  |                         |
+|      |                                  |          | placed by the placer,   |                         |
+|      |                                  |          | which follows the pins. |                         |
+|      |                                  |          | The spare cycle is kept |                         |
+|      |                                  |          | for a read stage that   |                         |
+|      |                                  |          | does not close.         |                         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R11  | A 12 x 10 multiply in one stage  | minor    | Stage 10 holds the      | placed timing (same run |
+|      | takes about 925 ps on RVT at     |          | product with the        | record), no SLVT cells  |
+|      | ASAP7 SS, which leaves no room   |          | rounding constant in    | on ASAP7                |
+|      | in a 1 ns stage.                 |          | carry-save form and     |                         |
+|      |                                  |          | stage 11 does the final |                         |
+|      |                                  |          | add and saturation, so  |                         |
+|      |                                  |          | no SLVT is needed       |                         |
+|      |                                  |          | there.                  |                         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| R12  | IHP allows a clock net to drive  | minor    | Two gates per entry, 5  | sign-off electrical     |
+|      | at most 8 pins, and one gate per |          | and 5 bits for CAL and  | check on IHP after the  |
+|      | table entry drives 10 or 12      |          | 6 and 6 for THR.        | clock tree, not run yet |
+|      | flops.                           |          |                         |                         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| D1   | Each reset was asserted          | serious  | Both edges of each      | reset_single,           |
+|      | asynchronously. A pclk reset     |          | reset pass the two-flop | reset_both, scan        |
+|      | just before the edge that ends   |          | synchronizer, and every | (scan_mode = 1, resets  |
+|      | an acknowledged write could      |          | clear, the table write  | of one to four cycles)  |
+|      | clear the response state first   |          | gating and pready come  |                         |
+|      | and lose the write, and a clk    |          | from its output. In     |                         |
+|      | reset could clear the pipeline   |          | scan mode a mux         |                         |
+|      | valids at different edges and    |          | bypasses it.            |                         |
+|      | let part of a row leave.         |          |                         |                         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| D2   | The halo alignment assumed an    | serious  | A core delay register   | regions_random and      |
+|      | unregistered exchange between    |          | makes the core row wait | regions_directed, whose |
+|      | modules, but the 65 % output and |          | two cycles for its halo | halo inputs carry the   |
+|      | 65 % input budgets add to 130 %  |          | towers, and the latency | towers of the row two   |
+|      | of a period. With the one        |          | becomes 13 against the  | cycles earlier and      |
+|      | register that the exchange       |          | limit of 14. The        | change every cycle,     |
+|      | needs, the neighbour's halo      |          | exchange register is an | with dense regions and  |
+|      | towers arrive a cycle later than |          | interface requirement.  | showers in the halo     |
+|      | the core row expected, and every |          |                         |                         |
+|      | edge window mixed towers of two  |          |                         |                         |
+|      | rows.                            |          |                         |                         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+| T1   | The table write rule holds only  | conditio | None in the logic. The  | apb and enable at the   |
+|      | while clk runs at least twice as | n        | ratio is a stated       | kits' own ratios only;  |
+|      | fast as pclk. With a slower clk, |          | requirement (interface  | no run varies the ratio |
+|      | active could still be 1, or rise |          | document, section Clock |                         |
+|      | late after a short enable pulse, |          | ratio). The kits run    |                         |
+|      | when a table write is accepted.  |          | clk 5 and 3.3 times as  |                         |
+|      |                                  |          | fast as pclk.           |                         |
++------+----------------------------------+----------+-------------------------+-------------------------+
+
+Not run yet
+===========
+
+The flow has reached detailed placement on both kits at NUM_ETA 20 (run
+record Placement on both kits, NUM_ETA 20). The clock tree, routing,
+extraction and the full sign-off have not run, so the items above that name
+sign-off timing, the crossing check or the electrical check are still open,
+and the placed timing has ideal clocks.

@@ -2,10 +2,11 @@
 eg_cluster integration notes
 =============================
 
-eg_cluster processes one eta strip of NUM_ETA towers. The Level-1 trigger ASIC
-places eight instances side by side, each on its own 16-tower strip, and the
-space-borne ASIC places one. The ports and registers are specified in the
-eg_cluster interface document. These notes list what the chip must provide.
+eg_cluster processes one eta strip of NUM_ETA towers, which is 20 on both kits.
+The Level-1 trigger ASIC places eight instances side by side, each on its own
+strip, and the space-borne ASIC places one. Eight instances cover 160 towers in
+eta. The ports and registers are specified in the eg_cluster interface
+document. These notes list what the chip must provide.
 
 Halo exchange
 =============
@@ -65,8 +66,9 @@ Scan
 ====
 
 The scan ports are scan_en, scan_mode, scan_in and scan_out, with SCAN_CHAINS
-chains (10 at NUM_ETA 16, 8 on clk and 2 on pclk). Each chain uses one clock,
-and the final netlist shows which scan_in and scan_out pair belongs to which.
+chains (11, 9 on clk and 2 on pclk, at most 574 flops each). Each chain uses one
+clock, and the placed netlist shows which scan_in and scan_out pair belongs to
+which.
 In functional use scan_en and scan_mode must be 0. In shift, scan_mode is 1,
 scan_en is 1 and both clocks run at the shift clock (10 ns on ASAP7, 40 ns on
 IHP). scan_mode bypasses both reset synchronizers, so the tester drives rst_n
@@ -81,13 +83,18 @@ IHP TopMetal2 is left free for the chip, which can cross the straps and join
 them along their length. The static IR-drop limit of the block (3 % per rail on
 ASAP7, 2 % on IHP) is measured from its top straps. The block is signed off
 flat, so it uses the whole limit, and the chip's own drop to the straps comes
-on top of it.
+on top of it. The flow's vectorless estimate (specification, section IR-drop
+estimate) is below the limit on both kits, but the sign-off IR check has not run
+yet.
 
 Hand-off views
 ==============
 
-Make builds the views for each kit (levels eg_cluster_asap7 and
-eg_cluster_ihp) from a clean checkout. The slice report goes with them.
+The views below are handed off for each kit (levels eg_cluster_asap7 and
+eg_cluster_ihp). So far the flow reaches detailed placement, with the die,
+pins, power grid and scan chains of the specification, section Floorplan. The
+clock tree, routing, extraction and the full sign-off have not run, so none of
+the views is final yet.
 
 +---------+----------------------------------------------------------------+
 | View    | Contents                                                       |

@@ -9,7 +9,7 @@ tables and control registers sit behind an APB slave on pclk. The function that
 turns towers into candidates (windows, maxima, ring sums, bins and
 calibration) is given in the eg_cluster specification, sections Function and
 Bins and indices. This document gives everything else that is seen at the ports
-and registers. Widths are for NUM_ETA = 16 where a number is given.
+and registers. NUM_ETA is 20 on both kits, and the numbers below are for it.
 
 Cycle t is the period of a clock that ends with its rising edge t. A register
 that samples its inputs in cycle t shows them in cycle t + 1. A value "in cycle
@@ -35,7 +35,7 @@ Ports
 |                      |     |              |       | synchronized inside  |
 +----------------------+-----+--------------+-------+----------------------+
 | tower_data           | in  | 10 x NUM_ETA | clk   | bits [10c+9:10c] are |
-|                      |     |              |       | core tower c         |
+|                      |     | (200)        |       | core tower c         |
 +----------------------+-----+--------------+-------+----------------------+
 | tower_valid          | in  | 1            | clk   | the cycle carries a  |
 |                      |     |              |       | row                  |
@@ -88,11 +88,11 @@ Ports
 |                      |     |              |       | bypasses both reset  |
 |                      |     |              |       | synchronizers        |
 +----------------------+-----+--------------+-------+----------------------+
-| scan_in              | in  | SCAN_CHAINS  |       | chain inputs, 10 at  |
-|                      |     |              |       | NUM_ETA 16           |
+| scan_in              | in  | SCAN_CHAINS  |       | chain inputs         |
+|                      |     | (11)         |       |                      |
 +----------------------+-----+--------------+-------+----------------------+
 | scan_out             | out | SCAN_CHAINS  |       | chain outputs, tied  |
-|                      |     |              |       | to 0 in the RTL and  |
+|                      |     | (11)         |       | to 0 in the RTL and  |
 |                      |     |              |       | driven by the chains |
 |                      |     |              |       | once the flow has    |
 |                      |     |              |       | stitched them        |
@@ -200,7 +200,7 @@ APB requires, the master follows every setup phase with an access phase.
 
 For example, a read of CONFIG with its setup phase in cycle s has psel = 1 and
 penable = 0 in cycle s, psel = penable = 1 in cycle s + 1, and in cycle s + 1
-pready = 1, pslverr = 0 and prdata = NUM_ETA. prdata is 0 again in cycle s + 2
+pready = 1, pslverr = 0 and prdata = 20 (NUM_ETA). prdata is 0 again in cycle s + 2
 unless that cycle is the access phase of the next transfer.
 
 Register map
@@ -215,7 +215,7 @@ Register map
 | 0x004      | STATUS         | read-only  | bit 0 active, the pclk copy   |
 |            |                |            | of the clk domain's active    |
 +------------+----------------+------------+-------------------------------+
-| 0x008      | CONFIG         | read-only  | NUM_ETA                       |
+| 0x008      | CONFIG         | read-only  | NUM_ETA, 20                   |
 +------------+----------------+------------+-------------------------------+
 | 0x100 + 4i | CAL[i], i < 64 | read-write | bits [9:0], calibration       |
 |            |                |            | factor                        |

@@ -15,11 +15,12 @@ The ports, the registers and every outcome seen at them are specified in the
 eg_cluster interface document.
 
 NUM_ETA is a parameter of the package eg_cluster_pkg, and every width that
-depends on it follows it. It is 16 for now. After the first synthesis one value
-between 12 and 20 is chosen for both kits, the one that brings the placed cell
-counts nearest their targets of 46,000 on ASAP7 and 33,000 on IHP. The run
-record in runs/ that makes the choice gives the cell counts behind it. All
-figures below are for NUM_ETA = 16.
+depends on it follows it. It is 20 on both kits. Any value from 12 to 20 is
+allowed, and 20 brings the placed cell counts nearest their targets of 46,000
+on ASAP7 and 33,000 on IHP, although both stay below them (23,491 and 29,513
+placed). The run record First synthesis and the NUM_ETA choice, section Choice
+of NUM_ETA, gives the counts behind the choice. Every figure below is for
+NUM_ETA = 20.
 
 Function
 ========
@@ -123,9 +124,10 @@ zero elsewhere. The four windows that contain it all sum to 40. W(9, 8) loses to
 its later neighbour W(9, 9), W(9, 9) to W(10, 8), and W(10, 8) to W(10, 9), so
 W(10, 9) is the only candidate, with E = 40, c = 7 and phi = 8. Its 4x4 square
 covers rows 9 to 12 and columns 8 to 11, and the tower lies inside the window,
-so the ring sum is 0. The calibration index is {7, 1} = 29 (E is between 32 and
-127). With CAL[29] = 300, C = (40 x 300 + 128) >> 8 = 47, which gives t_bin 2,
-eta_region 1 and threshold index 10. Any THR[10] gives an isolated candidate,
+so the ring sum is 0. eta_bin is floor(16 x 7 / 20) = 5 and e_bin is 1 (E is
+between 32 and 127), so the calibration index is {5, 1} = 21. With CAL[21] =
+300, C = (40 x 300 + 128) >> 8 = 47, which gives t_bin 2. eta_region is
+floor(4 x 7 / 20) = 1, so the threshold index is {1, 2} = 10. Any THR[10] gives an isolated candidate,
 because the ring is 0. Row 12 completes the square, so if row 0 is on
 tower_data in cycle t0 and the rows come back to back, the candidate leaves in
 slot 0 in cycle t0 + 25 as the word 0x50702F.
@@ -148,8 +150,18 @@ Bins and indices
 |                   |                           | floor(log2 C) - 3)       |
 +-------------------+---------------------------+--------------------------+
 
-At NUM_ETA 16 eta_bin is c itself and eta_region is c / 4. A saturated window
-has C = 4095, so it uses t_bin 7 whatever its E and F.
+At NUM_ETA 20 the sixteen eta bins cover twenty columns, so four bins serve
+two columns each:
+
++------------+---+---+---+---+---+---+---+---+---+---+----+----+----+----+----+----+----+----+----+----+
+| c          | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 | 16 | 17 | 18 | 19 |
++============+===+===+===+===+===+===+===+===+===+===+====+====+====+====+====+====+====+====+====+====+
+| eta_bin    | 0 | 0 | 1 | 2 | 3 | 4 | 4 | 5 | 6 | 7 | 8  | 8  | 9  | 10 | 11 | 12 | 12 | 13 | 14 | 15 |
++------------+---+---+---+---+---+---+---+---+---+---+----+----+----+----+----+----+----+----+----+----+
+| eta_region | 0 | 0 | 0 | 0 | 0 | 1 | 1 | 1 | 1 | 1 | 2  | 2  | 2  | 2  | 2  | 3  | 3  | 3  | 3  | 3  |
++------------+---+---+---+---+---+---+---+---+---+---+----+----+----+----+----+----+----+----+----+----+
+
+A saturated window has C = 4095, so it uses t_bin 7 whatever its E and F.
 
 Selection
 ---------
@@ -268,9 +280,9 @@ valid row, so by stage 6 it has moved on when rows come back to back. Stage 5
 therefore copies W(r) with its saturation bit in the one cycle in which W(r) is
 always the older window row, and stage 6 forms E and the ring from that copy.
 Second, stage 7 carries each column's flag, E, ring and saturation bit beside
-its count, because stage 6 is overwritten by the next row. Stages 1 to 7 are
-per-column registers in generate blocks named g_col[k], and the floorplan keeps
-them in their slice.
+its count, because stage 6 is overwritten by the next row. The per-column
+registers of stages 1 to 6 sit in generate blocks named g_col[k], and the
+floorplan keeps them in their slice.
 
 The row store plays the part of the small line buffers that let a
 two-dimensional filter run on a raster-scan stream without a frame buffer (An
@@ -284,8 +296,8 @@ Tables and APB
 The calibration table (64 x 10) and the threshold table (32 x 12) are flip-flops
 in the pclk domain. Each has four combinational read ports into the clk domain,
 one per slot, and one read port for APB. Stage 8 registers the calibration
-index, so stage 9 is the 64:1 read alone, and the tables sit between the four
-lanes that read them. Stage 12 forms t_bin from C and reads the threshold.
+index, so stage 9 is the 64:1 read alone. Stage 12 forms t_bin from C and
+reads the threshold.
 
 APB writes the tables only while the block is disabled. A write to a table is
 refused unless both CTRL.enable and STATUS.active are 0, and the stage 9 and 12
@@ -298,14 +310,18 @@ Clocks
 ======
 
 +-------+--------+---------+---------------------------------------+
-| Clock | ASAP7  | IHP     | Registers (estimate)                  |
+| Clock | ASAP7  | IHP     | Flops at synthesis                    |
 +=======+========+=========+=======================================+
-| clk   | 1.0 ns | 6.0 ns  | datapath and control, about 4,600     |
+| clk   | 1.0 ns | 6.0 ns  | datapath and control, 5,167           |
 +-------+--------+---------+---------------------------------------+
-| pclk  | 5.0 ns | 20.0 ns | APB, CTRL and the tables, about 1,100 |
+| pclk  | 5.0 ns | 20.0 ns | APB, CTRL and the tables, 1,074       |
 +-------+--------+---------+---------------------------------------+
 
-The two clocks are asynchronous. Setup is signed off at ASAP7 SS, 0.63 V, 100 C
+The synthesis summary gives 6,241 flops and 283 clock gates on both kits. Each
+domain has four synchronizer flops, and the rest are on the scan chains (see
+Scan below).
+
+The two clocks are asynchronous. Setup is timed at ASAP7 SS, 0.63 V, 100 C
 and at IHP slow, 1.08 V, 125 C, and hold at the fast corners. The uncertainty is
 30 ps setup and 10 ps hold on ASAP7 and 180 ps and 50 ps on IHP, with 5 % OCV
 at every corner. clk must be at least twice as fast as pclk for the table write
@@ -476,8 +492,9 @@ Clock-domain crossings
 +------------------------------+------+------+-----------------------------+
 
 Every crossing keeps a delay bound, set_max_delay with -ignore_clock_latency,
-and has its hold check removed. The synchronizer inputs are bounded at one
-period of the capturing clock. The table paths are bounded at one clk period.
+and has its hold check removed. Each reset pin is bounded at one period of its
+own clock, and every register path between the clocks, in either direction, at
+one clk period.
 A table entry changes only at an accepted write, which comes at least two pclk
 periods after CTRL.enable fell, and the stage 9 and 12 registers capture only
 while active is 1. The enable synchronizer brings active to 0 before the write
@@ -499,11 +516,12 @@ Every flop is a mux-D scan flop except the eight synchronizer stages, which
 stay plain flops on no chain. A chain therefore never ends on a synchronizer's
 first stage, where the scan output would load a node that may be metastable.
 The flow stitches the chains by placement, one clock to a chain, with at most
-600 flops in a chain. At NUM_ETA 16 that gives 8 chains on clk (about 575
-flops each) and 2 on pclk (about 550 each), so SCAN_CHAINS is 10. The scan
-ports are declared in the RTL, scan_out is tied to 0 there and scan_in is
-unread. The chain count, and with it the width of scan_in and scan_out, follows
-the final flop count.
+600 flops in a chain. At NUM_ETA 20 the clk domain has 5,163 scan flops and the
+pclk domain 1,070, which need 9 and 2 chains, so SCAN_CHAINS is 11. The placed
+netlists of both kits have eight chains of 574 flops and one of 571 on clk and
+two of 535 on pclk. The scan ports are declared in the RTL, scan_out is tied to
+0 there and scan_in is unread. The chain count, and with it the width of
+scan_in and scan_out, follows the flop count.
 
 scan_en drives the scan-enable pin of every flop and the test enable of every
 clock gate. scan_mode bypasses both reset synchronizers with a mux in
@@ -517,10 +535,11 @@ Clock gates are instantiated through the wrapper eg_clock_gate, which selects
 the kit cell by define (ICGx1_ASAP7_75t_R on ASAP7, sg13g2_slgcp_1 on IHP).
 The following registers are gated:
 
-* per column, the row store on a valid row at stage 2, the window store at
-  stage 3 and the compare store at stage 4
-* per slot, the stage 8 to 13 registers on slot valid and active
-* per table entry, the entry on its write
+* per column, the row store (stage 3), the window store (stage 4) and the
+  compare store (stage 5), each on a valid row, 67 gates
+* per slot, the registers of each of stages 8 to 13 on slot valid and active,
+  24 gates
+* per table entry, the entry on its write, 192 gates
 
 The remaining registers, among them the tower input register, the core delay
 register and every valid bit, load every cycle. IHP allows no clock net to
@@ -528,7 +547,8 @@ drive more than 8 pins. A table entry of 10 or 12 bits is just over that limit,
 so it gets two gates (5 and 5 bits for CAL, 6 and 6 for THR), which keeps the
 table branches one level shallower than a buffer below a single gate would. The
 larger gated groups, such as the 40 flops of a row store, get a buffer level
-from the tree builder below their gate. The tables alone take 192 gates.
+from the tree builder below their gate. The synthesized netlist has the 283
+gates listed above.
 
 Floorplan
 =========
@@ -537,98 +557,115 @@ Outline
 -------
 
 The outline is a 2:1 rectangle, wide side horizontal, at 58 % starting
-utilization on both kits. The core area is the cell area after the scan swap
-divided by 0.58, its height is the square root of half that area, rounded to
-whole rows, and its width follows. The flow adds a margin of four rows (ASAP7)
-or two rows (IHP) around the core. The estimate below assumes a mean cell area
-for the cells that are not flops. It is re-derived from the real cell area at
-the first synthesis, and the floorplan script computes the outline from the
-netlist in the same way.
+utilization on both kits. The floorplan step takes the cell area of the
+synthesized netlist, adds the growth of the scan swap (every flop but the
+synchronizer stages becomes its scan twin), and divides by 0.58 to get the core
+area. It then picks the die height that keeps the die at 2:1 around that core
+with a margin of 1.08 um (four rows) on ASAP7 and 7.56 um (two rows) on IHP,
+rounds the core to whole rows and sites, and centres it. The figures are those
+that the floorplan step printed at NUM_ETA 20.
 
-+------------------------+------------------------+------------------------+
-| Outline estimate       | ASAP7                  | IHP                    |
-+========================+========================+========================+
-| placed cells           | 46,000                 | 33,000                 |
-+------------------------+------------------------+------------------------+
-| flops, at the scan     | 5,700 x 0.365 um2 =    | 5,700 x 64 um2 =       |
-| flop area              | 2,080 um2              | 364,800 um2            |
-+------------------------+------------------------+------------------------+
-| other cells, at an     | 40,300 x 0.10 um2 =    | 27,300 x 10.5 um2 =    |
-| assumed mean area      | 4,030 um2              | 286,650 um2            |
-+------------------------+------------------------+------------------------+
-| cell area              | 6,110 um2              | 651,450 um2            |
-+------------------------+------------------------+------------------------+
-| core area at 58 %      | 10,530 um2             | 1,123,190 um2          |
-+------------------------+------------------------+------------------------+
-| core height            | 72.6 um (269 rows of   | 748.4 um (198 rows of  |
-|                        | 0.27 um)               | 3.78 um)               |
-+------------------------+------------------------+------------------------+
-| core width             | 145 um                 | 1,501 um               |
-+------------------------+------------------------+------------------------+
++-----------------------------+--------------------------+--------------------------+
+| Outline                     | ASAP7                    | IHP                      |
++=============================+==========================+==========================+
+| netlist cell area           | 3,538.6 um2              | 514,177.4 um2            |
++-----------------------------+--------------------------+--------------------------+
+| growth of the scan swap     | 454.4 um2                | 90,473.2 um2             |
++-----------------------------+--------------------------+--------------------------+
+| core area, sum / 0.58       | 6,884.5 um2              | 1,042,501 um2            |
++-----------------------------+--------------------------+--------------------------+
+| core height                 | 215 rows of 0.27 um =    | 190 rows of 3.78 um =    |
+|                             | 58.05 um                 | 718.20 um                |
++-----------------------------+--------------------------+--------------------------+
+| core width                  | 2,196 sites of 0.054 um  | 3,024 sites of 0.48 um = |
+|                             | = 118.58 um              | 1,451.52 um              |
++-----------------------------+--------------------------+--------------------------+
+| die                         | 120.42 x 60.21 um        | 1,466.88 x 733.32 um     |
++-----------------------------+--------------------------+--------------------------+
+| utilization, placed         | 59.2 %                   | 59.8 %                   |
++-----------------------------+--------------------------+--------------------------+
 
-So the outline is about 145 x 72 um on ASAP7 and about 1,500 x 750 um on IHP
-(estimates).
+The side margins on IHP are rounded to whole sites, which makes the die 0.24 um
+wider than twice its height. Placement adds cells (23,491 placed against
+22,397 synthesized on ASAP7, 29,513 against 26,602 on IHP), so the placed
+utilization is a little above 58 % (run record Placement on both kits, NUM_ETA
+20).
 
-Bands
------
+Slices
+------
 
-The data flow runs from top to bottom, and the core is divided into three
-bands.
+The data flow runs from top to bottom. The upper 55 % of the core holds one
+slice column for each of the 24 extended eta columns, so the slice width is the
+core width divided by 24: 4.94 um on ASAP7 and 60.48 um on IHP.
 
-* The upper band, the top 55 % of the core, holds one slice column for each
-  extended eta column. A slice holds its tower input register, the core delay
-  register, rows 0 to 3, the window sums, compare bits, column and 4x4 sums, the
-  maximum flag and the stage 7 registers of its column. The floorplan script
-  finds these registers by their g_col[k] names and places each in its slice
-  region, and the slice report checks every one. Column 0 has no registers,
-  because its tower is never read.
-* The selector band, the next 15 %, holds stage 8 across the full width.
-* The lower band, the bottom 30 %, holds the tables in its centre (30 % of the
-  width) and two calibration and cut lanes on each side (slots 0 and 1 on the
-  left, 2 and 3 on the right), above the candidate pins. The APB logic sits at
-  the bottom right beside its pins.
+The slice step finds the per-column registers of stages 1 to 6 by their g_col[k]
+names and gives each column a region, a strip of the full band height in the
+middle of the column. A strip is as wide as the column's registers need at 80 %
+density, rounded to whole registers a row, and at most 60 % of the column. The
+placer keeps a region closed to every cell outside its group, so the strip
+holds only the registers, and the adders and comparators of the slice go to the
+rest of the column beside it.
 
-Slices and tower pins
----------------------
++-------------------+-----------+------------------+------------------+
+| Columns           | Registers | Strip, ASAP7     | Strip, IHP       |
++===================+===========+==================+==================+
+| 1 (low halo)      | 79        | 1.46 um          | 17.76 um         |
++-------------------+-----------+------------------+------------------+
+| 2 to 21 (core)    | 161 each  | 2.81 um          | 34.56 um         |
++-------------------+-----------+------------------+------------------+
+| 22 (high halo)    | 77        | 1.46 um          | 17.76 um         |
++-------------------+-----------+------------------+------------------+
+| 23 (high halo)    | 52        | 1.46 um          | 17.76 um         |
++-------------------+-----------+------------------+------------------+
 
-The slice pitch is the core width divided by NUM_ETA + 4, which is 7.25 um on
-ASAP7 and 75 um on IHP. The ten pins of core tower c sit on the top edge over
-the slice of column c + 2, spread at a tenth of the slice width. That is 0.725
-um on ASAP7, about 15 tracks of M5 (48 nm pitch), and 7.5 um on IHP, about 15
-tracks of Metal2 (0.48 um pitch), so the pins never crowd their slice.
-tower_valid and tower_first sit over the slice of column 1.
+Column 0 has no registers, because its tower is never read. The stage 7
+registers of the selector are declared outside its g_col blocks, so the slice
+step does not find them and the placer places them like the rest of the
+selector.
+
+The flow sets no region for the selector, the tables, the four calibration and
+cut lanes or the APB slave. A band-wide region would have been closed to the
+slice logic and the buffers around it and left them no room, so these units
+are placed by the placer, which follows the pins: the lanes are drawn towards
+the candidate pins at the bottom centre and the APB slave and the tables
+towards the APB pins at the bottom right.
 
 Pins
 ----
 
+The ten pins of core tower c sit on the top edge over the slice of column c + 2,
+one tenth of the slice width apart. That is 0.49 um on ASAP7, about 10 tracks
+of M5 (0.048 um), and 6.05 um on IHP, about 14 tracks of Metal2 (0.42 um), so
+the pins never crowd their slice. tower_valid and tower_first sit over the
+slice of column 1.
+
 +--------+-----------------------------+------+----------------------------+
 | Edge   | Ports                       | Pins | Placement                  |
 +========+=============================+======+============================+
-| top    | tower_data, tower_valid,    | 162  | over their slices, in eta  |
+| top    | tower_data, tower_valid,    | 202  | over their slices, in eta  |
 |        | tower_first                 |      | order                      |
 +--------+-----------------------------+------+----------------------------+
-| left   | halo_lo_in, halo_lo_out     | 40   | upper quarter of the edge, |
-|        |                             |      | inputs and outputs         |
+| left   | halo_lo_in, halo_lo_out     | 40   | upper quarter of the core  |
+|        |                             |      | height, inputs and outputs |
 |        |                             |      | interleaved                |
 +--------+-----------------------------+------+----------------------------+
-| right  | halo_hi_in, halo_hi_out     | 40   | upper quarter of the edge, |
-|        |                             |      | inputs and outputs         |
-|        |                             |      | interleaved                |
+| right  | halo_hi_in, halo_hi_out     | 40   | the same                   |
 +--------+-----------------------------+------+----------------------------+
-| bottom | rst_n, scan_en, scan_mode,  | 23   | left fifth of the edge     |
+| bottom | rst_n, scan_en, scan_mode,  | 25   | left fifth of the core     |
 |        | scan_in, scan_out           |      |                            |
 +--------+-----------------------------+------+----------------------------+
 | bottom | cand_valid, cand_data, clk  | 97   | centre, slots 0 and 1 left |
 |        |                             |      | of clk and slots 2 and 3   |
 |        |                             |      | right of it                |
 +--------+-----------------------------+------+----------------------------+
-| bottom | pclk, presetn and the APB   | 81   | right quarter of the edge  |
+| bottom | pclk, presetn and the APB   | 81   | right quarter of the core  |
 |        | ports                       |      |                            |
 +--------+-----------------------------+------+----------------------------+
 
 Pins on the top and bottom edges use M5 on ASAP7 and Metal2 on IHP, and pins on
-the side edges M4 and Metal3. The densest row is the APB group on ASAP7, 81
-pins over 36 um, or about 9 M5 tracks a pin.
+the side edges M4 and Metal3. The densest rows are on ASAP7, the APB group (81
+pins over 29.6 um) and the halo pins (0.36 um apart), both at about 7.6 tracks
+a pin.
 
 Port budgets
 ------------
@@ -677,28 +714,29 @@ between the pin and its register, less uncertainty and OCV.
 
 The halo output is the tight one. halo_lo_out comes from the tower input
 registers of core towers 0 and 1, which sit in the slices of columns 2 and 3,
-at most four slice widths (29 um on ASAP7, 300 um on IHP) from the left edge,
-and the same holds on the right. On ASAP7 the 350 ps lose 30 ps of
-uncertainty, about 30 ps for the port register's clock arriving later than the
-mean and about 10 ps of OCV, which leaves about 280 ps. We estimate the path at
-about 200 ps (clock to output, an output buffer, 30 um of M4 into the 10 fF
-load). On IHP, after 180 ps of uncertainty and about 160 ps of clock offset and
-OCV, about 1.76 ns is left for an estimated 0.9 ns. Both are estimates until
-placement. In the slices of columns 2 and 3 (and NUM_ETA and NUM_ETA + 1) the
-tower input registers must therefore sit at the top of the band, near the upper
-end of the side edge, so that the pull of the halo pins does not move them out
-of their slice.
+at most four slice widths (20 um on ASAP7, 242 um on IHP) from the left edge,
+and the same holds on the right for columns 20 and 21. On ASAP7 the 350 ps
+lose 30 ps of uncertainty, which leaves 320 ps for the path from the clock pin
+of the register to the output pin. At detailed placement with ideal clocks the
+worst halo output path took 159 ps of those 320 ps on ASAP7 and 0.77 ns of 1.92
+ns on IHP. The slice strips run the full height of the band, so the placer is
+free to move these registers up towards the halo pins. The real clock arrival
+at the port registers is known only after the clock tree.
 
 Clock trees
 -----------
 
-clk enters at the bottom centre between the candidate pins. Its tree serves the
-slice columns and the lanes, with the port registers balanced to their mean
-arrival. pclk enters beside the APB pins and has its own small tree in the
-lower band for the APB logic and the tables.
+clk enters at the bottom centre between the candidate pins and pclk beside the
+APB pins. The trees are not built yet. The plan is one clk tree for the slice
+columns and the lanes, with the port registers balanced to their mean arrival,
+and a small pclk tree for the APB slave and the tables.
 
 Power grid
 ==========
+
+The grid is set in the flow's kit settings (flow/asap7.mk and flow/ihp.mk).
+The rails sit every row, VDD and VSS in turn, and the lower straps lie along the
+rails, each on a rail of its own net.
 
 +---------------+-----------------------------+----------------------------+
 | Kit           | ASAP7                       | IHP                        |
@@ -706,13 +744,18 @@ Power grid
 | rails         | M1 and M2 followpins, 0.018 | Metal1 followpins, 0.44 um |
 |               | um                          |                            |
 +---------------+-----------------------------+----------------------------+
-| straps        | M8 (horizontal) and M9      | Metal5 (horizontal), 2.0   |
-|               | (vertical), 1.6 um, pitch   | um, and TopMetal1          |
-|               | 24 um                       | (vertical), 2.2 um, pitch  |
-|               |                             | 75.6 um                    |
+| top straps    | M9, vertical, 1.6 um, a VDD | TopMetal1, vertical, 2.2   |
+|               | and a VSS strap every 8.1   | um, a VDD and a VSS strap  |
+|               | um                          | every 75.6 um              |
 +---------------+-----------------------------+----------------------------+
-| vias          | stacks from M2 to M9, two   | stacks from Metal1 to      |
-|               | cuts wide                   | TopMetal1                  |
+| lower straps  | M8, horizontal, 0.288 um,   | Metal5, horizontal, 2.0    |
+|               | each net every 24.3 um, VDD | um, each net every 75.6 um |
+|               | and VSS 12.15 um apart      |                            |
++---------------+-----------------------------+----------------------------+
+| vias          | M1 to M2 along the rails,   | stacks from Metal1 to      |
+|               | stacks from M2 to M9 at     | TopMetal1, and Metal5 to   |
+|               | most two cuts wide, M8 to   | TopMetal1                  |
+|               | M9                          |                            |
 +---------------+-----------------------------+----------------------------+
 | supply pins   | the M9 straps               | the TopMetal1 straps       |
 +---------------+-----------------------------+----------------------------+
@@ -720,55 +763,37 @@ Power grid
 |               |                             | TopMetal2 left to the chip |
 +---------------+-----------------------------+----------------------------+
 
+The M8 straps are narrow because they must clear the rails of the other net
+and the stacks that rise from them. The stacks keep their pads narrow on the
+layers in between for the same reason.
+
 The supply nets are VDD and VSS. The static IR-drop limit is 3 % per rail on
-ASAP7 (21 mV of the 0.7 V nominal supply) and 2 % on IHP (24 mV of 1.2 V). In a
-hierarchy the limit is shared between the levels, since their drops add. This
-block is signed off flat, as one level, so it has the whole limit.
+ASAP7 and 2 % on IHP. In a hierarchy the limit is shared between the levels,
+since their drops add. This block is signed off flat, as one level, so it has
+the whole limit.
 
 IR-drop estimate
 ----------------
 
-We take the power at the typical corner from the clock and the logic. On ASAP7
-the clock switches about 4.4 pF (4,600 clock pins of 0.48 fF and as much again
-in tree and wire), 2.2 mW at 0.7 V and 1 GHz, and the logic about 9 pF (41,000
-cells, 1.5 fF each at an activity of 0.15), 4.5 mW. We plan with 10 mW to cover
-leakage and glitches, which is 14 mA or 1.36e-6 A per um2 of core. On IHP the
-same count, with clock pins of 2.9 fF and 6 fF per logic cell at 1.2 V and
-166 MHz, gives about 12 mW, and we plan with 15 mW, or 1.1e-8 A per um2.
+The flow checks the strap pitch after detailed placement with a vectorless
+static analysis. It takes the power at the slow-corner supply (0.63 V and
+1.08 V) with a uniform input activity of 20 %, and quotes the worst drop as a
+share of that supply.
 
-For ASAP7 we assume that each M9 strap is fed only at its two ends, at the top
-and bottom edges, where the chip's M9 joins it. A rail segment between two via
-stacks is fed from both ends, and a strap carries the current of its share of
-the core.
++-------+------------------+------------------+---------+
+| Kit   | VDD              | VSS              | Limit   |
++=======+==================+==================+=========+
+| ASAP7 | 13.9 mV, 2.21 %  | 13.7 mV, 2.17 %  | 3 %     |
++-------+------------------+------------------+---------+
+| IHP   | 12.9 mV, 1.19 %  | 10.7 mV, 0.99 %  | 2 %     |
++-------+------------------+------------------+---------+
 
-+------------------------+----------------------------------+--------------+
-| Part (ASAP7, estimate) | Arithmetic                       | Drop         |
-+========================+==================================+==============+
-| rail                   | 0.73 uA/um x 28 ohm/um x (24     | 1.5 mV       |
-|                        | um)^2 / 8                        |              |
-+------------------------+----------------------------------+--------------+
-| via stack              | 17.5 uA x 40 ohm                 | 0.7 mV       |
-+------------------------+----------------------------------+--------------+
-| M9 strap               | 2.35 mA x 18 ohm / 8             | 5.3 mV       |
-+------------------------+----------------------------------+--------------+
-| total                  |                                  | 7.5 mV of 21 |
-+------------------------+----------------------------------+--------------+
+The analysis puts the power at 20.6 mW on ASAP7 and 93.3 mW on IHP. On ASAP7
+the resistance of the thin rails sets the M9 pitch, and 8.1 um is 30 rows. On
+IHP the drop leaves room at 75.6 um (20 rows). The chip may
+join the TopMetal1 straps from TopMetal2 along their length, which only lowers
+the drop.
 
-The rail current is the current density times the 0.54 um of core that each
-VDD rail serves, and its resistance is that of M1 and M2 in parallel at 0.018 um
-(70 and 46 ohm/um). A two-cut stack from M2 to M9 has about 40 ohm. An M9 strap
-of 1.6 um at about 0.4 ohm per square has 18 ohm over the 72 um height and
-serves a 24 um wide strip. The drop grows with the square of the pitch in the
-rails and in proportion to it in the straps, and it would reach the limit at a
-pitch of about 54 um. The 24 um pitch keeps it near a third of the limit and
-puts a strap pair every three or four slices.
-
-On IHP the same arithmetic gives well under 1 mV. A Metal1 rail of 0.44 um
-(0.31 ohm/um) between TopMetal1 straps 75.6 um apart drops about 20 uV, and a
-TopMetal1 strap (7 ohm over 750 um) carrying 0.6 mA drops about 0.6 mV. The IR
-drop does not set the pitch here. We keep 75.6 um, which is 20 rows and about
-one slice, so that every slice has a strap pair over it. The Metal5 straps take
-Metal5 signal tracks, so they are no denser than the TopMetal1 straps. The chip
-joins the TopMetal1 straps from TopMetal2 along their length, which only
-lowers the drop. These figures are estimates, and the sign-off IR check with
-the real sources decides.
+These figures are estimates. The activity is assumed, not taken from the
+workload, and the clock tree and the routed wires are not in yet. The sign-off
+IR check with the workload's activity decides.

@@ -48,5 +48,5 @@ IHP at about 90 % of its 33,000. The function was neither padded nor cut to
 reach a size.
 
 At NUM_ETA 20 the clk domain has about 5,200 scan flops and the pclk domain
-1,070, so the block has 9 chains on clk and 2 on pclk, at most 579 flops each,
+1,070, so the block has 9 chains on clk and 2 on pclk, at most 574 flops each,
 and SCAN_CHAINS is 11.

@@ -39,7 +39,7 @@ from netlist to detailed placement.
      - -8.7 ps
      - +0.20 ns
    * - scan chains
-     - 9 on clk (579 flops), 2 on pclk (535)
+     - 9 on clk (574 flops, one of 571), 2 on pclk (535)
      - the same
    * - LVT share of placed cells
      - 2,750 of 23,491 (no SLVT)

@@ -1,9 +1,13 @@
 include = "signoff/eg_cluster_ihp.limits.toml"
 design = "designs/eg_cluster_ihp.json"
 
+[vars]
+layout = "build/eg_cluster_ihp/flow"
+
 [files]
 synth = "build/eg_cluster_ihp/synth/eg_cluster.v"
-def = "build/eg_cluster_ihp/flow/placed.def"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -59,3 +63,8 @@ what = "unread_input"
 names = ["halo_lo_in[0]", "halo_lo_in[1]", "halo_lo_in[2]", "halo_lo_in[3]", "halo_lo_in[4]",
          "halo_lo_in[5]", "halo_lo_in[6]", "halo_lo_in[7]", "halo_lo_in[8]", "halo_lo_in[9]"]
 reason = "column 0, the outer low-eta halo tower, belongs to no owned window; the port keeps two towers each way so that every module sends the same edge towers"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register is wider than 12 bits, and the register map defines the upper write-data bits as ignored"

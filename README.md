@@ -31,7 +31,7 @@ the row says otherwise.
 | static IR drop, 3 % and 2 % per rail | not measured by sign-off yet | not measured | |
 | bit slices | slice regions placed; slice report not written yet | the same | |
 | DRC and LVS | not run | not run | |
-| scan chains of at most 600 flops | 11 chains, at most 579 | the same | placement |
+| scan chains of at most 600 flops | 11 chains, at most 574 flops | the same | placement |
 | mutants, coverage | pass, 100 % lines and branches | pass, 100 % | mutants |
 
 ## Layout of the repository
