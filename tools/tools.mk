@@ -98,3 +98,7 @@ sim:
 	status=$$?; tail -n 5 $(SIM_DIR)/$(SIM_CASE).log; echo "sim: exit $$status"; exit $$status
 
 include tools/eqcheck.mk
+
+# Simulation of a netlist with the kit's cell models, from unknown state; the netlist checks
+# fill in the file list, the top and the seed
+SIM_NETLIST ?= poppy sim -nospecify --threads $(THREADS) -f {files} --top {top} --seed {seed}
