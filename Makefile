@@ -57,3 +57,6 @@ signoff-early: place
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
+
+# Project checks of what sign-off does not measure
+include scripts/checks.mk
