@@ -2,8 +2,11 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-proc read_constraints {} {
-  tee -variable messages [list read_sdc $::env(SDC_FUNC)]
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FUNC)
+  }
+  tee -variable messages [list read_sdc $sdc]
   set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing).*$} $messages]
   if {[llength $unmatched] > 0} {
     error "Constraints that match nothing:\n[join $unmatched \n]"
