@@ -28,13 +28,7 @@ reason = "the scan flops are swapped in and the chains stitched by placement, af
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset pin enters only the first stage of its two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan mode bypasses the reset synchronizers, and the tester holds both resets while it shifts"
+reason = "each reset pin enters only the first stage of its two-flop synchronizer; in shift mode the tester holds both resets high, so no reset path is live there"
 
 # enable handshake
 [[crossing]]
