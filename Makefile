@@ -52,6 +52,30 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j $(THREADS) \
 	  --out build/signoff/$(LEVEL).early
 
+# Whole sign-off: every level from the committed files to GDS, the project's checks and the
+# sign-off command, one level at a time. It runs every step and fails at the end if one failed.
+
+.PHONY: signoff signoff-level
+signoff:
+	@status=0; \
+	for kit in asap7 ihp; do \
+	  $(MAKE) KIT=$$kit THREADS=$(THREADS) signoff-level || status=1; \
+	done; \
+	exit $$status
+
+signoff-level:
+	@status=0; \
+	$(MAKE) KIT=$(KIT) THREADS=$(THREADS) final final-picture power-sources || status=1; \
+	$(MAKE) KIT=$(KIT) THREADS=$(THREADS) CHECK_STAGE=final checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL) || status=1; \
+	exit $$status
+
+# Supply feed points on the final layout's top straps, for sign-off's IR check
+.PHONY: power-sources
+power-sources: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/final.def --layer $(PDN_PIN_LAYER) \
+	  --pitch $(POWER_FEED_PITCH) --out signoff/$(LEVEL).power.toml
+
 # Landing checks, both kits
 
 .PHONY: ci

@@ -43,7 +43,11 @@ PDN_RAILS         := M1:0.018 M2:0.018
 PDN_STRAPS        := M9:1.6:8.1:4
 PDN_RAIL_CONNECTS := M1:M2 M2:M9:0.114:2
 PDN_MESH_STRAPS   := M8:0.288:24.3:12.15:VDD M8:0.288:24.3:24.3:VSS
-PDN_MESH_CONNECTS := M8:M9:0.114
+# Each M8 strap lies on a rail whose M2 to M9 stack lands a row of V8 cuts
+# on its centre line at every M9 crossing. The M8 to M9 arrays take a row
+# pitch of 0.2 um, so that their two rows stand 0.06 um clear of that row
+# (V8 spacing 0.057 um); at 0.114 they stood 0.017 um from it.
+PDN_MESH_CONNECTS := M8:M9:0.114,0.2
 # M8 and M9 have no resistance in the platform; these are the extraction rules' values
 PDN_LAYER_RC      := M8:8.4e-3 M9:8.9e-3
 SUPPLY_VOLTAGE    := 0.63
@@ -99,7 +103,10 @@ SETUP_MARGIN       := 5
 HOLD_MARGIN        := 5
 PORT_BUFFER        := BUFx2_ASAP7_75t_R
 
-# global route; no antenna rules in this kit
+# global route; no antenna rules in this kit. Signal wires start on M2:
+# a router patch on M1 over a cell pin widens the metal above the cell's
+# own V0, which breaks V0.M1.AUX.3, and the pins are reached from M2
+ROUTE_MIN_LAYER    := M2
 GRT_LAYER_ADJUSTMENTS :=
 ANTENNA_DIODE      :=
 ANTENNA_MARGIN     := 10
@@ -111,3 +118,6 @@ RCX_RULES          := $(PLATFORM_DIR)/rcx_patterns.rules
 FILL_CELLS         := $(foreach vt,$(ASAP7_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 CELL_GDS           := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# supply feed points for sign-off: the chip's grid meets the M9 straps along lines 20 um apart
+POWER_FEED_PITCH   := 20

@@ -28,7 +28,7 @@ proc load_corners_stage {previous} {
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   }
   set_dont_use $::env(DONT_USE_CELLS)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
 # The port budgets count from the mean arrival of the tree, which the

@@ -5,7 +5,7 @@ set report $::env(FLOW_DIR)/11_detail_route.rpt
 file delete $report
 
 detailed_route -output_drc $::env(FLOW_DIR)/11_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1
 set antennas [check_antennas -report_file $::env(FLOW_DIR)/11_antennas.rpt]
 tee -file $report -append -quiet [list puts "Antenna violations after detailed routing: $antennas"]

@@ -43,7 +43,7 @@ if {$setup_misses || $hold_misses || $limits > 0} {
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(FLOW_DIR)/12_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
   tee -file $report -append -quiet [list puts "\nECO round: setup $setup_misses, hold $hold_misses, limits $limits"]
 } else {

@@ -20,7 +20,7 @@ foreach entry $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 
 # Overflow stops the stage, so detailed routing starts only from a clean route
-tee -variable messages {global_route -congestion_report_file $::env(FLOW_DIR)/congestion.rpt -verbose}
+tee -variable messages [list global_route -congestion_report_file $::env(FLOW_DIR)/congestion.rpt -verbose]
 report_overflow $report $messages first
 estimate_parasitics -global_routing
 propagate_clocks
@@ -34,7 +34,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
-tee -variable messages {global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion.rpt}
+tee -variable messages [list global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion.rpt]
 report_overflow $report $messages repaired
 
 # Diodes on the routes; detailed routing then cures what bridges can

@@ -14,12 +14,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Each connect is LOWER:UPPER[:CUT_PITCH[:MAX_COLUMNS]]; a cut pitch of X,Y
+# sets the two directions apart
 proc add_connects {grid connects} {
   foreach connect $connects {
     lassign [split $connect :] lower upper cut_pitch max_columns
     set options {}
     if {$cut_pitch ne ""} {
-      lappend options -cut_pitch $cut_pitch
+      lappend options -cut_pitch [split $cut_pitch ,]
     }
     if {$max_columns ne ""} {
       lappend options -max_columns $max_columns

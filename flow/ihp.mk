@@ -37,7 +37,10 @@ PDN_PIN_LAYER     := TopMetal1
 PDN_RAILS         := Metal1:0.44
 PDN_STRAPS        := TopMetal1:2.2:75.6:13.6
 PDN_RAIL_CONNECTS := Metal1:TopMetal1
-PDN_MESH_STRAPS   := Metal5:2.0:75.6:18.9:VDD Metal5:2.0:75.6:60.48:VSS
+# The Metal5 straps stay under 1.4 um, since each rail's stack lands a
+# single Via4 cut in the strap above its rail, and from 1.4 um Metal5 asks
+# for two cuts.
+PDN_MESH_STRAPS   := Metal5:1.3:75.6:18.9:VDD Metal5:1.3:75.6:60.48:VSS
 PDN_MESH_CONNECTS := Metal5:TopMetal1
 PDN_LAYER_RC      :=
 SUPPLY_VOLTAGE    := 1.08
@@ -90,6 +93,7 @@ HOLD_MARGIN        := 0.06
 PORT_BUFFER        := sg13g2_buf_2
 
 # global route; Metal2 is held back most, since crowding it slows detailed routing
+ROUTE_MIN_LAYER    := Metal1
 GRT_LAYER_ADJUSTMENTS := Metal2:0.65 Metal3:0.2 Metal4:0.15 Metal5:0.15
 ANTENNA_DIODE      := sg13g2_antennanp
 ANTENNA_MARGIN     := 10
@@ -101,3 +105,6 @@ RCX_RULES          := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 FILL_CELLS         := sg13g2_fill_1 sg13g2_fill_2
 CELL_GDS           := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 KLAYOUT_TECH       := $(PLATFORM_DIR)/sg13g2.lyt
+
+# supply feed points for sign-off: a chip grid on every other TopMetal2 strap pair, 151.2 um apart
+POWER_FEED_PITCH   := 151.2

@@ -1,4 +1,4 @@
-include = "signoff/eg_cluster_asap7.limits.toml"
+include = ["signoff/eg_cluster_asap7.limits.toml", "signoff/eg_cluster_asap7.power.toml"]
 design = "designs/eg_cluster_asap7.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = "signoff/eg_cluster_ihp.limits.toml"
+include = ["signoff/eg_cluster_ihp.limits.toml", "signoff/eg_cluster_ihp.power.toml"]
 design = "designs/eg_cluster_ihp.json"
 
 [vars]
