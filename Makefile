@@ -54,6 +54,7 @@ signoff-early: place
 
 # Whole sign-off: every level from the committed files to GDS, the project's checks and the
 # sign-off command, one level at a time. It runs every step and fails at the end if one failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 
 .PHONY: signoff signoff-level
 signoff:
@@ -67,7 +68,7 @@ signoff-level:
 	@status=0; \
 	$(MAKE) KIT=$(KIT) THREADS=$(THREADS) final final-picture power-sources || status=1; \
 	$(MAKE) KIT=$(KIT) THREADS=$(THREADS) CHECK_STAGE=final checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(LEVEL) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
 	exit $$status
 
 # Supply feed points on the final layout's top straps, for sign-off's IR check
