@@ -4,7 +4,8 @@ Runs
 
 Every run that decided something has a record in this folder. The table
 gives the stage each run reached and its main figures. Setup and hold are at
-the slow corner with ideal clocks until a clock tree exists, in ns. Cells are
+the slow corner with ideal clocks until a clock tree exists, and sign-off's
+worst over every corner after it, in ns. Hold is the worst over the corners. Cells are
 placed cells without taps and fill, area is the cell area.
 
 .. list-table::
@@ -87,6 +88,28 @@ placed cells without taps and fill, area is the cell area.
      - +0.20
      - 
      - 
+   * - signoff
+     - 421cb6d
+     - eg_cluster_asap7
+     - GDS, SIGNOFF PASS
+     - 26,363
+     - 4,391
+     - +0.039
+     - 0
+     - +0.006 (fast)
+     - 0
+     - 0
+   * - signoff
+     - 421cb6d
+     - eg_cluster_ihp
+     - GDS, SIGNOFF PASS
+     - 31,569
+     - 659,068
+     - +0.448
+     - 0
+     - +0.042 (fast)
+     - 5 tracks at global route
+     - 0
 
 Records
 =======
@@ -96,3 +119,6 @@ Records
 - placement.rst: placed timing on both kits at NUM_ETA 20, and why no RTL
   change was needed for long paths.
 - mutants.rst: mutant survivors and the tests that answered them.
+- signoff.rst: the first whole sign-off runs, their failures and fixes, and
+  the run from a clean checkout that signed off both levels.
+- rtl-freeze.rst: the RTL freeze and the function checks at that point.

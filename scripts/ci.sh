@@ -48,10 +48,10 @@ wait
 (run_check flow_asap7 flow_kit asap7) &
 (run_check flow_ihp flow_kit ihp) &
 (run_check function_asap7 signoff_verdict "$LOGS/function_asap7.out" run signoff/eg_cluster_asap7.toml \
-    --only lock,design,bench,mutants -j 4 --out "$LOGS/signoff_function_asap7") &
+    --only lock,design,bench,coverage,mutants -j 4 --out "$LOGS/signoff_function_asap7") &
 wait
 (run_check function_ihp signoff_verdict "$LOGS/function_ihp.out" run signoff/eg_cluster_ihp.toml \
-    --only lock,design,bench,mutants -j 4 --out "$LOGS/signoff_function_ihp") &
+    --only lock,design,bench,coverage,mutants -j 4 --out "$LOGS/signoff_function_ihp") &
 (run_check early_asap7 signoff_verdict "$LOGS/early_asap7.out" run signoff/eg_cluster_asap7.toml \
     --early build/eg_cluster_asap7/flow/placed.def -j 4 --out "$LOGS/signoff_early_asap7") &
 (run_check early_ihp signoff_verdict "$LOGS/early_ihp.out" run signoff/eg_cluster_ihp.toml \

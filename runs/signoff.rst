@@ -1,0 +1,147 @@
+=============================
+Whole sign-off on both levels
+=============================
+
+We ran the whole sign-off twice. The first runs found what was left to fix
+in the layout and the configuration; the second was ``make signoff`` from a
+clean checkout, which rebuilds both levels from the committed files to GDS,
+runs the project's checks and then the sign-off command.
+
+First runs
+==========
+
+The first ASAP7 run read a layout routed before the grid fix (commit
+583cdfc's flow); the first IHP run read a layout with the IHP grid fix
+already in. IHP passed every check but ``record``, for which no
+runs/signoff.csv existed yet. ASAP7 failed five::
+
+   FAIL  structure  unread_input: 20 unread inputs not listed: pwdata[12] ... pwdata[31]
+   FAIL  crossings  other/rst_n: rst_n, presetn: matches no crossing that an earlier entry has not taken
+   FAIL  slack      hold/shift/FF: -0.003995 ns, scan_en to u_calib.g_slot[0].s11_phi_q[0]$_DFF_P_/SE
+   FAIL  drc        rule/V8.S.1-2: 100 of 'Min. spacing between V8 : 57.nm'
+                    rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 ...'
+   ERROR record     runs/signoff.csv has no row for eg_cluster_asap7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failure
+     - Cause
+     - Fix
+   * - unread pwdata bits
+     - no register is wider than 12 bits
+     - listed under [[allow]] with that reason
+   * - shift-mode reset crossing
+     - the shift constraints hold both resets high, so the entry matched nothing
+     - entry removed; the functional reset entry stays
+   * - scan_en hold in shift mode, 4 ps
+     - the flow repaired hold in functional mode only, where scan_en is held at 0
+     - the repair stage also repairs hold under the shift constraints
+   * - V8 spacing, 100 markers (232 in the router's own check)
+     - at every M8/M9 crossing the mesh's via rows stood 0.017 um from the rail stack's row
+     - the mesh's M8:M9 rows keep 0.06 um from it (cut pitch 0.114 by 0.2 um)
+   * - V0.M1.AUX.3, 2 markers
+     - router patches on M1 over a cell pin widened the metal above the cell's own V0
+     - signal routing starts on M2, as in the kit's stock settings; pins are reached from M2
+   * - IHP Via4 cuts (370 in the router's check, before the first IHP run)
+     - a single Via4 cut landed in 2.0 um Metal5 straps, which need two cuts from 1.4 um
+     - Metal5 straps of 1.3 um
+
+Second run, from a clean checkout
+=================================
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit 421cb6d, away from the rest of the build. The clone had no locked limits
+beside it, so the lock check printed N/A there; ``signoff lock`` passes in the
+project's own checkout, and so does the lock check of every CI run.
+
+Both levels ended in SIGNOFF PASS, and ``make signoff`` exited 0. ASAP7 took
+8 minutes of sign-off, IHP 21, most of it the IHP deck's extra rules::
+
+   SIGNOFF PASS eg_cluster_asap7: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_ihp: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+
+The run wrote its figures to runs/signoff.csv, which later runs are held to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eg_cluster_asap7
+     - eg_cluster_ihp
+   * - setup slack, func, slow / typical / fast
+     - +38.8 / +178.9 / +218.3 ps
+     - +0.448 / +1.389 / +1.582 ns
+   * - hold slack, func, slow / typical / fast
+     - +28.4 / +15.4 / +6.1 ps
+     - +0.219 / +0.105 / +0.042 ns
+   * - setup slack, shift, slow
+     - +3.40 ns
+     - +14.71 ns
+   * - hold slack, shift, fast
+     - +6.1 ps
+     - +0.042 ns
+   * - placed cells, cell area
+     - 26,363, 4,391 um2
+     - 31,569, 659,068 um2
+   * - die, utilization
+     - 120.42 x 60.21 um, 64.2 %
+     - 1466.88 x 733.32 um, 63.2 %
+   * - clock latency, skew, clock-pin slew (typical)
+     - 246 ps, 23 ps, 27.8 ps
+     - 1.18 ns, 161 ps, 52.3 ps
+   * - port register skew
+     - 12.0 ps
+     - 84.0 ps
+   * - router violations, DRC markers
+     - 0, 0 (the deck ran on 36 of 91 windows)
+     - 0, 0
+   * - power on the workload, static IR drop
+     - 8.89 mW, 0.74 % (5.2 mV)
+     - 48.3 mW, 0.35 % (4.3 mV)
+   * - wire length
+     - 151,235 um
+     - 2,032,177 um
+
+The IR drop is sign-off's figure on each supply net at the workload's power at
+the typical corner, with the feed points of signoff/eg_cluster_<kit>.power.toml
+on the top straps. The flow's own vectorless analysis at the slow corner with
+20 % input activity reads higher (1.98 % on ASAP7 and 1.25 % on IHP at worst),
+and both stay within the limits of 3 % and 2 %.
+
+Project checks on the final layouts
+===================================
+
+``make signoff`` ran the project's checks on each final netlist and layout
+before the sign-off command. All passed on both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - eg_cluster_asap7
+     - eg_cluster_ihp
+   * - scan shift, every chain
+     - 11 chains, 8 x 574 and 571 on clk, 2 x 535 on pclk, each seen at its length
+     - the same
+   * - four-state reset, control outputs
+     - cand_valid known from clk cycle 3, pready from pclk cycle 2, pslverr from 1
+     - the same
+   * - slice report
+     - 3,428 g_col registers in their regions, none outside
+     - the same
+   * - utilization (cells and taps over the core)
+     - 64.15 %
+     - 63.22 %
+   * - SLVT share of cells
+     - 0 % (limit 35 %)
+     - no SLVT in the kit
+   * - clk insertion, min / mean / max, arrival spread
+     - 254 / 266 / 279 ps, 25 ps
+     - 1081 / 1173 / 1255 ps, 175 ps
+   * - pclk insertion, min / mean / max, arrival spread
+     - 245 / 250 / 256 ps, 11 ps
+     - 961 / 1046 / 1095 ps, 135 ps
+
+Not run: the deck's other 55 windows on ASAP7 (sign-off draws 36 of 91; another
+seed draws others), and any check of the layout against a chip-level grid.

@@ -8,31 +8,40 @@ isolation bit. Calibration and threshold tables sit behind an APB slave on a clo
 One SystemVerilog RTL is hardened as a flat, logic-only block on ASAP7 at 1.0 GHz
 (level eg_cluster_asap7) and on IHP SG13G2 at 6.0 ns (level eg_cluster_ihp).
 
-![ASAP7 placed layout](runs/eg_cluster_asap7_placed.png)
+![ASAP7 routed layout](runs/eg_cluster_asap7_final.png)
 
-The design is **not signed off**. It has reached detailed placement on both kits; the clock tree,
-routing, GDS and the full sign-off run have not been done yet.
+Both levels are **signed off**: `make signoff`, run from a clean checkout of commit 421cb6d, ended
+in SIGNOFF PASS on eg_cluster_asap7 and on eg_cluster_ihp, and the project's own checks passed
+(runs/signoff.rst). The RTL is frozen at commit 51adf75 (runs/rtl-freeze.rst). The lock check
+printed N/A in that clean clone, which had no locked limits beside it; it passes in the project's
+checkout and in CI.
 
 ## Targets and results
 
-Figures are from the run named in the last column (records in `runs/`), at commit f26e5d1 unless
-the row says otherwise.
+Figures are sign-off's or the project's checks' on the final layouts of the `signoff` run (commit
+421cb6d) unless the row names another run; records in `runs/`.
 
 | Target | ASAP7 | IHP | Run |
 |---|---|---|---|
-| main clock, setup at the slow corner (1.0 GHz SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +17.8 ps, placed, ideal clocks | +0.56 ns, placed, ideal clocks | placement |
-| APB clock (200 MHz; 50 MHz) | met, placed, ideal clocks | met, placed, ideal clocks | placement |
-| hold at the fast corner | not run (no clock tree yet) | not run | |
+| main clock, setup at the slow corner (1.0 GHz SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +38.8 ps | +0.448 ns | signoff |
+| APB clock (200 MHz; 50 MHz), both modes and corners | met | met | signoff |
+| hold at the fast corner | +6.1 ps | +0.042 ns | signoff |
+| shift mode (100 MHz; 25 MHz), setup and hold | +3.40 ns, +6.1 ps | +14.71 ns, +0.042 ns | signoff |
+| port budgets, drivers, loads, uncertainty, 5 % derates | met | met | signoff (sdc, constrained) |
 | latency, at most 14 cycles | 13 | 13 | bench workload run |
 | cycles per region, at most 24 | 24 | 24 | bench workload run |
-| cells, about 46,000 and 33,000 placed | 23,491 | 29,513 | placement, first-synthesis |
-| utilization 58 %, 2:1 outline | 58.0 % after the scan swap, 59.2 % placed, 120.42 x 60.21 um | 58.0 %, 59.8 %, 1466.88 x 733.32 um | placement |
-| SLVT at most 35 % of cells | 0 % (RVT and LVT only) | | placement |
-| static IR drop, 3 % and 2 % per rail | not measured by sign-off yet | not measured | |
-| bit slices | slice regions placed; slice report not written yet | the same | |
-| DRC and LVS | not run | not run | |
-| scan chains of at most 600 flops | 11 chains, at most 574 flops | the same | placement |
-| mutants, coverage | pass, 100 % lines and branches | pass, 100 % | mutants |
+| cells, about 46,000 and 33,000 placed | 26,363 | 31,569 | signoff, first-synthesis |
+| utilization 58 % at the floorplan, 2:1 outline | 58.0 % after the scan swap, 64.2 % final; 120.42 x 60.21 um | 58.0 %, 63.2 % final; 1466.88 x 733.32 um | placement, signoff |
+| SLVT at most 35 % of cells | 0 % (RVT and LVT only) | no SLVT in the kit | signoff |
+| static IR drop, 3 % and 2 % per rail | 0.74 % | 0.35 % | signoff |
+| bit slices | 3,428 registers, none outside its slice | the same | signoff (slice report) |
+| DRC and LVS | 0 markers, LVS clean | 0 markers, LVS clean | signoff |
+| scan chains of at most 600 flops, shift through every chain | 11 chains, at most 574 flops, all shift | the same | signoff |
+| no control output unknown after reset | pass | pass | signoff |
+| mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | signoff |
+
+ASAP7 comes out at about 57 % of its planned cell count even at the largest NUM_ETA of 20, and IHP
+at about 96 %; runs/first-synthesis.rst gives the counts and the reason.
 
 ## Layout of the repository
 
@@ -57,15 +66,19 @@ The test command is
     make ci
 
 It runs the model's tests, regenerates the test vectors and compares them with the committed ones,
-runs the sign-off command's lock, design, bench and mutants checks on both levels, takes both kits
+runs the sign-off command's lock, design, bench, coverage and mutants checks on both levels, takes both kits
 through detailed placement with the placed-design check (`scripts/check_placed.py`), proves the
 placed netlist equal to the RTL and runs the early sign-off on each placed layout. It ends with a
 line `ci: N passed, N failed`.
 
-Other targets take `KIT=asap7` or `KIT=ihp`: `make synth`, `make place`, `make picture`,
-`make check-placed`, `make equiv-placed`, `make signoff-function`, `make signoff-early`. Every
-stage saves a database under `build/eg_cluster_KIT/` and reruns only when the content of its
-inputs changes.
+`make signoff` rebuilds both levels from the committed files to GDS, runs the project's checks
+(`make KIT=... CHECK_STAGE=final checks`: scan shift, four-state reset, slice report, layout
+figures) and the sign-off command, one level at a time; it reproduces every figure above.
+
+Other targets take `KIT=asap7` or `KIT=ihp`: `make synth`, `make place`, `make final`,
+`make picture`, `make check-placed`, `make equiv-placed`, `make signoff-function`,
+`make signoff-early`, `make power-sources`. Every stage saves a database under
+`build/eg_cluster_KIT/` and reruns only when the content of its inputs changes.
 
 ## Tools needed
 
