@@ -46,145 +46,145 @@ each plays the same scenario on both kits:
 
 Every run starts with both resets low and writes every table entry before it
 enables the block. The full contents are in the document Testbench vectors,
-section Cases. Layout items are covered by the flow run or sign-off check
-named.
+section Cases. Layout items are covered by the flow run or check named. The
+signoff run is ``make signoff`` from a clean checkout, in which the project's
+checks passed and both levels ended in SIGNOFF PASS (run record Whole sign-off
+on both levels, section Second run, from a clean checkout).
 
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| Item | Failing case                     | Severity | Fix, or reason for none | Covered by              |
-+======+==================================+==========+=========================+=========================+
-| R1   | A single tower of 40 at row 10,  | serious  | Each window gets a      | regions_directed        |
-|      | core tower 7, with rows back to  |          | saturation bit at stage | (single towers with a   |
-|      | back. When the energy and ring   |          | 4, and stage 5 copies   | gap before each row in  |
-|      | of W(10, 9) were formed, the     |          | W(r) in the one cycle   | turn), regions_random   |
-|      | window store had already moved   |          | in which it is always   | (random gaps), workload |
-|      | on, so the block reported energy |          | the older window row.   | (back to back)          |
-|      | 0 and ring 40 instead of 40 and  |          |                         |                         |
-|      | 0. With a gap after the row the  |          |                         |                         |
-|      | same case came out right.        |          |                         |                         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R2   | scan_en was held by case         | serious  | In the shift mode       | sign-off timing in the  |
-|      | analysis in both modes, 0 in     |          | scan_en is left free    | shift mode at both      |
-|      | func and 1 in shift, so its net  |          | with an input delay and | corners, not run yet    |
-|      | to every scan-enable and clock-  |          | timed at the shift      |                         |
-|      | gate test pin was timed in no    |          | clock. scan_mode stays  |                         |
-|      | mode.                            |          | held at 1.              |                         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R3   | The comparator sharing was       | minor    | Each pair is compared   | regions_directed        |
-|      | stated backwards, with greater-  |          | once as earlier >       | (single towers at every |
-|      | or-equal on the earlier window.  |          | later. The earlier      | position near each      |
-|      | Every single-tower cluster moved |          | window uses the result  | corner of the module    |
-|      | by one row and one column, and   |          | and the later one its   | and of the region,      |
-|      | at a module edge to the other    |          | complement.             | plateaus),              |
-|      | module.                          |          |                         | regions_random          |
-|      |                                  |          |                         | (plateaus)              |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R4   | The selector's count stage had   | minor    | Stage 7 carries them    | the runs of R1          |
-|      | no copy of each column's flag,   |          | beside the count.       |                         |
-|      | energy, ring and saturation bit, |          |                         |                         |
-|      | and the stage before it is       |          |                         |                         |
-|      | overwritten when rows come back  |          |                         |                         |
-|      | to back.                         |          |                         |                         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R5   | A clk reset of minimum length on | minor    | None in the logic. The  | reset_single (a long    |
-|      | ASAP7 keeps active low for five  |          | specification no longer | clk reset, and          |
-|      | or six clk cycles, about one     |          | promises it and says    | STATUS.active read in   |
-|      | pclk period, which pclk can      |          | that STATUS.active      | every pclk cycle around |
-|      | miss, so STATUS.active need not  |          | follows active two pclk | short ones, compared    |
-|      | show it.                         |          | cycles late.            | with the model)         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R6   | Both resets together at minimum  | minor    | The clk reset clears    | reset_both (both at     |
-|      | length. The enable synchronizer  |          | both stages of the      | minimum length,         |
-|      | was not cleared by the clk       |          | enable synchronizer.    | together and skewed,    |
-|      | reset, so stale stages carried   |          |                         | after random traffic,   |
-|      | CTRL.enable = 1 past the pclk    |          |                         | and resets in each      |
-|      | reset and raised active for a    |          |                         | cycle of the enable     |
-|      | cycle after release.             |          |                         | transfer into clk)      |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R7   | The capture registers of the     | minor    | Stages 9 and 12 are     | apb (table writes       |
-|      | table outputs were enabled by    |          | enabled by slot valid   | refused while enabled   |
-|      | slot valid alone, so the table   |          | and active, so the      | or while STATUS.active  |
-|      | crossing could only be declared  |          | crossing is qualified   | is 1), enable; the      |
-|      | static, without a qualifier.     |          | by the enable           | sign-off crossing check |
-|      |                                  |          | synchronizer.           | is not run yet          |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R8   | At NUM_ETA 20 the clk domain's   | minor    | The chain count and the | the placed-design check |
-|      | flops no longer fit in 8 chains  |          | scan port width follow  | on both kits (every     |
-|      | of 600.                          |          | the flop count.         | chain within 600 flops, |
-|      |                                  |          | SCAN_CHAINS is 11.      | on one clock, ending at |
-|      |                                  |          |                         | its scan_out); no shift |
-|      |                                  |          |                         | simulation yet          |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R9   | The halo port has no valid. If   | minor    | None in the block.      | no test, a stated       |
-|      | one instance sees a link gap     |          | Every instance must see | requirement on the      |
-|      | that its neighbours do not,      |          | the same tower_valid    | system                  |
-|      | their edge windows shift by a    |          | and tower_first in the  |                         |
-|      | row.                             |          | same cycle, a system    |                         |
-|      |                                  |          | requirement stated in   |                         |
-|      |                                  |          | the interface and       |                         |
-|      |                                  |          | integration documents.  |                         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R10  | The table placement was stated   | minor    | The calibration index   | placed timing at the    |
-|      | two ways, and the table read     |          | is registered one stage | slow corner (setup met  |
-|      | stages had little slack on RVT   |          | earlier, so the read    | on both kits, run       |
-|      | at ASAP7 SS.                     |          | has a stage of its own. | record Placement on     |
-|      |                                  |          | The tables and lanes    | both kits, NUM_ETA 20)  |
-|      |                                  |          | have no region and are  |                         |
-|      |                                  |          | placed by the placer,   |                         |
-|      |                                  |          | which follows the pins. |                         |
-|      |                                  |          | The spare cycle is kept |                         |
-|      |                                  |          | for a read stage that   |                         |
-|      |                                  |          | does not close.         |                         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R11  | A 12 x 10 multiply in one stage  | minor    | Stage 10 holds the      | placed timing (same run |
-|      | takes about 925 ps on RVT at     |          | product with the        | record), no SLVT cells  |
-|      | ASAP7 SS, which leaves no room   |          | rounding constant in    | on ASAP7                |
-|      | in a 1 ns stage.                 |          | carry-save form and     |                         |
-|      |                                  |          | stage 11 does the final |                         |
-|      |                                  |          | add and saturation, so  |                         |
-|      |                                  |          | no SLVT is needed       |                         |
-|      |                                  |          | there.                  |                         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| R12  | IHP allows a clock net to drive  | minor    | Two gates per entry, 5  | sign-off electrical     |
-|      | at most 8 pins, and one gate per |          | and 5 bits for CAL and  | check on IHP after the  |
-|      | table entry drives 10 or 12      |          | 6 and 6 for THR.        | clock tree, not run yet |
-|      | flops.                           |          |                         |                         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| D1   | Each reset was asserted          | serious  | Both edges of each      | reset_single,           |
-|      | asynchronously. A pclk reset     |          | reset pass the two-flop | reset_both, scan        |
-|      | just before the edge that ends   |          | synchronizer, and every | (scan_mode = 1, resets  |
-|      | an acknowledged write could      |          | clear, the table write  | of one to four cycles)  |
-|      | clear the response state first   |          | gating and pready come  |                         |
-|      | and lose the write, and a clk    |          | from its output. In     |                         |
-|      | reset could clear the pipeline   |          | scan mode a mux         |                         |
-|      | valids at different edges and    |          | bypasses it.            |                         |
-|      | let part of a row leave.         |          |                         |                         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| D2   | The halo alignment assumed an    | serious  | A core delay register   | regions_random and      |
-|      | unregistered exchange between    |          | makes the core row wait | regions_directed, whose |
-|      | modules, but the 65 % output and |          | two cycles for its halo | halo inputs carry the   |
-|      | 65 % input budgets add to 130 %  |          | towers, and the latency | towers of the row two   |
-|      | of a period. With the one        |          | becomes 13 against the  | cycles earlier and      |
-|      | register that the exchange       |          | limit of 14. The        | change every cycle,     |
-|      | needs, the neighbour's halo      |          | exchange register is an | with dense regions and  |
-|      | towers arrive a cycle later than |          | interface requirement.  | showers in the halo     |
-|      | the core row expected, and every |          |                         |                         |
-|      | edge window mixed towers of two  |          |                         |                         |
-|      | rows.                            |          |                         |                         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-| T1   | The table write rule holds only  | conditio | None in the logic. The  | apb and enable at the   |
-|      | while clk runs at least twice as | n        | ratio is a stated       | kits' own ratios only;  |
-|      | fast as pclk. With a slower clk, |          | requirement (interface  | no run varies the ratio |
-|      | active could still be 1, or rise |          | document, section Clock |                         |
-|      | late after a short enable pulse, |          | ratio). The kits run    |                         |
-|      | when a table write is accepted.  |          | clk 5 and 3.3 times as  |                         |
-|      |                                  |          | fast as pclk.           |                         |
-+------+----------------------------------+----------+-------------------------+-------------------------+
-
-Not run yet
-===========
-
-The flow has reached detailed placement on both kits at NUM_ETA 20 (run
-record Placement on both kits, NUM_ETA 20). The clock tree, routing,
-extraction and the full sign-off have not run, so the items above that name
-sign-off timing, the crossing check or the electrical check are still open,
-and the placed timing has ideal clocks.
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| Item | Failing case                     | Severity  | Fix, or reason for none | Covered by              |
++======+==================================+===========+=========================+=========================+
+| R1   | A single tower of 40 at row 10,  | serious   | Each window gets a      | regions_directed        |
+|      | core tower 7, with rows back to  |           | saturation bit at stage | (single towers with a   |
+|      | back. When the energy and ring   |           | 4, and stage 5 copies   | gap before each row in  |
+|      | of W(10, 9) were formed, the     |           | W(r) in the one cycle   | turn), regions_random   |
+|      | window store had already moved   |           | in which it is always   | (random gaps), workload |
+|      | on, so the block reported energy |           | the older window row.   | (back to back)          |
+|      | 0 and ring 40 instead of 40 and  |           |                         |                         |
+|      | 0. With a gap after the row the  |           |                         |                         |
+|      | same case came out right.        |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R2   | scan_en was held by case         | serious   | In the shift mode       | sign-off slack in the   |
+|      | analysis in both modes, 0 in     |           | scan_en is left free    | shift mode at every     |
+|      | func and 1 in shift, so its net  |           | with an input delay and | corner, passed in the   |
+|      | to every scan-enable and         |           | timed at the shift      | signoff run (setup      |
+|      | clock-gate test pin was timed in |           | clock. scan_mode stays  | +3.40 ns and +14.71 ns, |
+|      | no mode.                         |           | held at 1. The flow     | hold +6.1 ps and +0.042 |
+|      |                                  |           | repairs hold in the     | ns)                     |
+|      |                                  |           | shift mode too.         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R3   | The comparator sharing was       | minor     | Each pair is compared   | regions_directed        |
+|      | stated backwards, with           |           | once as earlier >       | (single towers at every |
+|      | greater-or-equal on the earlier  |           | later. The earlier      | position near each      |
+|      | window. Every single-tower       |           | window uses the result  | corner of the module    |
+|      | cluster moved by one row and one |           | and the later one its   | and of the region,      |
+|      | column, and at a module edge to  |           | complement.             | plateaus),              |
+|      | the other module.                |           |                         | regions_random          |
+|      |                                  |           |                         | (plateaus)              |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R4   | The selector's count stage had   | minor     | Stage 7 carries them    | the runs of R1          |
+|      | no copy of each column's flag,   |           | beside the count.       |                         |
+|      | energy, ring and saturation bit, |           |                         |                         |
+|      | and the stage before it is       |           |                         |                         |
+|      | overwritten when rows come back  |           |                         |                         |
+|      | to back.                         |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R5   | A clk reset of minimum length on | minor     | None in the logic. The  | reset_single (a long    |
+|      | ASAP7 keeps active low for five  |           | specification no longer | clk reset, and          |
+|      | or six clk cycles, about one     |           | promises it and says    | STATUS.active read in   |
+|      | pclk period, which pclk can      |           | that STATUS.active      | every pclk cycle around |
+|      | miss, so STATUS.active need not  |           | follows active two pclk | short ones, compared    |
+|      | show it.                         |           | cycles late.            | with the model)         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R6   | Both resets together at minimum  | minor     | The clk reset clears    | reset_both (both at     |
+|      | length. The enable synchronizer  |           | both stages of the      | minimum length,         |
+|      | was not cleared by the clk       |           | enable synchronizer.    | together and skewed,    |
+|      | reset, so stale stages carried   |           |                         | after random traffic,   |
+|      | CTRL.enable = 1 past the pclk    |           |                         | and resets in each      |
+|      | reset and raised active for a    |           |                         | cycle of the enable     |
+|      | cycle after release.             |           |                         | transfer into clk)      |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R7   | The capture registers of the     | minor     | Stages 9 and 12 are     | apb (table writes       |
+|      | table outputs were enabled by    |           | enabled by slot valid   | refused while enabled   |
+|      | slot valid alone, so the table   |           | and active, so the      | or while STATUS.active  |
+|      | crossing could only be declared  |           | crossing is qualified   | is 1), enable, and the  |
+|      | static, without a qualifier.     |           | by the enable           | sign-off crossing       |
+|      |                                  |           | synchronizer.           | check, passed in the    |
+|      |                                  |           |                         | signoff run             |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R8   | At NUM_ETA 20 the clk domain's   | minor     | The chain count and the | the placed-design check |
+|      | flops no longer fit in 8 chains  |           | scan port width follow  | on both kits (every     |
+|      | of 600.                          |           | the flop count.         | chain within 600 flops, |
+|      |                                  |           | SCAN_CHAINS is 11.      | on one clock, ending at |
+|      |                                  |           |                         | its scan_out), and the  |
+|      |                                  |           |                         | project's scan-shift    |
+|      |                                  |           |                         | check, which shifted    |
+|      |                                  |           |                         | through every chain of  |
+|      |                                  |           |                         | both final netlists in  |
+|      |                                  |           |                         | the signoff run         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R9   | The halo port has no valid. If   | minor     | None in the block.      | no test, a stated       |
+|      | one instance sees a link gap     |           | Every instance must see | requirement on the      |
+|      | that its neighbours do not,      |           | the same tower_valid    | system                  |
+|      | their edge windows shift by a    |           | and tower_first in the  |                         |
+|      | row.                             |           | same cycle, a system    |                         |
+|      |                                  |           | requirement stated in   |                         |
+|      |                                  |           | the interface and       |                         |
+|      |                                  |           | integration documents.  |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R10  | The table placement was stated   | minor     | The calibration index   | placed timing at the    |
+|      | two ways, and the table read     |           | is registered one stage | slow corner (run record |
+|      | stages had little slack on RVT   |           | earlier, so the read    | Placement on both kits, |
+|      | at ASAP7 SS.                     |           | has a stage of its own. | NUM_ETA 20), and        |
+|      |                                  |           | The tables and lanes    | sign-off timing of the  |
+|      |                                  |           | have no region and are  | routed layouts, passed  |
+|      |                                  |           | placed by the placer,   | in the signoff run      |
+|      |                                  |           | which follows the pins. | (setup +38.8 ps and     |
+|      |                                  |           | The spare cycle is kept | +0.448 ns)              |
+|      |                                  |           | for a read stage that   |                         |
+|      |                                  |           | does not close.         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R11  | A 12 x 10 multiply in one stage  | minor     | Stage 10 holds the      | the timing of R10, and  |
+|      | takes about 925 ps on RVT at     |           | product with the        | the SLVT share of the   |
+|      | ASAP7 SS, which leaves no room   |           | rounding constant in    | project's layout-figure |
+|      | in a 1 ns stage.                 |           | carry-save form and     | check, 0 % on ASAP7 in  |
+|      |                                  |           | stage 11 does the final | the signoff run         |
+|      |                                  |           | add and saturation, so  |                         |
+|      |                                  |           | no SLVT is needed       |                         |
+|      |                                  |           | there.                  |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| R12  | IHP allows a clock net to drive  | minor     | Two gates per entry, 5  | the sign-off electrical |
+|      | at most 8 pins, and one gate per |           | and 5 bits for CAL and  | check on IHP after the  |
+|      | table entry drives 10 or 12      |           | 6 and 6 for THR.        | clock tree, passed in   |
+|      | flops.                           |           |                         | the signoff run         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| D1   | Each reset was asserted          | serious   | Both edges of each      | reset_single,           |
+|      | asynchronously. A pclk reset     |           | reset pass the two-flop | reset_both, scan        |
+|      | just before the edge that ends   |           | synchronizer, and every | (scan_mode = 1, resets  |
+|      | an acknowledged write could      |           | clear, the table write  | of one to four cycles)  |
+|      | clear the response state first   |           | gating and pready come  |                         |
+|      | and lose the write, and a clk    |           | from its output. In     |                         |
+|      | reset could clear the pipeline   |           | scan mode a mux         |                         |
+|      | valids at different edges and    |           | bypasses it.            |                         |
+|      | let part of a row leave.         |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| D2   | The halo alignment assumed an    | serious   | A core delay register   | regions_random and      |
+|      | unregistered exchange between    |           | makes the core row wait | regions_directed, whose |
+|      | modules, but the 65 % output and |           | two cycles for its halo | halo inputs carry the   |
+|      | 65 % input budgets add to 130 %  |           | towers, and the latency | towers of the row two   |
+|      | of a period. With the one        |           | becomes 13 against the  | cycles earlier and      |
+|      | register that the exchange       |           | limit of 14. The        | change every cycle,     |
+|      | needs, the neighbour's halo      |           | exchange register is an | with dense regions and  |
+|      | towers arrive a cycle later than |           | interface requirement.  | showers in the halo     |
+|      | the core row expected, and every |           |                         |                         |
+|      | edge window mixed towers of two  |           |                         |                         |
+|      | rows.                            |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| T1   | The table write rule holds only  | condition | None in the logic. The  | apb and enable, at the  |
+|      | while clk runs at least twice as |           | ratio is a stated       | kits' own ratios only.  |
+|      | fast as pclk. With a slower clk, |           | requirement (interface  | No run varies the       |
+|      | active could still be 1, or rise |           | document, section Clock | ratio.                  |
+|      | late after a short enable pulse, |           | ratio). The kits run    |                         |
+|      | when a table write is accepted.  |           | clk 5 and 3.3 times as  |                         |
+|      |                                  |           | fast as pclk.           |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+

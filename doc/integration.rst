@@ -39,6 +39,12 @@ clk and pclk are asynchronous. clk runs at 1.0 GHz on ASAP7 and at 6.0 ns on
 IHP, pclk at 5.0 ns and 20.0 ns. clk must be at least twice as fast as pclk,
 because the table write rule depends on it.
 
+Each clock has its own tree in the block. At the slow corner the mean
+insertion delay to the registers is 266 ps for clk and 250 ps for pclk on
+ASAP7, and 1.17 ns and 1.05 ns on IHP (specification, section Clock trees).
+The port budgets count from that mean arrival, so the chip's timing of the
+block's ports must include these delays.
+
 rst_n and presetn are active low and may change at any time, since each passes
 a synchronizer in its own clock. Each must be held low for at least 4 cycles of
 its own clock with that clock running. When the chip resets both, rst_n should
@@ -67,7 +73,7 @@ Scan
 
 The scan ports are scan_en, scan_mode, scan_in and scan_out, with SCAN_CHAINS
 chains (11, 9 on clk and 2 on pclk, at most 574 flops each). Each chain uses one
-clock, and the placed netlist shows which scan_in and scan_out pair belongs to
+clock, and the final netlist shows which scan_in and scan_out pair belongs to
 which.
 In functional use scan_en and scan_mode must be 0. In shift, scan_mode is 1,
 scan_en is 1 and both clocks run at the shift clock (10 ns on ASAP7, 40 ns on
@@ -83,33 +89,50 @@ IHP TopMetal2 is left free for the chip, which can cross the straps and join
 them along their length. The static IR-drop limit of the block (3 % per rail on
 ASAP7, 2 % on IHP) is measured from its top straps. The block is signed off
 flat, so it uses the whole limit, and the chip's own drop to the straps comes
-on top of it. The flow's vectorless estimate (specification, section IR-drop
-estimate) is below the limit on both kits, but the sign-off IR check has not run
-yet.
+on top of it.
+
+Sign-off measured a drop of 0.74 % on ASAP7 and 0.35 % on IHP, at the
+workload's power at the typical corner (8.89 mW and 48.3 mW). It fed the
+supply where the M9 straps cross lines 20 um apart on ASAP7, and where the
+TopMetal1 straps cross lines 151.2 um apart on IHP, as a chip grid on every
+other TopMetal2 strap pair would. These figures hold for a chip grid that
+feeds the straps at least that densely. The flow's vectorless estimate at the
+slow corner with 20 % input activity reads 1.98 % and 1.25 %, also within the
+limits (specification, section IR drop).
 
 Hand-off views
 ==============
 
-The views below are handed off for each kit (levels eg_cluster_asap7 and
-eg_cluster_ihp). So far the flow reaches detailed placement, with the die,
-pins, power grid and scan chains of the specification, section Floorplan. The
-clock tree, routing, extraction and the full sign-off have not run, so none of
-the views is final yet.
+Both levels are signed off, with LVS clean, no DRC marker and timing met in
+both modes at every corner (run record Whole sign-off on both levels). On
+ASAP7 sign-off draws 36 of the layout's 91 windows by seed for the DRC deck,
+and the other 55 have not been checked. The die is 120.42 x 60.21 um on ASAP7
+and 1466.88 x 733.32 um on IHP.
 
-+---------+----------------------------------------------------------------+
-| View    | Contents                                                       |
-+=========+================================================================+
-| GDS     | the merged layout of the block, standard cells included        |
-+---------+----------------------------------------------------------------+
-| LEF     | the abstract with pin shapes, supply straps and routing        |
-|         | obstructions                                                   |
-+---------+----------------------------------------------------------------+
-| Liberty | timing views of the block, one file per corner                 |
-+---------+----------------------------------------------------------------+
-| netlist | the final Verilog netlist with scan chains and clock tree      |
-+---------+----------------------------------------------------------------+
-| SPEF    | extracted parasitics of the final layout                       |
-+---------+----------------------------------------------------------------+
-| SDC     | the block's constraints for the modes func and shift           |
-+---------+----------------------------------------------------------------+
+``make KIT=asap7 handoff`` and ``make KIT=ihp handoff`` write the views of
+each level from its final layout to build/eg_cluster_asap7/handoff/ and
+build/eg_cluster_ihp/handoff/, with a SHA256SUMS list of the files.
 
++--------------+------------------------------------------------------------+
+| View         | Contents                                                   |
++==============+============================================================+
+| GDS          | the merged layout of the block, standard cells included    |
++--------------+------------------------------------------------------------+
+| LEF          | the abstract with pin shapes, supply straps and routing    |
+|              | obstructions                                               |
++--------------+------------------------------------------------------------+
+| Liberty      | timing views of the routed block with its extracted        |
+|              | parasitics, one file each at the slow, typical and fast    |
+|              | corners                                                    |
++--------------+------------------------------------------------------------+
+| netlist      | the final Verilog netlist with scan chains, clock trees    |
+|              | and port buffers                                           |
++--------------+------------------------------------------------------------+
+| SPEF         | extracted parasitics of the final layout                   |
++--------------+------------------------------------------------------------+
+| SDC          | the block's constraints for the modes func and shift, with |
+|              | the files they source                                      |
++--------------+------------------------------------------------------------+
+| slice report | the per-column registers of stages 1 to 6 and their slice  |
+|              | regions (3,428 registers, none outside its region)         |
++--------------+------------------------------------------------------------+

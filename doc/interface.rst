@@ -100,9 +100,11 @@ Ports
 
 Every output comes straight from a flop, except pready, which comes from the
 last stage of the pclk reset synchronizer through the scan bypass mux. No path
-runs from an input to an output without a flop. The ports of a domain take
-nothing while that domain is in reset (clk_in_reset or pclk_in_reset, see the
-specification, section Resets, for when each is asserted and released).
+runs from an input to an output without a flop. In the layout every port but
+clk and pclk also passes one buffer of its own between the pin and the logic.
+The ports of a domain take nothing while that domain is in reset (clk_in_reset
+or pclk_in_reset, see the specification, section Resets, for when each is
+asserted and released).
 
 Tower input
 ===========

@@ -17,10 +17,10 @@ eg_cluster interface document.
 NUM_ETA is a parameter of the package eg_cluster_pkg, and every width that
 depends on it follows it. It is 20 on both kits. Any value from 12 to 20 is
 allowed, and 20 brings the placed cell counts nearest their targets of 46,000
-on ASAP7 and 33,000 on IHP, although both stay below them (23,491 and 29,513
-placed). The run record First synthesis and the NUM_ETA choice, section Choice
-of NUM_ETA, gives the counts behind the choice. Every figure below is for
-NUM_ETA = 20.
+on ASAP7 and 33,000 on IHP, although both stay below them (26,363 and 31,569
+cells in the signed-off layouts). The run record First synthesis and the
+NUM_ETA choice, section Choice of NUM_ETA, gives the counts behind the choice.
+Every figure below is for NUM_ETA = 20.
 
 Function
 ========
@@ -517,11 +517,13 @@ stay plain flops on no chain. A chain therefore never ends on a synchronizer's
 first stage, where the scan output would load a node that may be metastable.
 The flow stitches the chains by placement, one clock to a chain, with at most
 600 flops in a chain. At NUM_ETA 20 the clk domain has 5,163 scan flops and the
-pclk domain 1,070, which need 9 and 2 chains, so SCAN_CHAINS is 11. The placed
+pclk domain 1,070, which need 9 and 2 chains, so SCAN_CHAINS is 11. The final
 netlists of both kits have eight chains of 574 flops and one of 571 on clk and
-two of 535 on pclk. The scan ports are declared in the RTL, scan_out is tied to
-0 there and scan_in is unread. The chain count, and with it the width of
-scan_in and scan_out, follows the flop count.
+two of 535 on pclk, and the project's scan-shift check shifted through every
+chain at its length in the signoff run (run record Whole sign-off on both
+levels). The scan ports are declared in the RTL, scan_out is tied to 0 there
+and scan_in is unread. The chain count, and with it the width of scan_in and
+scan_out, follows the flop count.
 
 scan_en drives the scan-enable pin of every flop and the test enable of every
 clock gate. scan_mode bypasses both reset synchronizers with a mux in
@@ -584,12 +586,16 @@ that the floorplan step printed at NUM_ETA 20.
 +-----------------------------+--------------------------+--------------------------+
 | utilization, placed         | 59.2 %                   | 59.8 %                   |
 +-----------------------------+--------------------------+--------------------------+
+| utilization, signed off     | 64.2 %                   | 63.2 %                   |
++-----------------------------+--------------------------+--------------------------+
 
 The side margins on IHP are rounded to whole sites, which makes the die 0.24 um
 wider than twice its height. Placement adds cells (23,491 placed against
 22,397 synthesized on ASAP7, 29,513 against 26,602 on IHP), so the placed
 utilization is a little above 58 % (run record Placement on both kits, NUM_ETA
-20).
+20). The clock trees, the port buffers and the timing repair add more, to
+26,363 and 31,569 cells, and the signed-off layouts reach 64.2 % and 63.2 %
+(cells and taps over the core, run record Whole sign-off on both levels).
 
 Slices
 ------
@@ -720,16 +726,59 @@ lose 30 ps of uncertainty, which leaves 320 ps for the path from the clock pin
 of the register to the output pin. At detailed placement with ideal clocks the
 worst halo output path took 159 ps of those 320 ps on ASAP7 and 0.77 ns of 1.92
 ns on IHP. The slice strips run the full height of the band, so the placer is
-free to move these registers up towards the halo pins. The real clock arrival
-at the port registers is known only after the clock tree.
+free to move these registers up towards the halo pins. In the signed-off
+layouts every port budget is met at every corner, with the clock arrival at
+the port registers taken from the tree (see Clock trees below).
 
 Clock trees
 -----------
 
 clk enters at the bottom centre between the candidate pins and pclk beside the
-APB pins. The trees are not built yet. The plan is one clk tree for the slice
-columns and the lanes, with the port registers balanced to their mean arrival,
-and a small pclk tree for the APB slave and the tables.
+APB pins. The flow builds one tree for each clock after detailed placement, and
+from then on the port budgets count from the tree's mean arrival at its
+registers.
+
++-----------------------+------------------------------+------------------------------+
+| Tree setting          | ASAP7                        | IHP                          |
++=======================+==============================+==============================+
+| buffers               | BUFx4, BUFx8 and BUFx12 RVT, | sg13g2_buf_4, buf_8 and      |
+|                       | BUFx12 at the root           | buf_16, buf_16 at the root   |
++-----------------------+------------------------------+------------------------------+
+| skew target           | 20 ps                        | 150 ps                       |
++-----------------------+------------------------------+------------------------------+
+| slew at the sinks     | at most 50 ps                | at most 0.3 ns               |
++-----------------------+------------------------------+------------------------------+
+| loads of a clock net  | not limited by the flow      | at most 8, sinks clustered   |
+|                       |                              | in groups of 8               |
++-----------------------+------------------------------+------------------------------+
+
+IHP allows a clock net to drive at most 8 pins. After the tree is built, the
+flow therefore gives every clock net that still drives more, the outputs of
+the clock gates included, a buffer level with its loads shared out by place.
+
+The project's layout-figure check measured both trees on the final layouts of
+the signoff run (run record Whole sign-off on both levels), at the slow corner
+with the extracted wires. Insertion is the clock's arrival at the clock pins of
+the registers, and the spread is the latest arrival minus the earliest.
+
++---------------------------------+--------------------+-----------------------+
+| Clock figure, slow corner       | ASAP7              | IHP                   |
++=================================+====================+=======================+
+| clk insertion, min / mean / max | 254 / 266 / 279 ps | 1081 / 1173 / 1255 ps |
++---------------------------------+--------------------+-----------------------+
+| clk arrival spread              | 25 ps              | 175 ps                |
++---------------------------------+--------------------+-----------------------+
+| pclk insertion, min / mean /    | 245 / 250 / 256 ps | 961 / 1046 / 1095 ps  |
+| max                             |                    |                       |
++---------------------------------+--------------------+-----------------------+
+| pclk arrival spread             | 11 ps              | 135 ps                |
++---------------------------------+--------------------+-----------------------+
+
+The routed clk spread ends a little above the builder's target, and the slacks
+in Timing closure below are timed with it. At the typical corner sign-off
+reads a clock latency of 246 ps, a skew of 23 ps and a clock-pin slew of
+27.8 ps on ASAP7, and 1.18 ns, 161 ps and 52.3 ps on IHP. Its clock check puts
+the skew of the port registers at 12.0 ps on ASAP7 and 84.0 ps on IHP.
 
 Power grid
 ==========
@@ -748,52 +797,110 @@ rails, each on a rail of its own net.
 |               | and a VSS strap every 8.1   | um, a VDD and a VSS strap  |
 |               | um                          | every 75.6 um              |
 +---------------+-----------------------------+----------------------------+
-| lower straps  | M8, horizontal, 0.288 um,   | Metal5, horizontal, 2.0    |
+| lower straps  | M8, horizontal, 0.288 um,   | Metal5, horizontal, 1.3    |
 |               | each net every 24.3 um, VDD | um, each net every 75.6 um |
 |               | and VSS 12.15 um apart      |                            |
 +---------------+-----------------------------+----------------------------+
 | vias          | M1 to M2 along the rails,   | stacks from Metal1 to      |
 |               | stacks from M2 to M9 at     | TopMetal1, and Metal5 to   |
 |               | most two cuts wide, M8 to   | TopMetal1                  |
-|               | M9                          |                            |
+|               | M9 in rows 0.2 um apart     |                            |
 +---------------+-----------------------------+----------------------------+
 | supply pins   | the M9 straps               | the TopMetal1 straps       |
-+---------------+-----------------------------+----------------------------+
-| signal layers | M1 to M7                    | Metal1 to Metal5,          |
-|               |                             | TopMetal2 left to the chip |
 +---------------+-----------------------------+----------------------------+
 
 The M8 straps are narrow because they must clear the rails of the other net
 and the stacks that rise from them. The stacks keep their pads narrow on the
 layers in between for the same reason.
 
+Two via rules shape the lower straps. On ASAP7 the M2 to M9 stack of the rail
+under each M8 strap lands a row of V8 cuts on the strap's centre line at every
+M9 crossing. The strap's own M8 to M9 cuts therefore sit in two rows 0.2 um
+apart, which stand 0.06 um clear of that row, since V8 cuts must be 0.057 um
+apart. With the rows at 0.114 um they stood 0.017 um from it, and the first
+ASAP7 sign-off run found 100 V8 spacing markers there. On IHP the stack of
+each rail lands a single Via4 cut in the Metal5 strap above it, and Metal5 of
+1.4 um and wider needs two cuts, so the Metal5 straps are 1.3 um wide. At
+2.0 um the router's check found 370 Via4 faults before the first IHP sign-off
+run. Both runs are in the run record Whole sign-off on both levels, section
+First runs.
+
 The supply nets are VDD and VSS. The static IR-drop limit is 3 % per rail on
 ASAP7 and 2 % on IHP. In a hierarchy the limit is shared between the levels,
 since their drops add. This block is signed off flat, as one level, so it has
 the whole limit.
 
-IR-drop estimate
-----------------
+IR drop
+-------
 
-The flow checks the strap pitch after detailed placement with a vectorless
-static analysis. It takes the power at the slow-corner supply (0.63 V and
-1.08 V) with a uniform input activity of 20 %, and quotes the worst drop as a
-share of that supply.
+In the signoff run (run record Whole sign-off on both levels), sign-off
+computed the static drop on each supply net from the power of the workload run
+at the typical corner, with the supply fed at fixed points on the top straps.
+On ASAP7 they lie where the M9 straps cross lines 20 um apart, for a chip grid
+that meets the block along such lines, and on IHP where the TopMetal1 straps
+cross lines 151.2 um apart, for a chip grid on every other TopMetal2 strap
+pair. The feed points are listed in the sign-off power configuration of each
+level.
 
-+-------+------------------+------------------+---------+
-| Kit   | VDD              | VSS              | Limit   |
-+=======+==================+==================+=========+
-| ASAP7 | 13.9 mV, 2.21 %  | 13.7 mV, 2.17 %  | 3 %     |
-+-------+------------------+------------------+---------+
-| IHP   | 12.9 mV, 1.19 %  | 10.7 mV, 0.99 %  | 2 %     |
-+-------+------------------+------------------+---------+
+The flow also runs a vectorless static analysis after detailed placement as a
+check of the strap pitch. It takes the power at the slow-corner supply (0.63 V
+and 1.08 V) with a uniform input activity of 20 %, before the clock tree and
+the routed wires, and quotes the worst drop as a share of that supply. Its
+figures are estimates, and it reads well above sign-off.
 
-The analysis puts the power at 20.6 mW on ASAP7 and 93.3 mW on IHP. On ASAP7
-the resistance of the thin rails sets the M9 pitch, and 8.1 um is 30 rows. On
-IHP the drop leaves room at 75.6 um (20 rows). The chip may
-join the TopMetal1 straps from TopMetal2 along their length, which only lowers
-the drop.
++-------+----------------+----------------------+---------------------+-------+
+| Kit   | Workload power | Sign-off drop        | Vectorless estimate | Limit |
+|       | (typical)      | (typical)            | (slow, worst net)   |       |
++=======+================+======================+=====================+=======+
+| ASAP7 | 8.89 mW        | 5.2 mV, 0.74 %       | 1.98 %              | 3 %   |
++-------+----------------+----------------------+---------------------+-------+
+| IHP   | 48.3 mW        | 4.3 mV, 0.35 %       | 1.25 %              | 2 %   |
++-------+----------------+----------------------+---------------------+-------+
 
-These figures are estimates. The activity is assumed, not taken from the
-workload, and the clock tree and the routed wires are not in yet. The sign-off
-IR check with the workload's activity decides.
+On ASAP7 the resistance of the thin rails sets the M9 pitch, and 8.1 um is 30
+rows. On IHP the drop leaves room at 75.6 um (20 rows). The chip may join the
+TopMetal1 straps from TopMetal2 along their length, which only lowers the drop.
+
+Routing
+=======
+
+The signal layers are M1 to M7 on ASAP7 and Metal1 to Metal5 on IHP, and the
+floorplan and the placement estimates use all of them. On ASAP7 the route
+stages start signal routing on M2, as the kit's stock settings do, and reach
+the cell pins from there. Router patches on M1 over a cell pin had widened the
+metal above the cell's own V0, which breaks the rule that V0 must be exactly
+as wide as M1 (2 markers in the first ASAP7 sign-off run). On IHP the global
+router holds back 65 % of the Metal2 capacity, since a crowded Metal2 slows
+detailed routing, and 15 % to 20 % on Metal3 to Metal5. TopMetal2 carries
+nothing of the block.
+
+Timing closure
+==============
+
+After the clock tree the flow repairs slew, load and fanout, then setup and
+hold at the slow and fast corners, and it does so again on the global routes.
+After the tree it also repairs hold under the shift constraints, because
+scan_en reaches the scan-enable and clock-gate test pins only in shift mode.
+Every port but clk, pclk and the supplies gets a buffer of its own
+(BUFx2_ASAP7_75t_R, sg13g2_buf_2), and the hold repair leaves these buffers as
+they are, so that it cannot turn them into delay cells.
+
+In the signoff run (run record Whole sign-off on both levels), sign-off timed
+both modes at every corner on the extracted final layouts, and these are the
+worst slacks:
+
++------------------------------+----------+-----------+
+| Slack                        | ASAP7    | IHP       |
++==============================+==========+===========+
+| func, setup, slow corner     | +38.8 ps | +0.448 ns |
++------------------------------+----------+-----------+
+| func, hold, fast corner      | +6.1 ps  | +0.042 ns |
++------------------------------+----------+-----------+
+| shift, setup, slow corner    | +3.40 ns | +14.71 ns |
++------------------------------+----------+-----------+
+| shift, hold, fast corner     | +6.1 ps  | +0.042 ns |
++------------------------------+----------+-----------+
+
+The ASAP7 flow reads only the RVT and LVT libraries, so the final netlist has
+no SLVT cells (0 % by the layout-figure check, against the limit of 35 %). The
+IHP kit has no SLVT cells.
