@@ -1,0 +1,23 @@
+# Timing view of the routed block at one corner, and its abstract
+
+source [file join [file dirname [info script]] corners.tcl]
+
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FLOW_DIR)/13_finish.odb
+read_spef $::env(FLOW_DIR)/final.spef
+
+# Port budgets against the built tree, as at the finishing stage
+set ::sdc_kit $::env(VIEW_KIT)
+set ::clock_tree_built 1
+read_constraints $::env(VIEW_SDC)
+
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+
+write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) -cell_name $::env(DESIGN) $::env(VIEW_LIB)
+
+if {$::env(VIEW_LEF) ne ""} {
+  write_abstract_lef $::env(VIEW_LEF)
+}
