@@ -122,3 +122,4 @@ Records
 - signoff.rst: the first whole sign-off runs, their failures and fixes, and
   the run from a clean checkout that signed off both levels.
 - rtl-freeze.rst: the RTL freeze and the function checks at that point.
+- project-checks.rst: the project's own checks and the bad inputs they were seen to fail on.
