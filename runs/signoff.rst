@@ -143,5 +143,7 @@ before the sign-off command. All passed on both levels:
      - 245 / 250 / 256 ps, 11 ps
      - 961 / 1046 / 1095 ps, 135 ps
 
-Not run: the deck's other 55 windows on ASAP7 (sign-off draws 36 of 91; another
-seed draws others), and any check of the layout against a chip-level grid.
+The ASAP7 deck checks 36 of the die's 91 windows in one run. Three more draws
+(``--only drc --seed 1``, ``2`` and ``3``, on the same final layout rebuilt in
+the project's checkout) each passed too; which windows they covered together
+was not worked out. Not run: any check of the layout against a chip-level grid.

@@ -35,7 +35,7 @@ Figures are sign-off's or the project's checks' on the final layouts of the `sig
 | SLVT at most 35 % of cells | 0 % (RVT and LVT only) | no SLVT in the kit | signoff |
 | static IR drop, 3 % and 2 % per rail | 0.74 % | 0.35 % | signoff |
 | bit slices | 3,428 registers, none outside its slice | the same | signoff (slice report) |
-| DRC and LVS | 0 markers on the 36 of 91 windows that the deck checks, LVS clean | 0 markers, LVS clean | signoff |
+| DRC and LVS | 0 markers on the 36 of 91 windows that the deck checks (and on three more draws), LVS clean | 0 markers, LVS clean | signoff |
 | scan chains of at most 600 flops, shift through every chain | 11 chains, at most 574 flops, all shift | the same | signoff |
 | no control output unknown after reset | pass | pass | signoff |
 | mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | signoff |
