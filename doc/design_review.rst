@@ -6,8 +6,8 @@ The plan was reviewed before any design work by working concrete cases
 through it: single towers and plateaus row by row, pin and area counts against
 the floorplan, the port budgets across the boundary, the clock and power plans,
 and the resets and crossings. Every fault below was shown with its failing
-case. Two later findings, D1 and D2, changed the architecture and were reviewed
-the same way. Row T1 records the clock-ratio condition on which the table
+case. Two later findings, D1 and D2, came from a second reading of the plan and
+changed the architecture; each has a directed test. Row T1 records the clock-ratio condition on which the table
 write rule rests. No target was eased for any of them.
 
 The bench runs named below are those of the design files of both levels, and
