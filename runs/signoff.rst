@@ -62,6 +62,14 @@ Both levels ended in SIGNOFF PASS, and ``make signoff`` exited 0. ASAP7 took
    SIGNOFF PASS eg_cluster_ihp: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
 
 The run wrote its figures to runs/signoff.csv, which later runs are held to.
+Whole runs in the project's checkout, on the layouts that the same flow built
+there, then passed with the lock and record checks compared::
+
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+runs/excerpts/ holds each check's line of those runs, the worst path of every
+path group per mode and corner, and the project's checks' output.
 
 .. list-table::
    :header-rows: 1

@@ -12,9 +12,10 @@ One SystemVerilog RTL is hardened as a flat, logic-only block on ASAP7 at 1.0 GH
 
 Both levels are **signed off**: `make signoff`, run from a clean checkout of commit 421cb6d, ended
 in SIGNOFF PASS on eg_cluster_asap7 and on eg_cluster_ihp, and the project's own checks passed
-(runs/signoff.rst). The RTL is frozen at commit 51adf75 (runs/rtl-freeze.rst). The lock check
-printed N/A in that clean clone, which had no locked limits beside it; it passes in the project's
-checkout and in CI.
+(runs/signoff.rst). That clone had no locked limits beside it, so its lock check printed N/A; whole
+runs in the project's checkout on the same layouts then gave SIGNOFF PASS on both levels with the
+lock and record checks passing (runs/excerpts/). The RTL is frozen at commit 51adf75
+(runs/rtl-freeze.rst).
 
 ## Targets and results
 
