@@ -13,6 +13,7 @@ RTL_FILES := rtl/eg_cluster_pkg.sv $(filter-out rtl/eg_cluster_pkg.sv,$(sort $(w
 include flow/$(KIT).mk
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: FORCE
 FORCE:
