@@ -11,7 +11,9 @@ tee -file $report -append -quiet {puts "Before the ECO round"}
 report_stage $report
 
 set setup_misses [expr {min([worst_slack -max -corner slow], [worst_slack -max -corner fast]) < 0}]
-set hold_misses [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}]
+# Hold is repaired up to a margin of its own, because routing moves it after the placed repair
+set hold_target $::env(ECO_HOLD_MARGIN)
+set hold_misses [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $hold_target}]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 
@@ -34,7 +36,7 @@ if {$setup_misses || $hold_misses || $limits > 0} {
     repair_timing -setup -setup_margin 0
   }
   if {$hold_misses} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -setup_margin 0 -hold_margin $hold_target
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED

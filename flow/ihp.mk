@@ -90,6 +90,7 @@ CLOCK_FANOUT_BUFFER := sg13g2_buf_4
 # timing repair after the tree, at both corners
 SETUP_MARGIN       := 0.05
 HOLD_MARGIN        := 0.06
+ECO_HOLD_MARGIN    := 0
 PORT_BUFFER        := sg13g2_buf_2
 
 # global route; Metal2 is held back most, since crowding it slows detailed routing
