@@ -72,6 +72,25 @@ signoff-level:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
 	exit $$status
 
+# ASAP7's deck checks a sample of the die's windows in each run; further draws, each in a
+# folder of its own, and the windows that the whole run and the draws checked together
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+DRC_DRAWS := $(foreach seed,$(DRC_SEEDS),build/signoff/$(LEVEL).drc_seed$(seed))
+
+.PHONY: drc-draws drc-windows
+drc-draws:
+	@status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) \
+	    --out build/signoff/$(LEVEL).drc_seed$$seed > build/signoff/$(LEVEL).drc_seed$$seed.log 2>&1 || status=1; \
+	  tail -n 3 build/signoff/$(LEVEL).drc_seed$$seed.log; \
+	done; \
+	exit $$status
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FLOW_DIR)/final.def default=build/signoff/$(LEVEL) \
+	  $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/$(LEVEL).drc_seed$(seed))
+
 # Supply feed points on the final layout's top straps, for sign-off's IR check
 .PHONY: power-sources
 power-sources: $(FLOW_DIR)/final.def
