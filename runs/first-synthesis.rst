@@ -50,3 +50,44 @@ reach a size.
 At NUM_ETA 20 the clk domain has about 5,200 scan flops and the pclk domain
 1,070, so the block has 9 chains on clk and 2 on pclk, at most 574 flops each,
 and SCAN_CHAINS is 11.
+
+Why ASAP7 needs fewer cells
+===========================
+
+At NUM_ETA 20 the two synthesized netlists hold the same 6,241 registers and
+283 clock gates and differ in the logic. We counted the cells of each
+netlist (build/eg_cluster_KIT/synth/eg_cluster.v of the frozen RTL) by
+function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ASAP7
+     - IHP
+   * - full adders and majority gates
+     - 1,899
+     - none in the library
+   * - AND-OR and OR-AND cells of 5 to 8 inputs (OA331, AO32, AO221, OA332 and others)
+     - 3,260
+     - 858 (a221oi, the widest)
+   * - AND-OR and OR-AND cells of up to 4 inputs, inverting or not
+     - 2,098
+     - 7,139
+   * - XOR and XNOR
+     - 179
+     - 2,423
+   * - two-input NAND and NOR
+     - 590
+     - 3,721
+   * - inverters
+     - 5,896
+     - 1,844
+   * - all cells
+     - 22,397
+     - 26,602
+
+ASAP7 maps the adders to full adders and much of the compare and select logic
+to wide AND-OR cells, each of which takes the place of several of the two- to
+four-input gates that IHP needs. Its flops have only an inverted output,
+which adds about 4,000 inverters and gives back part of the difference.
