@@ -1,19 +1,19 @@
 name,figure,value
 eg_cluster_asap7,bench_latency_cycles,13
 eg_cluster_asap7,bench_region_cycles,24
-eg_cluster_asap7,cell_area_um2,4390.87
+eg_cluster_asap7,cell_area_um2,4485.32
 eg_cluster_asap7,core_area_um2,6883.8
 eg_cluster_asap7,die_area_um2,7250.49
 eg_cluster_asap7,excepted_endpoints,364
 eg_cluster_asap7,exceptions,13
-eg_cluster_asap7,hold_slack_ns,0.006052
+eg_cluster_asap7,hold_slack_ns,0.014129
 eg_cluster_asap7,max_delays_ns,16
 eg_cluster_asap7,period_ns,1
-eg_cluster_asap7,power_mw,8.88546
-eg_cluster_asap7,setup_slack_ns,0.038751
+eg_cluster_asap7,power_mw,8.97681
+eg_cluster_asap7,setup_slack_ns,0.041684
 eg_cluster_asap7,synth_cells,22397
 eg_cluster_asap7,timed_endpoints,32329
-eg_cluster_asap7,wire_length_um,151235
+eg_cluster_asap7,wire_length_um,152669
 eg_cluster_ihp,bench_latency_cycles,13
 eg_cluster_ihp,bench_region_cycles,24
 eg_cluster_ihp,cell_area_um2,659068
