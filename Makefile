@@ -74,8 +74,7 @@ signoff-level:
 
 # ASAP7's deck checks a sample of the die's windows in each run; further draws, each in a
 # folder of its own, and the windows that the whole run and the draws checked together
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8
-DRC_DRAWS := $(foreach seed,$(DRC_SEEDS),build/signoff/$(LEVEL).drc_seed$(seed))
+DRC_SEEDS ?= $(shell seq 1 27)
 
 .PHONY: drc-draws drc-windows
 drc-draws:

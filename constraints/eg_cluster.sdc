@@ -21,7 +21,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Drivers and loads
-set_driving_cell -lib_cell $port_driver -pin $port_driver_pin [all_inputs]
+# The timing views' constraints set sdc_port_drivers to 0, since the top puts its own drivers there
+if {![info exists ::sdc_port_drivers] || $::sdc_port_drivers} {
+    set_driving_cell -lib_cell $port_driver -pin $port_driver_pin [all_inputs]
+}
 set_load $port_load [all_outputs]
 set_load $halo_load [get_ports halo_*_out*]
 

@@ -6,12 +6,16 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(FLOW_DIR)/13_finish.odb
-read_spef $::env(FLOW_DIR)/final.spef
+read_spef $::env(VIEW_SPEF)
 
 # Port budgets against the built tree, as at the finishing stage
 set ::sdc_kit $::env(VIEW_KIT)
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
+
+# Parasitics again after the constraints, as in sign-off: once an arrival is
+# asked for, the nets keep reduced models that a later load would miss
+read_spef $::env(VIEW_SPEF)
 
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
