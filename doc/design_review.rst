@@ -68,8 +68,8 @@ on both levels, section Second run, from a clean checkout).
 |      | analysis in both modes, 0 in     |           | scan_en is left free    | shift mode at every     |
 |      | func and 1 in shift, so its net  |           | with an input delay and | corner, passed in the   |
 |      | to every scan-enable and         |           | timed at the shift      | signoff run (setup      |
-|      | clock-gate test pin was timed in |           | clock. scan_mode stays  | +3.40 ns and +14.71 ns, |
-|      | no mode.                         |           | held at 1. The flow     | hold +6.1 ps and +0.042 |
+|      | clock-gate test pin was timed in |           | clock. scan_mode stays  | +3.47 ns and +14.71 ns, |
+|      | no mode.                         |           | held at 1. The flow     | hold +14.1 ps, +0.042   |
 |      |                                  |           | repairs hold in the     | ns)                     |
 |      |                                  |           | shift mode too.         |                         |
 +------+----------------------------------+-----------+-------------------------+-------------------------+
@@ -139,7 +139,7 @@ on both levels, section Second run, from a clean checkout).
 |      |                                  |           | The tables and lanes    | sign-off timing of the  |
 |      |                                  |           | have no region and are  | routed layouts, passed  |
 |      |                                  |           | placed by the placer,   | in the signoff run      |
-|      |                                  |           | which follows the pins. | (setup +38.8 ps and     |
+|      |                                  |           | which follows the pins. | (setup +41.7 ps and     |
 |      |                                  |           | The spare cycle is kept | +0.448 ns)              |
 |      |                                  |           | for a read stage that   |                         |
 |      |                                  |           | does not close.         |                         |

@@ -591,7 +591,7 @@ that the floorplan step printed at NUM_ETA 20.
 +-----------------------------+--------------------------+--------------------------+
 | utilization, placed         | 59.2 %                   | 59.8 %                   |
 +-----------------------------+--------------------------+--------------------------+
-| utilization, signed off     | 64.2 %                   | 63.2 %                   |
+| utilization, signed off     | 65.5 %                   | 63.2 %                   |
 +-----------------------------+--------------------------+--------------------------+
 
 The side margins on IHP are rounded to whole sites, which makes the die 0.24 um
@@ -599,7 +599,7 @@ wider than twice its height. Placement adds cells (23,491 placed against
 22,397 synthesized on ASAP7, 29,513 against 26,602 on IHP), so the placed
 utilization is a little above 58 % (run record Placement on both kits, NUM_ETA
 20). The clock trees, the port buffers and the timing repair add more, to
-26,363 and 31,569 cells, and the signed-off layouts reach 64.2 % and 63.2 %
+27,551 and 31,569 cells, and the signed-off layouts reach 65.5 % and 63.2 %
 (cells and taps over the core, run record Whole sign-off on both levels).
 
 Slices
@@ -762,28 +762,30 @@ flow therefore gives every clock net that still drives more, the outputs of
 the clock gates included, a buffer level with its loads shared out by place.
 
 The project's layout-figure check measured both trees on the final layouts of
-the signoff run (run record Whole sign-off on both levels), at the slow corner
+the closing sign-off run (run record Whole sign-off on both levels), at the slow corner
 with the extracted wires. Insertion is the clock's arrival at the clock pins of
 the registers, and the spread is the latest arrival minus the earliest.
 
 +---------------------------------+--------------------+-----------------------+
 | Clock figure, slow corner       | ASAP7              | IHP                   |
 +=================================+====================+=======================+
-| clk insertion, min / mean / max | 254 / 266 / 279 ps | 1081 / 1173 / 1255 ps |
+| clk insertion, min / mean / max | 254 / 266 / 280 ps | 1081 / 1173 / 1255 ps |
 +---------------------------------+--------------------+-----------------------+
 | clk arrival spread              | 25 ps              | 175 ps                |
 +---------------------------------+--------------------+-----------------------+
-| pclk insertion, min / mean /    | 245 / 250 / 256 ps | 961 / 1046 / 1095 ps  |
+| pclk insertion, min / mean /    | 244 / 250 / 257 ps | 961 / 1046 / 1095 ps  |
 | max                             |                    |                       |
 +---------------------------------+--------------------+-----------------------+
-| pclk arrival spread             | 11 ps              | 135 ps                |
+| pclk arrival spread             | 12 ps              | 135 ps                |
 +---------------------------------+--------------------+-----------------------+
 
-The routed clk spread ends a little above the builder's target, and the slacks
-in Timing closure below are timed with it. At the typical corner sign-off
-reads a clock latency of 246 ps, a skew of 23 ps and a clock-pin slew of
-27.8 ps on ASAP7, and 1.18 ns, 161 ps and 52.3 ps on IHP. Its clock check puts
-the skew of the port registers at 12.0 ps on ASAP7 and 84.0 ps on IHP.
+On IHP the routed clk spread ends above the builder's target, because the
+clock gates' stage is about 60 ps slower than a buffer stage (run record IHP
+clock tree, where the spread lies), and the slacks in Timing closure below are
+timed with it. At the slow corner sign-off reads a clock latency of 246 ps and
+a skew of 23 ps on ASAP7, and 1.18 ns and 161 ps on IHP, and at the typical
+corner a clock-pin slew of 27.7 ps and 52.3 ps. Its clock check puts the skew
+of the port registers at 12.6 ps on ASAP7 and 84.0 ps on IHP.
 
 Power grid
 ==========
@@ -857,7 +859,7 @@ figures are estimates, and it reads well above sign-off.
 | Kit   | Workload power | Sign-off drop        | Vectorless estimate | Limit |
 |       | (typical)      | (typical)            | (slow, worst net)   |       |
 +=======+================+======================+=====================+=======+
-| ASAP7 | 8.89 mW        | 5.2 mV, 0.74 %       | 1.98 %              | 3 %   |
+| ASAP7 | 8.98 mW        | 5.2 mV, 0.74 %       | 1.98 %              | 3 %   |
 +-------+----------------+----------------------+---------------------+-------+
 | IHP   | 48.3 mW        | 4.3 mV, 0.35 %       | 1.25 %              | 2 %   |
 +-------+----------------+----------------------+---------------------+-------+
@@ -890,20 +892,20 @@ Every port but clk, pclk and the supplies gets a buffer of its own
 (BUFx2_ASAP7_75t_R, sg13g2_buf_2), and the hold repair leaves these buffers as
 they are, so that it cannot turn them into delay cells.
 
-In the signoff run (run record Whole sign-off on both levels), sign-off timed
+In the closing sign-off run (run record Whole sign-off on both levels), sign-off timed
 both modes at every corner on the extracted final layouts, and these are the
 worst slacks:
 
 +------------------------------+----------+-----------+
 | Slack                        | ASAP7    | IHP       |
 +==============================+==========+===========+
-| func, setup, slow corner     | +38.8 ps | +0.448 ns |
+| func, setup, slow corner     | +41.7 ps | +0.448 ns |
 +------------------------------+----------+-----------+
-| func, hold, fast corner      | +6.1 ps  | +0.042 ns |
+| func, hold, fast corner      | +14.1 ps | +0.042 ns |
 +------------------------------+----------+-----------+
-| shift, setup, slow corner    | +3.40 ns | +14.71 ns |
+| shift, setup, slow corner    | +3.47 ns | +14.71 ns |
 +------------------------------+----------+-----------+
-| shift, hold, fast corner     | +6.1 ps  | +0.042 ns |
+| shift, hold, fast corner     | +14.1 ps | +0.042 ns |
 +------------------------------+----------+-----------+
 
 The ASAP7 flow reads only the RVT and LVT libraries, so the final netlist has

@@ -111,6 +111,51 @@ placed cells without taps and fill, area is the cell area.
      - 5 tracks at global route
      - 0
 
+   * - hold-repair
+     - 90b8a76
+     - eg_cluster_asap7
+     - GDS, sign-off slack, electrical and clocks
+     - 27,551
+     - 4,485
+     - +0.042
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 
+   * - ihp-clock-tree
+     - 90b8a76
+     - eg_cluster_ihp
+     - GDS, tree settings tried, none kept
+     - 31,569
+     - 659,068
+     - +0.672 (flow)
+     - 0
+     - +0.046 (flow)
+     - 5 tracks at global route
+     - 
+   * - signoff (closing, release)
+     - f5062cc
+     - eg_cluster_asap7
+     - GDS, SIGNOFF PASS, --release PASS
+     - 27,551
+     - 4,485
+     - +0.042
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0 (91 of 91 windows with drc-windows)
+   * - signoff (closing, release)
+     - f5062cc
+     - eg_cluster_ihp
+     - GDS, SIGNOFF PASS, --release PASS
+     - 31,569
+     - 659,068
+     - +0.448
+     - 0
+     - +0.042 (fast)
+     - 5 tracks at global route
+     - 0
+
 Records
 =======
 
@@ -119,7 +164,14 @@ Records
 - placement.rst: placed timing on both kits at NUM_ETA 20, and why no RTL
   change was needed for long paths.
 - mutants.rst: mutant survivors and the tests that answered them.
-- signoff.rst: the first whole sign-off runs, their failures and fixes, and
-  the run from a clean checkout that signed off both levels.
+- signoff.rst: the closing and release run from a clean clone of commit
+  f5062cc, and the earlier runs, their failures and fixes.
+- hold-repair.rst: the ASAP7 hold endpoints by class, and the 15 ps repair.
+- ihp-clock-tree.rst: where the IHP clk spread comes from, and the tree
+  settings tried.
+- handoff-views.rst: parasitics and timing views per corner against sign-off,
+  and the stand-alone constraints.
+- drc-windows.rst: the ASAP7 DRC windows that each draw checked, and their
+  union.
 - rtl-freeze.rst: the RTL freeze and the function checks at that point.
 - project-checks.rst: the project's own checks and the bad inputs they were seen to fail on.

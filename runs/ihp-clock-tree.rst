@@ -1,6 +1,6 @@
-====================================
+=====================================
 IHP clock tree, where the spread lies
-====================================
+=====================================
 
 On eg_cluster_ihp the clk arrivals at the registers spread over 175 ps at the
 slow corner (the project's layout-figure check on the final wires of the

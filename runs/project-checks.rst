@@ -25,8 +25,17 @@ build/, and failed there as it should. The bad inputs are not committed.
      - flop 100 of chain 3 (clk) swapped with flop 100 of chain 9 (pclk)
      - ``chain 3: ... FAIL seen after 573 shifts``, exit 1
    * - scripts/reset_xcheck.py
-     - the D input of u_cut.g_slot[0].valid_q tied to its own QN
-     - ``FAIL first unknown cand_valid = 000x at clk cycle 4``, exit 1
+     - the D input of u_cut.g_slot[0].valid_q tied to its own QN (``--tie-off``); the clk reset input of the cand_valid D gating tied to "not in reset"
+     - ``FAIL cand_valid: 000x in clk cycle 7, 1068 of 1068 cycles after release``; ``FAIL cand_valid: xxxx in clk cycle 4, 1 of 3 cycles in reset``, exit 1 each
+   * - scripts/drc_windows.py
+     - the four draws of the layout of commit 421cb6d alone; a draw of that layout listed with one of the next
+     - ``drc_windows: 15 of 91 windows never checked``, exit 1; ``FAIL new1 read another layout than the first run``
+   * - make handoff-check
+     - a package whose LEF has the pin halo_hi_in[3] renamed halo_hi_in[33]
+     - ``FAIL eg_cluster.lef does not match its SHA-256 in the manifest``, two load warnings, ``pins: FAIL netlist port halo_hi_in[3] has no LEF pin``, exit 2
+   * - make handoff-compare
+     - the fast view's results put in place of the slow view's
+     - ``halo_hi_out clock to output, setup, slow: 20 ports, 238.3 on halo_hi_out[19], over the limit``, ``compare: FAIL, limit 5.0 ps``, exit 1
    * - scripts/slice_report.py
      - u_window_sum.g_col[5].window_new[3] moved 20 um left
      - ``FAIL column 5: ... outside slice_5``, exit 1
@@ -43,11 +52,43 @@ build/, and failed there as it should. The bad inputs are not committed.
      - a deliberately altered netlist
      - exit 1
 
-On the final layouts of the signoff run every check passed; runs/signoff.rst
-gives their figures.
+On the final layouts of the closing sign-off run every check passed;
+runs/signoff.rst gives their figures.
 
-Known limits: the scan shift sees a chain's length, clock and inversion, so
-two flops swapped within one chain go unseen by it; the flow's finishing stage
-traces each chain flop by flop against the order that stitching recorded. The four-state check starts from unknown state
-with the resets at their minimum length and the APB idle, and does not set
-the enable.
+Four-state check
+================
+
+The check simulates the final netlist with the kit's cell models and no
+timing, from unknown state. Both resets are low from the start for the
+specification's minimum of four cycles of their own clock. The APB side then
+writes all 64 CAL and 32 THR entries, sets CTRL.enable and reads STATUS until
+active is 1, and the tower side sends one region of 24 rows, its halo towers
+two cycles after their rows, followed by 32 idle rows. Cycles are counted as in
+the specification, where a reset pin sampled low from cycle a = 1 and high from
+b = 5 holds its domain in reset from cycle 3 to 6. cand_valid must be 0 from
+clk cycle 4 and known from cycle 7 on, pready 0 from pclk cycle 3 and 1 from
+cycle 7, pslverr and prdata 0 from pclk cycle 4 and known from cycle 7 on.
+Every valid cand_data slot must be known, and the candidates must equal the
+reference model's in word, slot and cycle. On the final netlists of both kits
+the region gave 11 candidates, 9 of them isolated, in about a second.
+
+Both resets end at cycle 5 of their own clock, so rst_n rises before presetn,
+and the clk domain runs for a few cycles on an unknown CTRL.enable, as the
+specification allows (section Resets, Both resets). The testbench offers no
+row until STATUS.active reads 1. With the order that the integration notes ask
+for (rst_n no earlier than presetn) the second bad input above passed, because
+the cleared enable already held the valids at 0, so the check keeps this order.
+
+Known limits
+============
+
+The scan shift sees a chain's length, clock and inversion, so two flops
+swapped within one chain go unseen by it. The flow's finishing stage traces
+each chain flop by flop against the order that stitching recorded. The
+four-state check covers one enable and one region without timing. It leaves
+out resets in mid-region, disabling and re-enabling, APB error responses,
+table read-back, cand_data between valids and the halo outputs. The tie-off
+names of its second bad input (gates _24353_ on ASAP7 and _20558_ on IHP) are
+those of the layouts of commit 421cb6d and change with the layout. The
+package check hides sign-off's folder in a mount namespace of its own, which
+needs root, and fails where it can't.

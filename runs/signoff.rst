@@ -2,13 +2,119 @@
 Whole sign-off on both levels
 =============================
 
-We ran the whole sign-off twice. The first runs found what was left to fix
-in the layout and the configuration; the second was ``make signoff`` from a
-clean checkout, which rebuilds both levels from the committed files to GDS,
-runs the project's checks and then the sign-off command.
+The closing run is ``make signoff THREADS=4`` in a fresh clone of commit
+f5062cc, laid out beside a copy of the locked limits so that the lock check
+compares, with an empty HOME. It rebuilt both levels from the committed files
+to GDS, ran the project's checks and then the sign-off command, one level at
+a time, in 32 minutes. Both levels ended in SIGNOFF PASS with the lock, goal
+and record checks judged, and ``make signoff`` exited 0::
+
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The record check held the run to runs/signoff.csv, whose ASAP7 rows a whole
+run on the same layout in the project's checkout had written (commit
+2bb6fde); the IHP layout is the one of commit 421cb6d, unchanged. The goal
+check held the die area to the outline locked at RTL freeze (7,250 of at most
+7,251 um2, and 1,075,692 of at most 1,075,700 um2). The release run,
+``signoff run --release`` on each level in the same clone, gave::
+
+   signoff run signoff/eg_cluster_asap7.toml --release: SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/eg_cluster_ihp.toml --release: SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+with nothing open under the release bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eg_cluster_asap7
+     - eg_cluster_ihp
+   * - setup slack, func, slow / typical / fast
+     - +41.7 / +177.2 / +214.7 ps
+     - +0.448 / +1.389 / +1.582 ns
+   * - hold slack, func, slow / typical / fast
+     - +44.0 / +26.9 / +14.1 ps
+     - +0.219 / +0.105 / +0.042 ns
+   * - setup slack, shift, slow
+     - +3.47 ns
+     - +14.71 ns
+   * - hold slack, shift, fast
+     - +14.1 ps
+     - +0.042 ns
+   * - placed cells, cell area
+     - 27,551, 4,485 um2
+     - 31,569, 659,068 um2
+   * - die, utilization
+     - 120.42 x 60.21 um, 65.5 %
+     - 1466.88 x 733.32 um, 63.2 %
+   * - mean clk arrival, slow / typical / fast
+     - 246 / 171 / 129 ps
+     - 1.176 / 0.750 / 0.506 ns
+   * - clock skew and clock latency (slow), clock-pin slew (typical)
+     - 23 ps, 246 ps, 27.7 ps
+     - 161 ps, 1.18 ns, 52.3 ps
+   * - port register skew
+     - 12.6 ps
+     - 84.0 ps
+   * - router violations, DRC markers
+     - 0, 0 (the run's 36 windows; all 91 with 27 further draws, run record DRC windows on ASAP7)
+     - 0, 0
+   * - power on the workload, static IR drop
+     - 8.98 mW, 0.74 % (5.2 mV)
+     - 48.3 mW, 0.35 % (4.3 mV)
+   * - wire length
+     - 152,669 um
+     - 2,032,177 um
+
+The IR drop is sign-off's figure on each supply net at the workload's power at
+the typical corner, with the feed points of signoff/eg_cluster_<kit>.power.toml
+on the top straps.
+
+The project's checks passed on both final layouts before the sign-off
+command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - eg_cluster_asap7
+     - eg_cluster_ihp
+   * - scan shift, every chain
+     - 11 chains, 8 x 574 and 571 on clk, 2 x 535 on pclk, each seen at its length (8, 9 and 10 inverted)
+     - the same, none inverted
+   * - four-state check, block running
+     - cand_valid 0 in clk cycles 4 to 6 and known from 7, pready 1 from pclk cycle 7, 11 candidates as the model's
+     - the same
+   * - slice report
+     - 3,428 g_col registers in their regions, none outside
+     - the same
+   * - utilization (cells and taps over the core)
+     - 65.52 %
+     - 63.22 %
+   * - SLVT share of cells
+     - 0 % (limit 35 %)
+     - no SLVT in the kit
+   * - clk insertion, min / mean / max, arrival spread (flow's extraction, slow)
+     - 254 / 266 / 280 ps, 25 ps
+     - 1081 / 1173 / 1255 ps, 175 ps
+   * - pclk insertion, min / mean / max, arrival spread
+     - 244 / 250 / 257 ps, 12 ps
+     - 961 / 1046 / 1095 ps, 135 ps
+
+runs/excerpts/ holds each check's line of this run, the worst path of every
+path group per mode and corner, and the project's checks' output. Not run: any
+check of the layout against a chip-level grid, and the views in a chip
+netlist.
+
+Earlier runs
+============
+
+The records below are of the runs that first reached SIGNOFF PASS, on commit
+421cb6d, before the ASAP7 hold repair.
 
 First runs
-==========
+----------
 
 The first ASAP7 run read a layout routed before the grid fix (commit
 583cdfc's flow); the first IHP run read a layout with the IHP grid fix
@@ -48,7 +154,7 @@ runs/signoff.csv existed yet. ASAP7 failed five::
      - Metal5 straps of 1.3 um
 
 Second run, from a clean checkout
-=================================
+---------------------------------
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
 commit 421cb6d, away from the rest of the build. The clone had no locked limits
@@ -118,7 +224,7 @@ on the top straps. The flow's own vectorless analysis at the slow corner with
 and both stay within the limits of 3 % and 2 %.
 
 Project checks on the final layouts
-===================================
+-----------------------------------
 
 ``make signoff`` ran the project's checks on each final netlist and layout
 before the sign-off command. All passed on both levels:
@@ -154,4 +260,5 @@ before the sign-off command. All passed on both levels:
 The ASAP7 deck checks 36 of the die's 91 windows in one run. Three more draws
 (``--only drc --seed 1``, ``2`` and ``3``, on the same final layout rebuilt in
 the project's checkout) each passed too; which windows they covered together
-was not worked out. Not run: any check of the layout against a chip-level grid.
+was not worked out then; the run record DRC windows on ASAP7 did it for the
+closing run.

@@ -1,0 +1,53 @@
+====================
+DRC windows on ASAP7
+====================
+
+The ASAP7 DRC deck cuts the die into 91 windows of about 10 um (13 columns by
+7 rows of 9.263 x 8.601 um) and each sign-off run checks 36 of them, drawn by
+the run's seed. The report gives only the count. scripts/drc_windows.py
+names the window of each clip that a run leaves in its drc folder, from the
+median centre of the clip's shapes, checks that every run read the same DEF
+and GDS, and fails while any window was never checked or any run found a
+marker.
+
+On the layout of commit 421cb6d the default draw and seeds 1 to 3 together
+had checked 76 windows. The script named the 15 left, and failed
+(runs/project-checks.rst).
+
+Closing run
+===========
+
+On the final layout of the closing sign-off run (clean clone of commit
+f5062cc), the run's own draw and ``make KIT=asap7 drc-draws`` for seeds 1 to
+27, each ``signoff run --only drc --seed N`` in a folder of its own, covered
+every window. Each draw passed with no marker outside the classes that stock
+blocks break too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draws
+     - Windows checked together
+   * - the closing run's own draw
+     - 36
+   * - and seeds 1 to 3
+     - 76
+   * - and seeds 4 to 6
+     - 85
+   * - and seeds 7 to 12
+     - 88
+   * - and seeds 13 to 24
+     - 89
+   * - and seeds 25 to 27
+     - 91 of 91
+
+The draws favour some windows (column 0, row 2 comes up in most), so the last
+few windows along the top edge took many seeds: 1,6 in seed 13, 0,6 in seed
+25 and 12,6 in seed 27 (column, row from the lower left). ``make drc-windows`` ended::
+
+   windows as column,row from the lower left; never checked: none
+   drc_windows: every window checked, no markers
+
+The GDS file differs from one rebuild to the next in its time stamps although
+the DEF is the same, so draws on an earlier build of the same layout could not
+be counted here and were run again on this run's GDS.

@@ -1,0 +1,105 @@
+=========================
+Hand-off views per corner
+=========================
+
+The hand-off views of commit 421cb6d were written from the finishing stage's
+final.spef, one extraction for all three corners. That file is the router's
+own extraction and leaves out the cut resistances. On IHP it has a quarter of
+sign-off's signal resistance and no corner scale, and on ASAP7 11 % more
+capacitance. Timed against sign-off's port slacks, the views were off by up
+to 221 ps on IHP and 25 ps on ASAP7 at the slow corner.
+
+Fix
+===
+
+The flow now extracts final.def as sign-off does, with the kit's cut
+resistances, and writes one SPEF per corner. ASAP7 has one rule set, so its
+three files are equal. IHP's slow and fast files carry the nominal extraction
+with a capacitance unit of 1.12 pF and 0.88 pF. On the layouts of commit
+421cb6d the six files equalled sign-off's own but for the date line. Each
+view is written from its own corner's file, in a session with only that
+corner loaded, from constraints without port drivers, which a plain switch in
+the shared constraints now turns off.
+
+Against sign-off
+================
+
+Sign-off counts a port's budget from the reference register's late arrival in
+setup checks and from its early arrival in hold checks. make handoff-compare
+times each view in OpenSTA with the block's clocks, uncertainty, derates,
+drivers and loads and with the budgets counted from the clk port, moves the
+slack by that register's arrival, and compares it with sign-off's worst slack
+of the same port. Counted from the mean arrival instead, the views read 20 ps
+(ASAP7) and 59 ps (IHP) off at the slow corner, which is late minus mean.
+
+Layouts of commit f5062cc, against sign-off runs of the same layouts (slack
+in ps on ASAP7 and ns on IHP):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Corner
+     - ASAP7 sign-off / view
+     - IHP sign-off / view
+   * - tower_data setup
+     - slow
+     - 277.8 / 278.3 (tower_data[184])
+     - 2.295 / 2.303 (tower_data[182])
+   * - halo_hi_in setup
+     - slow
+     - 109.6 / 110.1 (halo_hi_in[2])
+     - 1.107 / 1.115 (halo_hi_in[11])
+   * - halo_hi_out clock to output
+     - slow
+     - 104.6 / 103.7 (halo_hi_out[19])
+     - 1.030 / 1.019 (halo_hi_out[5])
+   * - cand_data clock to output
+     - slow
+     - 306.1 / 305.1 (cand_data[41])
+     - 1.797 / 1.785 (cand_data[64])
+   * - fastest cand_data, hold
+     - fast
+     - 50.1 / 50.5 (cand_data[89])
+     - 0.119 / 0.125 (cand_data[81])
+   * - fastest halo_*_out, hold
+     - fast
+     - 60.3 / 60.6 (halo_lo_out[15])
+     - 0.176 / 0.182 (halo_hi_out[15])
+
+Over every tower_data, halo and cand_data port at all three corners the
+largest difference is 1.2 ps on ASAP7 (cand_data[47], setup, slow) and 11 ps
+on IHP, within the limits of 5 ps and 30 ps. The views of commit 421cb6d,
+timed the same way, were off by up to 25.0 ps and 221 ps.
+
+The views' arcs include the block's clock tree and are not derated, and
+OpenSTA counts the tree only on a propagated clock. The integration notes say
+what that means for the chip.
+
+Stand-alone constraints
+=======================
+
+Each mode's constraints are handed off as one file, the project's files
+inlined in order, with each clock's reference register written out as
+-reference_pin. That register is the one nearest the mean arrival at the
+three corners together. make handoff-check reads the files in plain OpenSTA
+in a scratch copy of the package, with sign-off's folder hidden by an empty
+mount. They read with no warning, and their worst setup and hold per clock
+equal those of the project's constraints on the same netlist and SPEF within
+0.5 ps on ASAP7 and 1.4 ps on IHP at every corner in both modes. A few lines
+(ns)::
+
+   timing: func  slow    clk  setup package   0.0417 ns, project   0.0417 ns, difference +0.0000
+   timing: func  slow    clk  hold  package   0.0440 ns, project   0.0440 ns, difference +0.0000
+   timing: func  typical clk  setup package   1.3878 ns, project   1.3891 ns, difference -0.0013
+   timing: func  fast    clk  hold  package   0.0426 ns, project   0.0417 ns, difference +0.0009
+
+(the first two ASAP7, the last two IHP). The hand-off files pick one register
+for all corners where the project's constraints pick one per corner, so at
+IHP's fast corner the hand-off file reads clk hold 0.9 ps more optimistic.
+
+Not checked
+===========
+
+The views in a chip netlist at the top, and the GDS against the LEF, were not
+checked. handoff-compare needs a sign-off run of the same layout.

@@ -10,39 +10,73 @@ One SystemVerilog RTL is hardened as a flat, logic-only block on ASAP7 at 1.0 GH
 
 ![ASAP7 routed layout](runs/eg_cluster_asap7_final.png)
 
-Both levels are **signed off**: `make signoff`, run from a clean checkout of commit 421cb6d, ended
-in SIGNOFF PASS on eg_cluster_asap7 and on eg_cluster_ihp, and the project's own checks passed
-(runs/signoff.rst). That clone had no locked limits beside it, so its lock check printed N/A; whole
-runs in the project's checkout on the same layouts then gave SIGNOFF PASS on both levels with the
-lock and record checks passing (runs/excerpts/). The RTL is frozen at commit 51adf75
-(runs/rtl-freeze.rst).
-
 ## Targets and results
 
-Figures are sign-off's or the project's checks' on the final layouts of the `signoff` run (commit
-421cb6d) unless the row names another run; records in `runs/`.
+Figures are sign-off's or the project's checks' on the final layouts of the closing sign-off run,
+`make signoff` from a clean clone of commit f5062cc (runs/signoff.rst), unless the row names
+another run; records in `runs/`.
 
 | Target | ASAP7 | IHP | Run |
 |---|---|---|---|
-| main clock, setup at the slow corner (1.0 GHz SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +38.8 ps | +0.448 ns | signoff |
+| main clock, setup at the slow corner (1.0 GHz SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +41.7 ps | +0.448 ns | signoff |
 | APB clock (200 MHz; 50 MHz), both modes and corners | met | met | signoff |
-| hold at the fast corner | +6.1 ps | +0.042 ns | signoff |
-| shift mode (100 MHz; 25 MHz), setup and hold | +3.40 ns, +6.1 ps | +14.71 ns, +0.042 ns | signoff |
+| hold at the fast corner | +14.1 ps | +0.042 ns | signoff |
+| shift mode (100 MHz; 25 MHz), setup and hold | +3.47 ns, +14.1 ps | +14.71 ns, +0.042 ns | signoff |
 | port budgets, drivers, loads, uncertainty, 5 % derates | met | met | signoff (sdc, constrained) |
 | latency, at most 14 cycles | 13 | 13 | bench workload run |
 | cycles per region, at most 24 | 24 | 24 | bench workload run |
-| cells, about 46,000 and 33,000 placed | 26,363 | 31,569 | signoff, first-synthesis |
-| utilization 58 % at the floorplan, 2:1 outline | 58.0 % after the scan swap, 64.2 % final; 120.42 x 60.21 um | 58.0 %, 63.2 % final; 1466.88 x 733.32 um | placement, signoff |
+| planned size, corrected to the measured placed cells (about 27,500 and 31,500; first estimates 46,000 and 33,000) | 27,551 | 31,569 | signoff, first-synthesis |
+| utilization 58 % at the floorplan, 2:1 outline | 58.0 % after the scan swap, 65.5 % final | 58.0 %, 63.2 % final | placement, signoff |
+| outline at RTL freeze (die area at most 7,251 and 1,075,700 um2) | 120.42 x 60.21 um, 7,250 um2 | 1466.88 x 733.32 um, 1,075,692 um2 | signoff (goals) |
 | SLVT at most 35 % of cells | 0 % (RVT and LVT only) | no SLVT in the kit | signoff |
 | static IR drop, 3 % and 2 % per rail | 0.74 % | 0.35 % | signoff |
 | bit slices | 3,428 registers, none outside its slice | the same | signoff (slice report) |
-| DRC and LVS | 0 markers on the 36 of 91 windows that the deck checks (and on three more draws), LVS clean | 0 markers, LVS clean | signoff |
+| DRC and LVS | 0 markers on all 91 windows (the run's 36 and 27 further draws), LVS clean | 0 markers, LVS clean | signoff, drc-windows |
 | scan chains of at most 600 flops, shift through every chain | 11 chains, at most 574 flops, all shift | the same | signoff |
-| no control output unknown after reset | pass | pass | signoff |
+| no control output unknown after reset, with the block running | pass, 11 candidates | pass, 11 candidates | signoff (four-state check) |
 | mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | signoff |
 
-ASAP7 comes out at about 57 % of its planned cell count even at the largest NUM_ETA of 20, and IHP
-at about 96 %; runs/first-synthesis.rst gives the counts and the reason.
+ASAP7 maps the RTL to fewer cells than IHP because its library has full adders and AND-OR cells of
+up to eight inputs, each of which takes the place of several of IHP's smaller gates
+(runs/first-synthesis.rst).
+
+## Release 1.0
+
+The release commit is f5062cc. `make signoff` from a clean clone of it, laid out beside a copy of
+the locked limits, ended in SIGNOFF PASS on eg_cluster_asap7 and on eg_cluster_ihp with the lock,
+goal and record checks judged, and the project's checks passed. `signoff run --release` then gave
+SIGNOFF PASS on both levels with nothing open under the release bars (runs/signoff.rst).
+
+Closed for this release: ASAP7 hold repaired to +14.1 ps at the fast corner in both modes
+(runs/hold-repair.rst); one SPEF and one Liberty view per corner, each view within 1.2 ps (ASAP7)
+and 11 ps (IHP) of sign-off on the port arcs (runs/handoff-views.rst); hand-off constraints that
+plain OpenSTA reads with no other file; every ASAP7 DRC window checked (runs/drc-windows.rst); a
+four-state check with the tables written, the block enabled and a region streamed
+(runs/project-checks.rst); the planned size corrected to the measured counts.
+
+Open, each listed with its cause:
+
+- IHP clk arrivals spread over 175 ps at the slow corner (sign-off 161 ps) against the tree
+  builder's 150 ps target, and the pclk port-register skew is 84 ps. The clock gates' stage is
+  about 60 ps slower than a buffer stage, so the gated registers arrive late; no tree setting
+  closed it robustly (runs/ihp-clock-tree.rst). Sign-off's port-skew limits of 300 and 400 ps are
+  met.
+- The timing views leave out the block's exceptions on rst_n and presetn, which the chip must
+  constrain itself (doc/integration.rst, section Exceptions); the views were not tried in a chip
+  netlist, and no check compares the GDS with the LEF.
+- The GDS differs between rebuilds in its time stamps, so a DRC draw counts only for the GDS file
+  it read; the union above is of draws on the closing run's own GDS.
+- The scan shift check cannot see two flops swapped inside one chain (the finishing stage's chain
+  trace can). The four-state check covers one enable and one region without timing.
+- Three mutants survive under other draws (seeds 1 and 2) that no input can show
+  (runs/mutants.rst).
+- The table-write rule needs clk more than twice as fast as pclk, and when both resets are applied
+  rst_n must rise no earlier than presetn (doc/integration.rst).
+
+Nothing stands in signoff/pending. To rebuild and re-sign: `make signoff` (about an hour here, one
+level at a time), then `make KIT=asap7 drc-draws drc-windows` for the DRC windows that the run did
+not draw, and `make KIT=asap7 handoff handoff-check handoff-compare` (and `KIT=ihp`) for the
+package.
 
 ## Layout of the repository
 
@@ -56,7 +90,7 @@ at about 96 %; runs/first-synthesis.rst gives the counts and the reason.
 | `flow/` | one Tcl script per layout stage, driven by make, with the kit settings in `flow/asap7.mk` and `flow/ihp.mk` |
 | `signoff/` | sign-off configuration per level and the locked limits |
 | `designs/` | design descriptions per level |
-| `scripts/` | project scripts: placed-design check, layout picture, content stamps, CI driver |
+| `scripts/` | project scripts: placed-design check, project checks, hand-off package, DRC windows, layout picture, content stamps, CI driver |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `runs/` | run table and run records |
 
@@ -74,15 +108,20 @@ line `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs the project's checks
 (`make KIT=... CHECK_STAGE=final checks`: scan shift, four-state reset, slice report, layout
-figures) and the sign-off command, one level at a time; it reproduces every figure above.
+figures) and the sign-off command, one level at a time; it reproduces every figure above but the
+DRC windows beyond the run's own draw.
 
 Other targets take `KIT=asap7` or `KIT=ihp`: `make synth`, `make place`, `make final`,
 `make picture`, `make check-placed`, `make equiv-placed`, `make signoff-function`,
 `make signoff-early`, `make power-sources`. Every stage saves a database under
 `build/eg_cluster_KIT/` and reruns only when the content of its inputs changes.
 `make handoff` collects what chip integration needs under `build/eg_cluster_KIT/handoff/`: the
-GDS, the abstract LEF, Liberty views at the slow, typical and fast corners (`make views` writes
-these alone), the final netlist and SPEF, both modes' constraints and the slice report.
+GDS, the abstract LEF, Liberty views and SPEF files at the slow, typical and fast corners, the
+final netlist, one stand-alone SDC file per mode, the scan chains, the slice report and a
+manifest (doc/integration.rst). `make handoff-check` reads the package back with only the kit
+beside it, and `make handoff-compare` times the views against a sign-off run of the same layout.
+`make KIT=asap7 drc-draws` runs the DRC check for further seeds and `make KIT=asap7 drc-windows`
+lists the windows that they and the whole run checked.
 
 ## Tools needed
 
