@@ -98,6 +98,29 @@ equal those of the project's constraints on the same netlist and SPEF within
 for all corners where the project's constraints pick one per corner, so at
 IHP's fast corner the hand-off file reads clk hold 0.9 ps more optimistic.
 
+Package of the release commit
+=============================
+
+In the clean clone of the closing run (commit f5062cc), ``make KIT=asap7
+handoff``, ``handoff-check`` and ``handoff-compare``, and the same for IHP,
+passed, the comparison against that run's own sign-off reports giving the
+figures above. The ASAP7 check printed::
+
+   manifest: 13 files, SHA-256 checked; release f5062cca0d274a55ffb1e399e0c6d269f0c26d7d, tree dirty: 0 changed and 2 untracked files
+   hidden: /opt/signoff/sdc.tcl is not readable in the sessions below
+   sdc: eg_cluster_func.sdc names no other file
+   load: LEF macro eg_cluster, class BLOCK, 120.420 x 60.210 um, 487 pins
+   load: Liberty eg_cluster_slow.lib, cell eg_cluster_slow/eg_cluster, 497 pins
+   load: linked eg_cluster_top, 1 instance, 485 ports
+   pins: 485 signal pins (80 on M4, 405 on M5), 485 netlist ports, 3 Liberty views
+   pins: supply pins VDD POWER on M9, 14 shapes, VSS GROUND on M9, 15 shapes
+   handoff-check: pass
+
+and the IHP one ``485 signal pins (405 on Metal2, 80 on Metal3)`` and
+``supply pins VDD POWER on TopMetal1, 19 shapes, VSS GROUND on TopMetal1, 20
+shapes``. The two untracked files were the Python caches that the model tests
+leave in the clone. The 497 Liberty pins are the 485 pins and 12 buses.
+
 Not checked
 ===========
 
