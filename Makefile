@@ -1,8 +1,20 @@
-# eg_cluster build: make KIT=asap7|ihp TARGET
+# eg_cluster build: make LEVEL=eg_cluster_asap7|eg_cluster_ihp|eg_cluster16_asap7 TARGET
+# (KIT=asap7|ihp names the 20-tower level of that kit)
 
+LEVELS    := eg_cluster_asap7 eg_cluster_ihp eg_cluster16_asap7
+ifeq ($(origin LEVEL),undefined)
 KIT       ?= asap7
-FLOW_HOME ?= /opt/orfs/flow
 LEVEL     := eg_cluster_$(KIT)
+else
+KIT       ?= $(lastword $(subst _, ,$(LEVEL)))
+endif
+ifneq ($(KIT),$(lastword $(subst _, ,$(LEVEL))))
+$(error level $(LEVEL) is not on the kit $(KIT))
+endif
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error unknown level $(LEVEL); the levels are $(LEVELS))
+endif
+FLOW_HOME ?= /opt/orfs/flow
 BUILD     := build/$(LEVEL)
 THREADS   ?= 4
 PYTHON    ?= python3
@@ -11,6 +23,9 @@ STAMP     := $(PYTHON) scripts/hash_stamp.py
 RTL_FILES := rtl/eg_cluster_pkg.sv $(filter-out rtl/eg_cluster_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include flow/$(KIT).mk
+# a derivative level's own settings, after its kit's
+include $(wildcard flow/$(LEVEL).mk)
+RTL_DEFINES := $(KIT_DEFINE) $(LEVEL_DEFINES)
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
@@ -38,7 +53,7 @@ vectors-check:
 
 .PHONY: equiv-placed
 equiv-placed: place
-	$(MAKE) KIT=$(KIT) THREADS=$(THREADS) equiv EQ_NETLIST=$(FLOW_DIR)/placed.v EQ_NAME=placed
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) equiv EQ_NETLIST=$(FLOW_DIR)/placed.v EQ_NAME=placed
 
 # Sign-off runs, each in a folder of its own
 
@@ -60,15 +75,15 @@ signoff-early: place
 .PHONY: signoff signoff-level
 signoff:
 	@status=0; \
-	for kit in asap7 ihp; do \
-	  $(MAKE) KIT=$$kit THREADS=$(THREADS) signoff-level || status=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level KIT=$${level##*_} THREADS=$(THREADS) signoff-level || status=1; \
 	done; \
 	exit $$status
 
 signoff-level:
 	@status=0; \
-	$(MAKE) KIT=$(KIT) THREADS=$(THREADS) final final-picture power-sources || status=1; \
-	$(MAKE) KIT=$(KIT) THREADS=$(THREADS) CHECK_STAGE=final checks || status=1; \
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) final final-picture power-sources || status=1; \
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) CHECK_STAGE=final checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
 	exit $$status
 

@@ -104,7 +104,7 @@ HANDOFF_CHECKS    := $(BUILD)/checks/final
 
 .PHONY: handoff handoff-check
 handoff: $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
-	@$(MAKE) --no-print-directory KIT=$(KIT) THREADS=$(THREADS) BUILD=$(BUILD) CHECK_STAGE=final \
+	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) BUILD=$(BUILD) CHECK_STAGE=final \
 	  slice-report scan-shift > $(VIEW_DIR)/handoff_checks.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/handoff_checks.log; echo "handoff: the slice report or scan shift failed"; exit 1; }
 	@rm -rf $(HANDOFF_DIR)
@@ -117,7 +117,7 @@ handoff: $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(FLOW_DIR)/final.gds 
 	  --netlist $(FLOW_DIR)/final.v --out $(HANDOFF_DIR)/$(DESIGN)_scan.txt \
 	  --title "Scan chains of $(LEVEL), from the flow's chain list and the shift check of the final netlist"
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --cell $(DESIGN) --level $(LEVEL) \
-	  --command "make KIT=$(KIT) handoff" --corners $(KIT_CORNERS_$(KIT)) --modes $(HANDOFF_MODES)
+	  --command "make LEVEL=$(LEVEL) handoff" --corners $(KIT_CORNERS_$(KIT)) --modes $(HANDOFF_MODES)
 	@echo "handoff: $(HANDOFF_DIR)"
 
 # Read check of the package in a scratch copy, where sign-off's sdc.tcl is out

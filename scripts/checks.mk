@@ -33,7 +33,7 @@ NETLIST_CHECK_OPTIONS = --models $(CELL_MODELS_$(KIT)) $(if $(CELL_ALIASES_$(KIT
 
 # The checks read what the flow left and never start it
 define need_file
-@test -f $(1) || { echo "checks: no $(1); build it with make KIT=$(KIT) place or final"; exit 1; }
+@test -f $(1) || { echo "checks: no $(1); build it with make LEVEL=$(LEVEL) place or final"; exit 1; }
 endef
 
 .PHONY: checks scan-shift reset-xcheck slice-report layout-figures
