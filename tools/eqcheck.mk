@@ -21,14 +21,14 @@ $(EQ_REF_DIR)/inputs.stamp: FORCE
 $(EQ_REF_DIR)/ref.v: $(EQ_REF_DIR)/inputs.stamp
 	@mkdir -p $(EQ_REF_DIR)
 	@echo "eqcheck: reference $@"
-	@$(SYNTH) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -D $(KIT_DEFINE) --all-boxes \
+	@$(SYNTH) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) --all-boxes \
 	  --findings $(EQ_REF_DIR)/ref.findings -o $@ $(RTL_FILES) > $(EQ_REF_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQ_REF_DIR)/ref.log; rm -f $@; exit 1; }
 
 $(EQ_REF_DIR)/ref_noscan.v: $(EQ_REF_DIR)/inputs.stamp
 	@mkdir -p $(EQ_REF_DIR)
 	@echo "eqcheck: reference $@"
-	@$(SYNTH) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -D $(KIT_DEFINE) --all-boxes \
+	@$(SYNTH) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) --all-boxes \
 	  --remove-port $(EQ_SCAN_OUT) --findings $(EQ_REF_DIR)/ref_noscan.findings -o $@ $(RTL_FILES) \
 	  > $(EQ_REF_DIR)/ref_noscan.log 2>&1 || { tail -n 20 $(EQ_REF_DIR)/ref_noscan.log; rm -f $@; exit 1; }
 

@@ -18,7 +18,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
-read_rtl -top $env(SYNTH_TOP) -define $env(SYNTH_DEFINE) $env(SYNTH_RTL)
+set define_options {}
+foreach define $env(SYNTH_DEFINE) {
+    lappend define_options -define $define
+}
+read_rtl -top $env(SYNTH_TOP) {*}$define_options $env(SYNTH_RTL)
 link_design
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
