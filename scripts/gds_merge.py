@@ -51,7 +51,10 @@ def main():
         sys.exit(f"gds_merge: cells without layout: {', '.join((missing + empty)[:20])}")
 
     vias = sum(1 for index in top.each_child_cell() if layout.cell(index).name not in available)
-    layout.write(args.out)
+    # no time stamps, so that a rebuild writes the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"gds_merge: {args.out}, top {top.name}, {len(used)} kinds of cell, {vias} via cells, "
           f"{top.child_instances()} instances, dbu {layout.dbu}")
 
