@@ -43,11 +43,13 @@ vectors:
 	$(PYTHON) tests/gen_cases.py
 
 # The committed vectors must equal a fresh run of their generator
+VECTORS_CHECK_DIR ?= build/vectors
 vectors-check:
-	rm -rf build/vectors
-	$(PYTHON) tests/gen_cases.py --out build/vectors
-	diff -r -q tests/cases/asap7 build/vectors/asap7
-	diff -r -q tests/cases/ihp build/vectors/ihp
+	rm -rf $(VECTORS_CHECK_DIR)
+	$(PYTHON) tests/gen_cases.py --out $(VECTORS_CHECK_DIR)
+	diff -r -q tests/cases/asap7 $(VECTORS_CHECK_DIR)/asap7
+	diff -r -q tests/cases/ihp $(VECTORS_CHECK_DIR)/ihp
+	diff -r -q tests/cases/asap7_eta16 $(VECTORS_CHECK_DIR)/asap7_eta16
 
 # Equivalence of the placed netlist, scan stitched, against the RTL
 
