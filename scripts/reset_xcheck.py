@@ -32,18 +32,32 @@ ADDRESS_THR = 0x200
 CAL_VALUES = [153 + 7 * index for index in range(64)]
 THR_VALUES = [8 + 4 * index for index in range(32)]
 
-# Towers of the region as (row, column, energy), columns counted on the extended row
-TOWERS = [
-    (0, 5, 700), (5, 0, 500),
-    (3, 8, 400),
-    (6, 2, 200), (8, 1, 25),
-    (10, 9, 40),
-    (12, 17, 150), (13, 18, 150), (11, 16, 70), (14, 19, 70),
-    (14, 21, 1023), (15, 22, 60), (13, 23, 90),
-    (17, 4, 90), (17, 10, 300),
-    (20, 3, 50), (20, 7, 60), (20, 11, 70), (20, 15, 80), (20, 19, 90),
-    (23, 6, 333),
-]
+# Towers of the region as (row, column, energy) by NUM_ETA, columns counted on the extended row
+TOWERS = {
+    20: [
+        (0, 5, 700), (5, 0, 500),
+        (3, 8, 400),
+        (6, 2, 200), (8, 1, 25),
+        (10, 9, 40),
+        (12, 17, 150), (13, 18, 150), (11, 16, 70), (14, 19, 70),
+        (14, 21, 1023), (15, 22, 60), (13, 23, 90),
+        (17, 4, 90), (17, 10, 300),
+        (20, 3, 50), (20, 7, 60), (20, 11, 70), (20, 15, 80), (20, 19, 90),
+        (23, 6, 333),
+    ],
+    # the same towers, with those of the high-eta side four columns further left
+    16: [
+        (0, 5, 700), (5, 0, 500),
+        (3, 8, 400),
+        (6, 2, 200), (8, 1, 25),
+        (10, 9, 40),
+        (12, 13, 150), (13, 14, 150), (11, 12, 70), (14, 15, 70),
+        (14, 17, 1023), (15, 18, 60), (13, 19, 90),
+        (17, 4, 90), (17, 10, 300),
+        (20, 3, 50), (20, 7, 60), (20, 11, 70), (20, 15, 80), (20, 19, 90),
+        (23, 6, 333),
+    ],
+}
 
 PORTS = {"input": ["clk", "pclk", "rst_n", "presetn", "tower_data", "tower_valid", "tower_first", "halo_lo_in",
                    "halo_hi_in", "psel", "penable", "pwrite", "paddr", "pwdata"],
@@ -80,8 +94,10 @@ def tie_off(netlist, target, path):
 
 
 def region_grid(num_eta):
+    if num_eta not in TOWERS:
+        raise SystemExit("reset_xcheck: no region towers for NUM_ETA %d" % num_eta)
     grid = [[0] * (num_eta + 4) for _ in range(REGION_ROWS)]
-    for row, column, energy in TOWERS:
+    for row, column, energy in TOWERS[num_eta]:
         grid[row][column] = energy
     return grid
 
