@@ -74,32 +74,40 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow.lib
 parasitics: $(SPEF_FILES)
 views: $(VIEW_FILES)
 
-# Stand-alone constraints per mode: the project's files inlined, and each
-# clock's reference register written out, as found with the tree built and
-# every corner loaded
+# Stand-alone constraints per mode and corner: the project's files inlined,
+# and each clock's reference register written out, as found with the tree
+# built and that corner alone loaded. One file serves one corner, because the
+# register nearest the mean arrival is not the same at every corner.
 HANDOFF_MODES     := func shift
 HANDOFF_SDC_func  := $(SDC_FUNC)
 HANDOFF_SDC_shift := $(SDC_SHIFT)
 SIGNOFF_SDC_TCL   := /opt/signoff/sdc.tcl
 export LIB_TYP
 
+handoff_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
 $(VIEW_DIR)/references_%.txt: $(SPEF_FILES) $(FLOW_DIR)/final.def flow/handoff_references.tcl $(FLOW_SDC)
 	@echo "flow: reference registers, $*"
-	@REFERENCE_SDC=$(HANDOFF_SDC_$*) REFERENCE_OUT=$@ \
+	@REFERENCE_SDC=$(HANDOFF_SDC_$(call handoff_mode,$*)) REFERENCE_CORNER=$(call handoff_corner,$*) \
+	REFERENCE_LIBS="$(VIEW_LIBS_$(call handoff_corner,$*))" \
+	REFERENCE_SPEF=$(VIEW_DIR)/$(DESIGN)_$(call handoff_corner,$*).spef REFERENCE_OUT=$@ \
 	  $(OPENROAD) flow/handoff_references.tcl > $(VIEW_DIR)/references_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/references_$*.log; rm -f $@; exit 1; }
 
-HANDOFF_REFERENCES := $(foreach mode,$(HANDOFF_MODES),$(VIEW_DIR)/references_$(mode).txt)
+HANDOFF_CASES      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_REFERENCES := $(foreach case,$(HANDOFF_CASES),$(VIEW_DIR)/references_$(case).txt)
 .SECONDARY: $(HANDOFF_REFERENCES)
 
 $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/references_%.txt scripts/handoff_sdc.py $(FLOW_SDC)
-	@$(PYTHON) scripts/handoff_sdc.py --sdc $(HANDOFF_SDC_$*) --references $< --signoff-tcl $(SIGNOFF_SDC_TCL) --out $@
+	@$(PYTHON) scripts/handoff_sdc.py --sdc $(HANDOFF_SDC_$(call handoff_mode,$*)) --corner $(call handoff_corner,$*) \
+	  --references $< --signoff-tcl $(SIGNOFF_SDC_TCL) --out $@
 
 # Hand-off to the top: layout, abstract, views and parasitics per corner,
 # netlist, stand-alone constraints per mode, scan chains, slice report and
 # the manifest
 HANDOFF_DIR       := $(BUILD)/handoff
-HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDC_FILES := $(foreach case,$(HANDOFF_CASES),$(VIEW_DIR)/$(DESIGN)_$(case).sdc)
 HANDOFF_CHECKS    := $(BUILD)/checks/final
 
 .PHONY: handoff handoff-check

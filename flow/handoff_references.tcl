@@ -1,28 +1,22 @@
-# Reference registers of the port budgets for the stand-alone constraints,
-# chosen with every corner loaded so that one register serves them all
+# Reference registers of the port budgets for the stand-alone constraints of
+# one mode at one corner, found as sign-off finds them, with that corner alone
+# loaded
 
-define_corners slow typical fast
-foreach {corner libs} [list slow $::env(LIB_SLOW) typical $::env(LIB_TYP) fast $::env(LIB_FAST)] {
-  foreach lib $libs {
-    read_liberty -corner $corner $lib
-  }
+set corner $::env(REFERENCE_CORNER)
+define_corners $corner
+foreach lib $::env(REFERENCE_LIBS) {
+  read_liberty -corner $corner $lib
 }
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
   read_lef $lef
 }
 read_def $::env(FLOW_DIR)/final.def
-
-proc read_parasitics {} {
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $::env(EXTRACT_DIR)/$::env(DESIGN)_$corner.spef
-  }
-}
-read_parasitics
+read_spef -corner $corner $::env(REFERENCE_SPEF)
 
 set ::clock_tree_built 1
 source $::env(REFERENCE_SDC)
-read_parasitics
+read_spef -corner $corner $::env(REFERENCE_SPEF)
 
 set out [open $::env(REFERENCE_OUT) w]
 foreach clock [all_clocks] {
@@ -32,6 +26,6 @@ foreach clock [all_clocks] {
     error "No reference register for $name: $words"
   }
   puts $out "$name\t[get_full_name [lindex $words 3]]"
-  puts "references: $name [get_full_name [lindex $words 3]]"
+  puts "references: $corner $name [get_full_name [lindex $words 3]]"
 }
 close $out

@@ -73,11 +73,11 @@ class Check:
         self.say("hidden: %s is not readable in the sessions below" % self.args.signoff_tcl)
 
     def sdc_text(self, scratch):
-        for mode in self.args.modes:
-            path = os.path.join(scratch, "%s_%s.sdc" % (self.args.cell, mode))
+        for mode, corner in [(mode, corner) for mode in self.args.modes for corner, _ in self.args.libs]:
+            path = os.path.join(scratch, "%s_%s_%s.sdc" % (self.args.cell, mode, corner))
             text = open(path).read() if os.path.exists(path) else None
             if text is None:
-                self.fail("no constraints for the mode %s" % mode)
+                self.fail("no constraints for the mode %s at the corner %s" % (mode, corner))
             elif self.args.hide in text or "source " in text or "at_mean_arrival" in text:
                 self.fail("%s names another file or sign-off's sdc.tcl" % os.path.basename(path))
             else:
@@ -123,7 +123,8 @@ class Check:
         spef = os.path.join(scratch, "%s_%s.spef" % (self.args.cell, corner))
         environment = {"TIMING_LIBS": libs, "TIMING_NETLIST": os.path.join(scratch, self.args.cell + ".v"),
                        "TIMING_TOP": self.args.cell, "TIMING_SPEF": spef, "TIMING_PROJECT": "1" if project else "0",
-                       "TIMING_SDC": self.args.project_sdc[mode] if project else "%s_%s.sdc" % (self.args.cell, mode)}
+                       "TIMING_SDC": self.args.project_sdc[mode] if project else
+                       "%s_%s_%s.sdc" % (self.args.cell, mode, corner)}
         status, text = self.run(shlex.split(self.args.sta) + [os.path.join(self.args.flow, "handoff_timing.tcl")],
                                 log, environment, cwd=None if project else scratch, hidden=not project)
         worst = {}

@@ -39,7 +39,8 @@ def main():
         kinds.append((r"%s_%s\.lib" % (cell, corner), "Liberty", "%s (%s)" % (corner, kit_corner)))
         kinds.append((r"%s_%s\.spef" % (cell, corner), "SPEF", "%s (%s)" % (corner, kit_corner)))
     for mode in args.modes:
-        kinds.append((r"%s_%s\.sdc" % (cell, mode), "SDC", mode))
+        for corner, kit_corner in corners.items():
+            kinds.append((r"%s_%s_%s\.sdc" % (cell, mode, corner), "SDC", "%s, %s (%s)" % (mode, corner, kit_corner)))
 
     rows = []
     for name in sorted(os.listdir(args.dir)):
