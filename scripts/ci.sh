@@ -34,28 +34,44 @@ signoff_verdict() {
     [ $code -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
 }
 
-flow_kit() {
-    local kit=$1
-    make KIT="$kit" THREADS="$THREADS" place &&
-        make KIT="$kit" THREADS="$THREADS" check-placed &&
-        make KIT="$kit" THREADS="$THREADS" equiv-placed
+flow_level() {
+    local level=$1
+    make LEVEL="$level" THREADS="$THREADS" place &&
+        make LEVEL="$level" THREADS="$THREADS" check-placed &&
+        make LEVEL="$level" THREADS="$THREADS" equiv-placed
 }
 
-# stage 1: model, vectors and the two flows side by side
+function_check() {
+    local level=$1
+    signoff_verdict "$LOGS/function_$level.out" run "signoff/$level.toml" \
+        --only lock,design,bench,coverage,mutants -j 4 --out "$LOGS/signoff_function_$level"
+}
+
+early_check() {
+    local level=$1
+    signoff_verdict "$LOGS/early_$level.out" run "signoff/$level.toml" \
+        --early "build/$level/flow/placed.def" -j 4 --out "$LOGS/signoff_early_$level"
+}
+
+# stage 1: model and vectors
 run_check model make model-test &
 run_check vectors make vectors-check &
 wait
-(run_check flow_asap7 flow_kit asap7) &
-(run_check flow_ihp flow_kit ihp) &
-(run_check function_asap7 signoff_verdict "$LOGS/function_asap7.out" run signoff/eg_cluster_asap7.toml \
-    --only lock,design,bench,coverage,mutants -j 4 --out "$LOGS/signoff_function_asap7") &
+
+# stage 2: the three flows and one level's function checks side by side
+(run_check flow_eg_cluster_asap7 flow_level eg_cluster_asap7) &
+(run_check flow_eg_cluster_ihp flow_level eg_cluster_ihp) &
+(run_check flow_eg_cluster16_asap7 flow_level eg_cluster16_asap7) &
+(run_check function_eg_cluster_asap7 function_check eg_cluster_asap7) &
 wait
-(run_check function_ihp signoff_verdict "$LOGS/function_ihp.out" run signoff/eg_cluster_ihp.toml \
-    --only lock,design,bench,coverage,mutants -j 4 --out "$LOGS/signoff_function_ihp") &
-(run_check early_asap7 signoff_verdict "$LOGS/early_asap7.out" run signoff/eg_cluster_asap7.toml \
-    --early build/eg_cluster_asap7/flow/placed.def -j 4 --out "$LOGS/signoff_early_asap7") &
-(run_check early_ihp signoff_verdict "$LOGS/early_ihp.out" run signoff/eg_cluster_ihp.toml \
-    --early build/eg_cluster_ihp/flow/placed.def -j 4 --out "$LOGS/signoff_early_ihp") &
+
+# stage 3: the other function checks and the early sign-off of each placed level
+(run_check function_eg_cluster_ihp function_check eg_cluster_ihp) &
+(run_check function_eg_cluster16_asap7 function_check eg_cluster16_asap7) &
+(run_check early_eg_cluster_asap7 early_check eg_cluster_asap7) &
+wait
+(run_check early_eg_cluster_ihp early_check eg_cluster_ihp) &
+(run_check early_eg_cluster16_asap7 early_check eg_cluster16_asap7) &
 wait
 
 passed=$(grep -c ': pass' "$LOGS/summary.txt" || true)
