@@ -9,7 +9,9 @@ tables and control registers sit behind an APB slave on pclk. The function that
 turns towers into candidates (windows, maxima, ring sums, bins and
 calibration) is given in the eg_cluster specification, sections Function and
 Bins and indices. This document gives everything else that is seen at the ports
-and registers. NUM_ETA is 20 on both kits, and the numbers below are for it.
+and registers. NUM_ETA is 20 on eg_cluster_asap7 and eg_cluster_ihp and 16 on
+eg_cluster16_asap7. Where a figure depends on it, the value at 20 comes first
+and the value at 16 follows.
 
 Cycle t is the period of a clock that ends with its rising edge t. A register
 that samples its inputs in cycle t shows them in cycle t + 1. A value "in cycle
@@ -35,7 +37,7 @@ Ports
 |                      |     |              |       | synchronized inside  |
 +----------------------+-----+--------------+-------+----------------------+
 | tower_data           | in  | 10 x NUM_ETA | clk   | bits [10c+9:10c] are |
-|                      |     | (200)        |       | core tower c         |
+|                      |     | (200, 160)   |       | core tower c         |
 +----------------------+-----+--------------+-------+----------------------+
 | tower_valid          | in  | 1            | clk   | the cycle carries a  |
 |                      |     |              |       | row                  |
@@ -89,10 +91,10 @@ Ports
 |                      |     |              |       | synchronizers        |
 +----------------------+-----+--------------+-------+----------------------+
 | scan_in              | in  | SCAN_CHAINS  |       | chain inputs         |
-|                      |     | (11)         |       |                      |
+|                      |     | (11, 10)     |       |                      |
 +----------------------+-----+--------------+-------+----------------------+
 | scan_out             | out | SCAN_CHAINS  |       | chain outputs, tied  |
-|                      |     | (11)         |       | to 0 in the RTL and  |
+|                      |     | (11, 10)     |       | to 0 in the RTL and  |
 |                      |     |              |       | driven by the chains |
 |                      |     |              |       | once the flow has    |
 |                      |     |              |       | stitched them        |
@@ -202,7 +204,7 @@ APB requires, the master follows every setup phase with an access phase.
 
 For example, a read of CONFIG with its setup phase in cycle s has psel = 1 and
 penable = 0 in cycle s, psel = penable = 1 in cycle s + 1, and in cycle s + 1
-pready = 1, pslverr = 0 and prdata = 20 (NUM_ETA). prdata is 0 again in cycle s + 2
+pready = 1, pslverr = 0 and prdata = NUM_ETA (20 or 16). prdata is 0 again in cycle s + 2
 unless that cycle is the access phase of the next transfer.
 
 Register map
@@ -217,7 +219,7 @@ Register map
 | 0x004      | STATUS         | read-only  | bit 0 active, the pclk copy   |
 |            |                |            | of the clk domain's active    |
 +------------+----------------+------------+-------------------------------+
-| 0x008      | CONFIG         | read-only  | NUM_ETA, 20                   |
+| 0x008      | CONFIG         | read-only  | NUM_ETA, 20 or 16             |
 +------------+----------------+------------+-------------------------------+
 | 0x100 + 4i | CAL[i], i < 64 | read-write | bits [9:0], calibration       |
 |            |                |            | factor                        |

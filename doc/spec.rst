@@ -15,17 +15,38 @@ The ports, the registers and every outcome seen at them are specified in the
 eg_cluster interface document.
 
 NUM_ETA is a parameter of the package eg_cluster_pkg, and every width that
-depends on it follows it. It is 20 on both kits. Any value from 12 to 20 is
-allowed, and 20 brings the placed cell counts nearest the first estimates of
-46,000 on ASAP7 and 33,000 on IHP. Those estimates assumed more logic per
-column than the RTL needs, so the planned size is now the measured one: about
-27,500 placed cells on ASAP7 and 31,500 on IHP (27,551 and 31,569 in the
-layouts of the closing sign-off run, taps and fill left out). ASAP7 maps the
-same RTL to fewer cells because its library has full adders and AND-OR cells
-of up to eight inputs, each of which takes the place of several of the
-smaller gates that IHP needs. The run record First synthesis and the
-NUM_ETA choice, section Choice of NUM_ETA, gives the counts behind the choice.
-Every figure below is for NUM_ETA = 20.
+depends on it follows it. Any value from 12 to 20 is allowed. A level sets it
+with the define EG_NUM_ETA, which its design description and its flow
+settings give to every tool that reads the RTL, and the package keeps 20 when
+the define is absent. Three levels are hardened from the same RTL:
+
++--------------------+-------+---------+------------------------------------+
+| Level              | Kit   | NUM_ETA | Product                            |
++====================+=======+=========+====================================+
+| eg_cluster_asap7   | ASAP7 | 20      | released 20-tower block            |
++--------------------+-------+---------+------------------------------------+
+| eg_cluster_ihp     | IHP   | 20      | released 20-tower block, one       |
+|                    |       |         | instance for the space-borne ASIC  |
++--------------------+-------+---------+------------------------------------+
+| eg_cluster16_asap7 | ASAP7 | 16      | one 16-tower eta strip of the      |
+|                    |       |         | Level-1 trigger ASIC, which        |
+|                    |       |         | carries eight                      |
++--------------------+-------+---------+------------------------------------+
+
+At 20, the value chosen after trial synthesis, the placed cell counts come
+nearest the first estimates of 46,000 on ASAP7 and 33,000 on IHP. Those
+estimates assumed more logic per column than the RTL needs, so the planned
+size is now the measured one: about 27,500 placed cells on ASAP7 and 31,500
+on IHP (27,551 and 31,569 in the layouts of the closing sign-off run, taps and
+fill left out). ASAP7 maps the same RTL to fewer cells because its library has
+full adders and AND-OR cells of up to eight inputs, each of which takes the
+place of several of the smaller gates that IHP needs. The run record First
+synthesis and the NUM_ETA choice, section Choice of NUM_ETA, gives the counts
+behind the choice. The 16-tower level is the one whose tower input is 160 bits
+and whose sixteen calibration eta bins fall one to a column. Its layout has
+24,840 placed cells (run record The 16-tower level).
+
+The figures below are for NUM_ETA 20 unless a table gives a column for 16.
 
 Function
 ========
@@ -135,7 +156,10 @@ between 32 and 127), so the calibration index is {5, 1} = 21. With CAL[21] =
 floor(4 x 7 / 20) = 1, so the threshold index is {1, 2} = 10. Any THR[10] gives an isolated candidate,
 because the ring is 0. Row 12 completes the square, so if row 0 is on
 tower_data in cycle t0 and the rows come back to back, the candidate leaves in
-slot 0 in cycle t0 + 25 as the word 0x50702F.
+slot 0 in cycle t0 + 25 as the word 0x50702F. At NUM_ETA 16 the same region
+gives the same candidate, but eta_bin is floor(16 x 7 / 16) = 7, so the
+calibration index is {7, 1} = 29 and C follows from CAL[29]. eta_region is
+floor(4 x 7 / 16) = 1, as at 20.
 
 Bins and indices
 ----------------
@@ -165,6 +189,17 @@ two columns each:
 +------------+---+---+---+---+---+---+---+---+---+---+----+----+----+----+----+----+----+----+----+----+
 | eta_region | 0 | 0 | 0 | 0 | 0 | 1 | 1 | 1 | 1 | 1 | 2  | 2  | 2  | 2  | 2  | 3  | 3  | 3  | 3  | 3  |
 +------------+---+---+---+---+---+---+---+---+---+---+----+----+----+----+----+----+----+----+----+----+
+
+At NUM_ETA 16 every column has an eta bin of its own (eta_bin = c), and each
+eta region covers four columns:
+
++------------+---+---+---+---+---+---+---+---+---+---+----+----+----+----+----+----+
+| c          | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 |
++============+===+===+===+===+===+===+===+===+===+===+====+====+====+====+====+====+
+| eta_bin    | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 |
++------------+---+---+---+---+---+---+---+---+---+---+----+----+----+----+----+----+
+| eta_region | 0 | 0 | 0 | 0 | 1 | 1 | 1 | 1 | 2 | 2 | 2  | 2  | 3  | 3  | 3  | 3  |
++------------+---+---+---+---+---+---+---+---+---+---+----+----+----+----+----+----+
 
 A saturated window has C = 4095, so it uses t_bin 7 whatever its E and F.
 
@@ -314,17 +349,18 @@ document.
 Clocks
 ======
 
-+-------+--------+---------+---------------------------------------+
-| Clock | ASAP7  | IHP     | Flops at synthesis                    |
-+=======+========+=========+=======================================+
-| clk   | 1.0 ns | 6.0 ns  | datapath and control, 5,167           |
-+-------+--------+---------+---------------------------------------+
-| pclk  | 5.0 ns | 20.0 ns | APB, CTRL and the tables, 1,074       |
-+-------+--------+---------+---------------------------------------+
++-------+--------+---------+---------------------------+------------+------------+
+| Clock | ASAP7  | IHP     | Flops                     | NUM_ETA 20 | NUM_ETA 16 |
++=======+========+=========+===========================+============+============+
+| clk   | 1.0 ns | 6.0 ns  | datapath and control      | 5,167      | 4,395      |
++-------+--------+---------+---------------------------+------------+------------+
+| pclk  | 5.0 ns | 20.0 ns | APB, CTRL and the tables  | 1,074      | 1,074      |
++-------+--------+---------+---------------------------+------------+------------+
 
-The synthesis summary gives 6,241 flops and 283 clock gates on both kits. Each
-domain has four synchronizer flops, and the rest are on the scan chains (see
-Scan below).
+The flop counts are those of the synthesis summary, which gives 6,241 flops
+and 283 clock gates on both kits at NUM_ETA 20, and 5,469 flops and 271 clock
+gates at 16. Each column adds 193 clk flops. Each domain has four
+synchronizer flops, and the rest are on the scan chains (see Scan below).
 
 The two clocks are asynchronous. Setup is timed at ASAP7 SS, 0.63 V, 100 C
 and at IHP slow, 1.08 V, 125 C, and hold at the fast corners. The uncertainty is
@@ -521,12 +557,27 @@ Every flop is a mux-D scan flop except the eight synchronizer stages, which
 stay plain flops on no chain. A chain therefore never ends on a synchronizer's
 first stage, where the scan output would load a node that may be metastable.
 The flow stitches the chains by placement, one clock to a chain, with at most
-600 flops in a chain. At NUM_ETA 20 the clk domain has 5,163 scan flops and the
-pclk domain 1,070, which need 9 and 2 chains, so SCAN_CHAINS is 11. The final
-netlists of both kits have eight chains of 574 flops and one of 571 on clk and
-two of 535 on pclk, and the project's scan-shift check shifted through every
-chain at its length in the signoff run (run record Whole sign-off on both
-levels). The scan ports are declared in the RTL, scan_out is tied to 0 there
+600 flops in a chain. The package derives SCAN_CHAINS from the clk scan flop
+count, 193 NUM_ETA + 1,303, as that count divided by 600 and rounded up, plus
+the two pclk chains.
+
++----------------------+---------------------------+---------------------------+
+| Scan                 | NUM_ETA 20                | NUM_ETA 16                |
++======================+===========================+===========================+
+| clk scan flops       | 5,163                     | 4,391                     |
++----------------------+---------------------------+---------------------------+
+| pclk scan flops      | 1,070                     | 1,070                     |
++----------------------+---------------------------+---------------------------+
+| SCAN_CHAINS          | 11 (9 clk, 2 pclk)        | 10 (8 clk, 2 pclk)        |
++----------------------+---------------------------+---------------------------+
+| chains in the final  | eight of 574 and one of   | seven of 549 and one of   |
+| netlist              | 571 on clk, two of 535 on | 548 on clk, two of 535 on |
+|                      | pclk                      | pclk                      |
++----------------------+---------------------------+---------------------------+
+
+The project's scan-shift check shifted through every chain at its length on
+the final layouts of the closing sign-off run (run record Whole sign-off on
+both levels at 20, run record The 16-tower level at 16). The scan ports are declared in the RTL, scan_out is tied to 0 there
 and scan_in is unread. The chain count, and with it the width of scan_in and
 scan_out, follows the flop count.
 
@@ -564,50 +615,57 @@ Outline
 -------
 
 The outline is a 2:1 rectangle, wide side horizontal, at 58 % starting
-utilization on both kits. The floorplan step takes the cell area of the
+utilization on every level. The floorplan step takes the cell area of the
 synthesized netlist, adds the growth of the scan swap (every flop but the
 synchronizer stages becomes its scan twin), and divides by 0.58 to get the core
 area. It then picks the die height that keeps the die at 2:1 around that core
 with a margin of 1.08 um (four rows) on ASAP7 and 7.56 um (two rows) on IHP,
 rounds the core to whole rows and sites, and centres it. The figures are those
-that the floorplan step printed at NUM_ETA 20.
+that the floorplan step printed for each level.
 
-+-----------------------------+--------------------------+--------------------------+
-| Outline                     | ASAP7                    | IHP                      |
-+=============================+==========================+==========================+
-| netlist cell area           | 3,538.6 um2              | 514,177.4 um2            |
-+-----------------------------+--------------------------+--------------------------+
-| growth of the scan swap     | 454.4 um2                | 90,473.2 um2             |
-+-----------------------------+--------------------------+--------------------------+
-| core area, sum / 0.58       | 6,884.5 um2              | 1,042,501 um2            |
-+-----------------------------+--------------------------+--------------------------+
-| core height                 | 215 rows of 0.27 um =    | 190 rows of 3.78 um =    |
-|                             | 58.05 um                 | 718.20 um                |
-+-----------------------------+--------------------------+--------------------------+
-| core width                  | 2,196 sites of 0.054 um  | 3,024 sites of 0.48 um = |
-|                             | = 118.58 um              | 1,451.52 um              |
-+-----------------------------+--------------------------+--------------------------+
-| die                         | 120.42 x 60.21 um        | 1,466.88 x 733.32 um     |
-+-----------------------------+--------------------------+--------------------------+
-| utilization, placed         | 59.2 %                   | 59.8 %                   |
-+-----------------------------+--------------------------+--------------------------+
-| utilization, signed off     | 65.5 %                   | 63.2 %                   |
-+-----------------------------+--------------------------+--------------------------+
++-----------------------+-------------------------+-------------------------+-------------------------+
+| Outline               | eg_cluster_asap7        | eg_cluster_ihp          | eg_cluster16_asap7      |
++=======================+=========================+=========================+=========================+
+| netlist cell area     | 3,538.6 um2             | 514,177.4 um2           | 3,131.0 um2             |
++-----------------------+-------------------------+-------------------------+-------------------------+
+| growth of the scan    | 454.4 um2               | 90,473.2 um2            | 398.1 um2               |
+| swap                  |                         |                         |                         |
++-----------------------+-------------------------+-------------------------+-------------------------+
+| core area, sum / 0.58 | 6,884.5 um2             | 1,042,501 um2           | 6,084.7 um2             |
++-----------------------+-------------------------+-------------------------+-------------------------+
+| core height           | 215 rows of 0.27 um =   | 190 rows of 3.78 um =   | 202 rows of 0.27 um =   |
+|                       | 58.05 um                | 718.20 um               | 54.54 um                |
++-----------------------+-------------------------+-------------------------+-------------------------+
+| core width            | 2,196 sites of 0.054 um | 3,024 sites of 0.48 um  | 2,066 sites of 0.054 um |
+|                       | = 118.58 um             | = 1,451.52 um           | = 111.56 um             |
++-----------------------+-------------------------+-------------------------+-------------------------+
+| die                   | 120.42 x 60.21 um       | 1,466.88 x 733.32 um    | 113.40 x 56.70 um       |
++-----------------------+-------------------------+-------------------------+-------------------------+
+| die area              | 7,250 um2               | 1,075,692 um2           | 6,430 um2               |
++-----------------------+-------------------------+-------------------------+-------------------------+
+| utilization, placed   | 59.2 %                  | 59.8 %                  | 59.2 %                  |
++-----------------------+-------------------------+-------------------------+-------------------------+
+| utilization, signed   | 65.5 %                  | 63.2 %                  | 65.8 %                  |
+| off                   |                         |                         |                         |
++-----------------------+-------------------------+-------------------------+-------------------------+
 
 The side margins on IHP are rounded to whole sites, which makes the die 0.24 um
 wider than twice its height. Placement adds cells (23,491 placed against
-22,397 synthesized on ASAP7, 29,513 against 26,602 on IHP), so the placed
-utilization is a little above 58 % (run record Placement on both kits, NUM_ETA
-20). The clock trees, the port buffers and the timing repair add more, to
-27,551 and 31,569 cells, and the signed-off layouts reach 65.5 % and 63.2 %
-(cells and taps over the core, run record Whole sign-off on both levels).
+22,397 synthesized on ASAP7, 29,513 against 26,602 on IHP and 21,057 against
+20,072 at 16 towers), so the placed utilization is a little above 58 % (run
+records Placement on both kits, NUM_ETA 20, and The 16-tower level). The
+clock trees, the port buffers and the timing repair add more, to 27,551,
+31,569 and 24,840 cells, and the signed-off layouts reach 65.5 %, 63.2 % and
+65.8 % (cells and taps over the core, run records Whole sign-off on both
+levels and The 16-tower level).
 
 Slices
 ------
 
 The data flow runs from top to bottom. The upper 55 % of the core holds one
-slice column for each of the 24 extended eta columns, so the slice width is the
-core width divided by 24: 4.94 um on ASAP7 and 60.48 um on IHP.
+slice column for each of the NUM_ETA + 4 extended eta columns, so the slice
+width is the core width divided by 24 at NUM_ETA 20 (4.94 um on ASAP7 and 60.48
+um on IHP) and by 20 at 16 (5.58 um).
 
 The slice step finds the per-column registers of stages 1 to 6 by their g_col[k]
 names and gives each column a region, a strip of the full band height in the
@@ -617,19 +675,22 @@ placer keeps a region closed to every cell outside its group, so the strip
 holds only the registers, and the adders and comparators of the slice go to the
 rest of the column beside it.
 
-+-------------------+-----------+------------------+------------------+
-| Columns           | Registers | Strip, ASAP7     | Strip, IHP       |
-+===================+===========+==================+==================+
-| 1 (low halo)      | 79        | 1.46 um          | 17.76 um         |
-+-------------------+-----------+------------------+------------------+
-| 2 to 21 (core)    | 161 each  | 2.81 um          | 34.56 um         |
-+-------------------+-----------+------------------+------------------+
-| 22 (high halo)    | 77        | 1.46 um          | 17.76 um         |
-+-------------------+-----------+------------------+------------------+
-| 23 (high halo)    | 52        | 1.46 um          | 17.76 um         |
-+-------------------+-----------+------------------+------------------+
++----------------------------+-----------+------------------+------------------+
+| Columns                    | Registers | Strip, ASAP7     | Strip, IHP       |
++============================+===========+==================+==================+
+| 1 (low halo)               | 79        | 1.46 um          | 17.76 um         |
++----------------------------+-----------+------------------+------------------+
+| 2 to NUM_ETA + 1 (core)    | 161 each  | 2.81 um          | 34.56 um         |
++----------------------------+-----------+------------------+------------------+
+| NUM_ETA + 2 (high halo)    | 77        | 1.46 um          | 17.76 um         |
++----------------------------+-----------+------------------+------------------+
+| NUM_ETA + 3 (high halo)    | 52        | 1.46 um          | 17.76 um         |
++----------------------------+-----------+------------------+------------------+
 
-Column 0 has no registers, because its tower is never read. The stage 7
+A column holds the same registers at every NUM_ETA, so the strips are as wide
+at 16 as at 20, and the slice report finds 3,428 registers in 23 columns at 20
+and 2,784 in 19 at 16. Column 0 has no registers, because its tower is never
+read. The stage 7
 registers of the selector are declared outside its g_col blocks, so the slice
 step does not find them and the placer places them like the rest of the
 selector.
@@ -647,8 +708,11 @@ Pins
 The ten pins of core tower c sit on the top edge over the slice of column c + 2,
 one tenth of the slice width apart. That is 0.49 um on ASAP7, about 10 tracks
 of M5 (0.048 um), and 6.05 um on IHP, about 14 tracks of Metal2 (0.42 um), so
-the pins never crowd their slice. tower_valid and tower_first sit over the
-slice of column 1.
+the pins never crowd their slice. At NUM_ETA 16 the slices are wider and the
+pins 0.56 um apart (about 12 tracks). tower_valid and tower_first sit over the
+slice of column 1. The pin counts below are for NUM_ETA 20. At 16 the top edge
+has 162 pins and the scan group 23, since tower_data is 160 bits and there are
+ten chains.
 
 +--------+-----------------------------+------+----------------------------+
 | Edge   | Ports                       | Pins | Placement                  |
@@ -676,7 +740,8 @@ slice of column 1.
 Pins on the top and bottom edges use M5 on ASAP7 and Metal2 on IHP, and pins on
 the side edges M4 and Metal3. The densest rows are on ASAP7, the APB group (81
 pins over 29.6 um) and the halo pins (0.36 um apart), both at about 7.6 tracks
-a pin.
+a pin. The shorter edges at NUM_ETA 16 bring them to 27.6 um and 0.33 um,
+about 7 tracks a pin.
 
 Port budgets
 ------------
@@ -725,8 +790,9 @@ between the pin and its register, less uncertainty and OCV.
 
 The halo output is the tight one. halo_lo_out comes from the tower input
 registers of core towers 0 and 1, which sit in the slices of columns 2 and 3,
-at most four slice widths (20 um on ASAP7, 242 um on IHP) from the left edge,
-and the same holds on the right for columns 20 and 21. On ASAP7 the 350 ps
+at most four slice widths (20 um on ASAP7, 242 um on IHP, 22 um at NUM_ETA
+16) from the left edge, and the same holds on the right for the last two core
+columns. On ASAP7 the 350 ps
 lose 30 ps of uncertainty, which leaves 320 ps for the path from the clock pin
 of the register to the output pin. At detailed placement with ideal clocks the
 worst halo output path took 159 ps of those 320 ps on ASAP7 and 0.77 ns of 1.92
@@ -766,18 +832,18 @@ the closing sign-off run (run record Whole sign-off on both levels), at the slow
 with the extracted wires. Insertion is the clock's arrival at the clock pins of
 the registers, and the spread is the latest arrival minus the earliest.
 
-+---------------------------------+--------------------+-----------------------+
-| Clock figure, slow corner       | ASAP7              | IHP                   |
-+=================================+====================+=======================+
-| clk insertion, min / mean / max | 254 / 266 / 280 ps | 1081 / 1173 / 1255 ps |
-+---------------------------------+--------------------+-----------------------+
-| clk arrival spread              | 25 ps              | 175 ps                |
-+---------------------------------+--------------------+-----------------------+
-| pclk insertion, min / mean /    | 244 / 250 / 257 ps | 961 / 1046 / 1095 ps  |
-| max                             |                    |                       |
-+---------------------------------+--------------------+-----------------------+
-| pclk arrival spread             | 12 ps              | 135 ps                |
-+---------------------------------+--------------------+-----------------------+
++---------------------------------+--------------------+-----------------------+--------------------+
+| Clock figure, slow corner       | eg_cluster_asap7   | eg_cluster_ihp        | eg_cluster16_asap7 |
++=================================+====================+=======================+====================+
+| clk insertion, min / mean / max | 254 / 266 / 280 ps | 1081 / 1173 / 1255 ps | 287 / 295 / 306 ps |
++---------------------------------+--------------------+-----------------------+--------------------+
+| clk arrival spread              | 25 ps              | 175 ps                | 19 ps              |
++---------------------------------+--------------------+-----------------------+--------------------+
+| pclk insertion, min / mean /    | 244 / 250 / 257 ps | 961 / 1046 / 1095 ps  | 223 / 227 / 233 ps |
+| max                             |                    |                       |                    |
++---------------------------------+--------------------+-----------------------+--------------------+
+| pclk arrival spread             | 12 ps              | 135 ps                | 10 ps              |
++---------------------------------+--------------------+-----------------------+--------------------+
 
 On IHP the routed clk spread ends above the builder's target, because the
 clock gates' stage is about 60 ps slower than a buffer stage (run record IHP
@@ -785,7 +851,10 @@ clock tree, where the spread lies), and the slacks in Timing closure below are
 timed with it. At the slow corner sign-off reads a clock latency of 246 ps and
 a skew of 23 ps on ASAP7, and 1.18 ns and 161 ps on IHP, and at the typical
 corner a clock-pin slew of 27.7 ps and 52.3 ps. Its clock check puts the skew
-of the port registers at 12.6 ps on ASAP7 and 84.0 ps on IHP.
+of the port registers at 12.6 ps on ASAP7 and 84.0 ps on IHP. On the 16-tower
+level it reads 274 ps, 18 ps, 25.7 ps and 9.7 ps (run record The 16-tower
+level). Its clk tree is about 30 ps later than the 20-wide level's, although
+it drives fewer registers.
 
 Power grid
 ==========
@@ -855,17 +924,23 @@ and 1.08 V) with a uniform input activity of 20 %, before the clock tree and
 the routed wires, and quotes the worst drop as a share of that supply. Its
 figures are estimates, and it reads well above sign-off.
 
-+-------+----------------+----------------------+---------------------+-------+
-| Kit   | Workload power | Sign-off drop        | Vectorless estimate | Limit |
-|       | (typical)      | (typical)            | (slow, worst net)   |       |
-+=======+================+======================+=====================+=======+
-| ASAP7 | 8.98 mW        | 5.2 mV, 0.74 %       | 1.98 %              | 3 %   |
-+-------+----------------+----------------------+---------------------+-------+
-| IHP   | 48.3 mW        | 4.3 mV, 0.35 %       | 1.25 %              | 2 %   |
-+-------+----------------+----------------------+---------------------+-------+
++--------------------+----------------+----------------------+---------------------+-------+
+| Level              | Workload power | Sign-off drop        | Vectorless estimate | Limit |
+|                    | (typical)      | (typical)            | (slow, worst net)   |       |
++====================+================+======================+=====================+=======+
+| eg_cluster_asap7   | 8.98 mW        | 5.2 mV, 0.74 %       | 1.98 %              | 3 %   |
++--------------------+----------------+----------------------+---------------------+-------+
+| eg_cluster_ihp     | 48.3 mW        | 4.3 mV, 0.35 %       | 1.25 %              | 2 %   |
++--------------------+----------------+----------------------+---------------------+-------+
+| eg_cluster16_asap7 | 7.36 mW        | 4.1 mV, 0.59 %       | 2.68 %              | 3 %   |
++--------------------+----------------+----------------------+---------------------+-------+
 
 On ASAP7 the resistance of the thin rails sets the M9 pitch, and 8.1 um is 30
-rows. On IHP the drop leaves room at 75.6 um (20 rows). The chip may join the
+rows. That holds at any width, so the 16-tower level keeps the grid of the
+ASAP7 settings. Its die is 56.7 um high, and the feed lines 20 um apart cross
+its M9 straps three times, as on the 20-wide level, which gives 39 VDD and 42
+VSS feed points. Its workload power is lower in proportion to its width, and
+the drop with it. On IHP the drop leaves room at 75.6 um (20 rows). The chip may join the
 TopMetal1 straps from TopMetal2 along their length, which only lowers the drop.
 
 Routing
@@ -892,21 +967,25 @@ Every port but clk, pclk and the supplies gets a buffer of its own
 (BUFx2_ASAP7_75t_R, sg13g2_buf_2), and the hold repair leaves these buffers as
 they are, so that it cannot turn them into delay cells.
 
-In the closing sign-off run (run record Whole sign-off on both levels), sign-off timed
-both modes at every corner on the extracted final layouts, and these are the
-worst slacks:
+In the closing sign-off run (run records Whole sign-off on both levels and The
+16-tower level), sign-off timed both modes at every corner on the extracted
+final layouts, and these are the worst slacks:
 
-+------------------------------+----------+-----------+
-| Slack                        | ASAP7    | IHP       |
-+==============================+==========+===========+
-| func, setup, slow corner     | +41.7 ps | +0.448 ns |
-+------------------------------+----------+-----------+
-| func, hold, fast corner      | +14.1 ps | +0.042 ns |
-+------------------------------+----------+-----------+
-| shift, setup, slow corner    | +3.47 ns | +14.71 ns |
-+------------------------------+----------+-----------+
-| shift, hold, fast corner     | +14.1 ps | +0.042 ns |
-+------------------------------+----------+-----------+
++------------------------------+------------------+----------------+--------------------+
+| Slack                        | eg_cluster_asap7 | eg_cluster_ihp | eg_cluster16_asap7 |
++==============================+==================+================+====================+
+| func, setup, slow corner     | +41.7 ps         | +0.448 ns      | +40.3 ps           |
++------------------------------+------------------+----------------+--------------------+
+| func, hold, fast corner      | +14.1 ps         | +0.042 ns      | +14.5 ps           |
++------------------------------+------------------+----------------+--------------------+
+| shift, setup, slow corner    | +3.47 ns         | +14.71 ns      | +3.14 ns           |
++------------------------------+------------------+----------------+--------------------+
+| shift, hold, fast corner     | +14.1 ps         | +0.042 ns      | +14.5 ps           |
++------------------------------+------------------+----------------+--------------------+
+
+The 16-tower level runs the flow of the ASAP7 level unchanged, with the
+project's hold target of +10 ps at every corner (repair to 15 ps after the tree
+and on the routed wires), and met every limit in its first layout.
 
 The ASAP7 flow reads only the RVT and LVT libraries, so the final netlist has
 no SLVT cells (0 % by the layout-figure check, against the limit of 35 %). The
