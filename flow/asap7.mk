@@ -100,8 +100,8 @@ CLOCK_FANOUT_BUFFER := BUFx4_ASAP7_75t_R
 # timing repair after the tree, at both corners
 LIB_FAST           := $(filter-out %_250407.lib.gz,$(LIB_FAST))
 SETUP_MARGIN       := 5
-# The block is timed flat at the top with eight copies, where hold inside it reads 4 to 6 ps
-# worse, so hold is repaired to 15 ps here and again on the routed wires
+# Hold is repaired to 15 ps here and again on the routed wires, for the project's own target of
+# +10 ps at every corner (flat timing of eight copies read the same hold inside each as alone)
 HOLD_MARGIN        := 15
 ECO_HOLD_MARGIN    := 15
 PORT_BUFFER        := BUFx2_ASAP7_75t_R

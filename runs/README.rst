@@ -155,6 +155,28 @@ placed cells without taps and fill, area is the cell area.
      - +0.042 (fast)
      - 5 tracks at global route
      - 0
+   * - eg16-level (first placement)
+     - 3659d34
+     - eg_cluster16_asap7
+     - detailed placement
+     - 21,057
+     - 3,601
+     - +0.029
+     - 0
+     - -0.009 (ideal clocks)
+     - 0 after the first routes
+     - 
+   * - eg16-level (sign-off, --record)
+     - 3659d34
+     - eg_cluster16_asap7
+     - GDS, SIGNOFF PASS
+     - 24,840
+     - 3,981
+     - +0.040
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0 (72 of 72 windows with drc-windows)
 
 Records
 =======
@@ -175,3 +197,5 @@ Records
   union.
 - rtl-freeze.rst: the RTL freeze and the function checks at that point.
 - project-checks.rst: the project's own checks and the bad inputs they were seen to fail on.
+- eg16-level.rst: the 16-tower level, from the RTL change and the first
+  placement to sign-off, the DRC windows and the hand-off package.

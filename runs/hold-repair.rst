@@ -4,10 +4,19 @@ ASAP7 hold margin, 15 ps
 
 The signed-off layout of commit 421cb6d met hold on eg_cluster_asap7 by only
 +6.1 ps at the fast corner, in both modes. The block is timed flat at the top
-of the collider ASIC with eight copies, and hold inside a block on this kit
-reads 4 to 6 ps worse there than alone, so we set ourselves at least +10 ps at
+of the collider ASIC with eight copies. We expected hold inside a block to read
+a few picoseconds worse there than alone, and set ourselves at least +10 ps at
 every corner and in both modes, with the 10 ps hold uncertainty kept and the
-constraints unchanged.
+constraints unchanged. That expectation was not measured in this project when
+the target was set. This record once gave it as 4 to 6 ps, which no run here
+had shown.
+
+The strip timing of the 16-tower level later measured it (run record Strip of
+eight, timed flat): with eight instances and their own SPEF, timed flat in
+OpenSTA at the slow and fast corners in both modes, the worst hold and setup
+inside every instance equal the block's alone to 0.01 ps. Flat timing costs
+this block nothing inside it, so the +10 ps target is a margin of our own,
+kept from release 1.0, and not a figure that flat timing asks for.
 
 Worst endpoints
 ===============
