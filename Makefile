@@ -29,6 +29,7 @@ RTL_DEFINES := $(KIT_DEFINE) $(LEVEL_DEFINES)
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/strip.mk
 
 .PHONY: FORCE
 FORCE:
