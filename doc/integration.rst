@@ -2,11 +2,34 @@
 eg_cluster integration notes
 =============================
 
-eg_cluster processes one eta strip of NUM_ETA towers, which is 20 on both kits.
-The Level-1 trigger ASIC places eight instances side by side, each on its own
-strip, and the space-borne ASIC places one. Eight instances cover 160 towers in
-eta. The ports and registers are specified in the eg_cluster interface
-document. These notes list what the chip must provide.
+eg_cluster processes one eta strip of NUM_ETA towers. The same RTL is
+hardened as three levels, and each product takes the level made for it:
+
++--------------------+-------+---------+---------------------------------------+
+| Level              | Kit   | NUM_ETA | Product                               |
++====================+=======+=========+=======================================+
+| eg_cluster16_asap7 | ASAP7 | 16      | the Level-1 trigger ASIC, which       |
+|                    |       |         | carries eight instances side by side, |
+|                    |       |         | each on its own 16-tower eta strip    |
+|                    |       |         | (128 towers in eta)                   |
++--------------------+-------+---------+---------------------------------------+
+| eg_cluster_ihp     | IHP   | 20      | the radiation-tolerant ASIC of the    |
+|                    |       |         | space-borne calorimeter, which        |
+|                    |       |         | carries one instance                  |
++--------------------+-------+---------+---------------------------------------+
+| eg_cluster_asap7   | ASAP7 | 20      | no product as it stands (see below)   |
++--------------------+-------+---------+---------------------------------------+
+
+The requirements plan 16 core towers per row and accept any value from 12 to
+20 after trial synthesis. eg_cluster_asap7 and eg_cluster_ihp are the 1.0 GHz
+and 6.0 ns hardenings that they ask for, at the value chosen after trial
+synthesis, 20 (the specification gives the reason at its start). A strip of
+the trigger ASIC is 16 towers wide, which eg_cluster_asap7 does not fit, so
+that ASIC takes eg_cluster16_asap7, whose tower input is the requirements'
+160 bits. The requirements name no strip width for the space-borne ASIC, and
+its one instance takes eg_cluster_ihp. The ports and registers are specified
+in the eg_cluster interface document. These notes list what the chip must
+provide.
 
 Halo exchange
 =============
@@ -20,7 +43,13 @@ each direction:
   instance n
 
 The block gives its halo outputs 35 % of the clk period and takes its halo
-inputs with 35 % left, so the register has the remaining 65 % on each side. The
+inputs with 35 % left, so the register has the remaining 65 % on each side. The budgets count from the block's mean register arrival (Clocks and
+resets below), so the chip's halo registers should be clocked at that
+arrival. Clocked at the block's clk pin instead, they would launch about
+270 ps before the block's registers at the slow corner, which the halo input's
+minimum delay of 0 does not allow for. The
+project's strip timing (make LEVEL=eg_cluster16_asap7 strip-timing) times
+eight instances so joined. The
 register must not be left out or doubled, because the block expects the halo
 towers of a row exactly two cycles after the row. Where a strip has no
 neighbour (the outer inputs of the first and last instance, and both inputs of
@@ -54,7 +83,10 @@ in bit order along the edge. The chip's wires must reach each pin on its layer.
 | VDD, VSS (top straps)                | across | M9           | TopMetal1    |
 +--------------------------------------+--------+--------------+--------------+
 
-The die is 120.42 x 60.21 um on ASAP7 and 1466.88 x 733.32 um on IHP. Signals
+The die is 120.42 x 60.21 um on eg_cluster_asap7, 1466.88 x 733.32 um on
+eg_cluster_ihp and 113.40 x 56.70 um on eg_cluster16_asap7. Eight instances of
+the last, abutted, make a row 907.2 um long, so the chip must leave room
+between them for the halo registers and their wires. Signals
 use M1 to M7 on ASAP7 and Metal1 to Metal5 on IHP, and the block leaves M8 and
 above (ASAP7) and TopMetal2 (IHP) to the chip apart from its own straps.
 
@@ -70,17 +102,19 @@ clock's mean arrival at the registers, so the chip's timing of the block's
 ports must include these delays. The mean arrivals below are sign-off's, on
 the layouts of the closing sign-off run (runs/signoff.rst).
 
-+-------------+--------------+-------------+------------+-------------+
-| Corner      | ASAP7 clk    | ASAP7 pclk  | IHP clk    | IHP pclk    |
-+=============+==============+=============+============+=============+
-| slow        | 246 ps       | 230 ps      | 1.176 ns   | 1.046 ns    |
-+-------------+--------------+-------------+------------+-------------+
-| typical     | 171 ps       | 161 ps      | 0.750 ns   | 0.673 ns    |
-+-------------+--------------+-------------+------------+-------------+
-| fast        | 129 ps       | 121 ps      | 0.506 ns   | 0.454 ns    |
-+-------------+--------------+-------------+------------+-------------+
++-------------+--------------+-------------+------------+-------------+--------------+--------------+
+| Corner      | ASAP7 clk    | ASAP7 pclk  | IHP clk    | IHP pclk    | 16-tower clk | 16-tower     |
+|             |              |             |            |             |              | pclk         |
++=============+==============+=============+============+=============+==============+==============+
+| slow        | 246 ps       | 230 ps      | 1.176 ns   | 1.046 ns    | 274 ps       | 209 ps       |
++-------------+--------------+-------------+------------+-------------+--------------+--------------+
+| typical     | 171 ps       | 161 ps      | 0.750 ns   | 0.673 ns    | 191 ps       | 145 ps       |
++-------------+--------------+-------------+------------+-------------+--------------+--------------+
+| fast        | 129 ps       | 121 ps      | 0.506 ns   | 0.454 ns    | 144 ps       | 109 ps       |
++-------------+--------------+-------------+------------+-------------+--------------+--------------+
 
-A chip that times the hand-off views needs none of these figures, because the
+The 16-tower figures are those of its sign-off run in the run record The
+16-tower level. A chip that times the hand-off views needs none of these figures, because the
 views carry the tree (see Timing views below).
 
 rst_n and presetn are active low and may change at any time, since each passes
@@ -110,7 +144,7 @@ Scan
 ====
 
 The scan ports are scan_en, scan_mode, scan_in and scan_out, with SCAN_CHAINS
-chains (11). In functional use scan_en and scan_mode must be 0. In shift,
+chains (11 on the 20-wide levels, 10 on eg_cluster16_asap7). In functional use scan_en and scan_mode must be 0. In shift,
 scan_mode is 1, scan_en is 1 and both clocks run at the shift clock (10 ns on
 ASAP7, 40 ns on IHP). scan_mode bypasses both reset synchronizers, so the
 tester drives rst_n and presetn directly and holds both high while it shifts.
@@ -127,8 +161,10 @@ and last register.
 | 9 and 10        | pclk   | 535    | inverted            | true              |
 +-----------------+--------+--------+---------------------+-------------------+
 
-ASAP7's scan flops have only an inverted output, so a chain of odd length
-comes out inverted.
+On eg_cluster16_asap7, chains 0 to 6 have 549 flops and come out inverted,
+chain 7 has 548 and comes out true, and chains 8 and 9 (pclk) have 535 and
+come out inverted. ASAP7's scan flops have only an inverted output, so a
+chain of odd length comes out inverted.
 
 Supply
 ======
@@ -141,25 +177,29 @@ ASAP7, 2 % on IHP) is measured from its top straps. The block is signed off
 flat, so it uses the whole limit, and the chip's own drop to the straps comes
 on top of it.
 
-Sign-off measured a drop of 0.74 % on ASAP7 and 0.35 % on IHP, at the
-workload's power at the typical corner (8.98 mW and 48.3 mW), in the closing
-sign-off run (runs/signoff.rst). It fed the
+Sign-off measured a drop of 0.74 % on eg_cluster_asap7, 0.35 % on
+eg_cluster_ihp and 0.59 % on eg_cluster16_asap7, at the workload's power at the
+typical corner (8.98 mW, 48.3 mW and 7.36 mW), in the closing sign-off runs
+(runs/signoff.rst, runs/eg16-level.rst). It fed the
 supply where the M9 straps cross lines 20 um apart on ASAP7, and where the
 TopMetal1 straps cross lines 151.2 um apart on IHP, as a chip grid on every
 other TopMetal2 strap pair would. These figures hold for a chip grid that
 feeds the straps at least that densely: 42 VDD and 45 VSS feed points on
-7,250 um2 on ASAP7, and 95 VDD and 100 VSS points on 1.076 mm2 on IHP
-(signoff/eg_cluster_KIT.power.toml, written by scripts/power_sources.py).
+7,250 um2 on eg_cluster_asap7, 95 VDD and 100 VSS points on 1.076 mm2 on
+eg_cluster_ihp, and 39 VDD and 42 VSS points on 6,430 um2 on
+eg_cluster16_asap7 (signoff/LEVEL.power.toml, written by
+scripts/power_sources.py). The trigger ASIC's eight instances draw about
+8 x 7.36 = 59 mW at the workload's activity.
 
 Hand-off package
 ================
 
-``make KIT=asap7 handoff`` and ``make KIT=ihp handoff`` build the package of
-each level from its final layout in build/eg_cluster_KIT/handoff/.
-``make KIT=... handoff-check`` reads it back in a scratch copy that sees only
-the package and the kit, and ``make KIT=... handoff-compare`` times the views
-against a sign-off run of the same layout (run record Hand-off views per
-corner).
+``make LEVEL=... handoff`` builds the package of a level from its final
+layout in build/LEVEL/handoff/. ``make LEVEL=... handoff-check`` reads it back
+in a scratch copy that sees only the package and the kit, and
+``make LEVEL=... handoff-compare`` times the views against a sign-off run of
+the same layout (run records Hand-off views per corner and The 16-tower
+level).
 
 +-------------------------+---------------------------------------------------+
 | File                    | Contents                                          |
@@ -180,8 +220,9 @@ corner).
 | _typical.spef,          | corner                                            |
 | _fast.spef              |                                                   |
 +-------------------------+---------------------------------------------------+
-| eg_cluster_func.sdc,    | the block's constraints for each mode, each in    |
-| eg_cluster_shift.sdc    | one file                                          |
+| eg_cluster_MODE_CORNER  | the block's constraints for each mode (func,      |
+| .sdc                    | shift) and corner (slow, typical, fast), each in  |
+|                         | one file                                          |
 +-------------------------+---------------------------------------------------+
 | eg_cluster_scan.txt     | the scan chains                                   |
 +-------------------------+---------------------------------------------------+
@@ -253,7 +294,7 @@ these ports itself.
 +--------------------+--------------------------+-------------------------+------------------------------+
 | scan_in, scan_out  | timed in both modes      | functional arcs only    | shift mode timed flat, with  |
 |                    |                          |                         | the netlist, the SPEF and    |
-|                    |                          |                         | eg_cluster_shift.sdc         |
+|                    |                          |                         | eg_cluster_shift_*.sdc       |
 +--------------------+--------------------------+-------------------------+------------------------------+
 
 The crossings between pclk and clk lie inside the block and touch no port.
@@ -261,22 +302,31 @@ The crossings between pclk and clk lie inside the block and touch no port.
 Constraints
 -----------
 
-eg_cluster_func.sdc and eg_cluster_shift.sdc hold the block's constraints of
-each mode in one file, in the order of the project's own files, for the final
-netlist and its SPEF in plain OpenSTA. They need no other file. Each clock's
-reference register is named with -reference_pin, and is the register that
-stays nearest the mean arrival of its clock at the slow, typical and fast
-corners together. Read so, the files give the worst setup and hold slack of
-each clock within 0.5 ps on ASAP7 and 1.4 ps on IHP of the project's own
-constraints, in both modes and at every corner. Unless sdc_port_drivers is
-set to 0 before they are read, they put the block's port driver on every
-input.
+eg_cluster_func_slow.sdc and its siblings hold the block's constraints of
+one mode at one corner in one file, in the order of the project's own files,
+for the final netlist and that corner's SPEF in plain OpenSTA. They need no
+other file. Each clock's reference register is named with -reference_pin, and
+is the register whose arrival is nearest the mean arrival of its clock at that
+corner, as sign-off chooses it with one corner loaded. A chip that times
+several corners in one session should read the file of its slow corner, since
+the registers of the other corners differ from it by a few picoseconds (up to
+2.9 ps on eg_cluster16_asap7). Read one corner at a time, the files give the
+worst setup and hold slack of each clock within 0.1 ps of the project's own
+constraints, in both modes and at every corner (run record The 16-tower level;
+the 20-wide levels in the run record Whole sign-off on both levels). Unless
+sdc_port_drivers is set to 0 before they are read, they put the block's port
+driver on every input.
 
 What was checked
 ----------------
 
-Both levels are signed off (runs/signoff.rst). On ASAP7 each sign-off run
-checks 36 of the die's 91 windows with the DRC deck; the closing run and 27
-further draws together checked all 91, with no marker (run record DRC windows
-on ASAP7). The views were not tried in a chip netlist, and no check compares
-the GDS with the LEF.
+Every level is signed off (runs/signoff.rst). On ASAP7 each sign-off run
+checks 36 of the die's windows with the DRC deck; further draws covered all
+91 windows of eg_cluster_asap7 and all 72 of eg_cluster16_asap7, with no
+marker (run records DRC windows on ASAP7 and The 16-tower level). The views of
+eg_cluster16_asap7 were tried in a chip netlist of eight instances, flat and
+as views (run record Strip of eight, timed flat): inside every instance flat
+timing equals the block alone, and on the halo arcs the views come within 0.9
+ps of flat. That run assumes ideal chip wires and a chip tree balanced to the
+blocks' mean register arrival. The views of the 20-wide levels were not tried
+in a chip netlist, and no check compares the GDS with the LEF.

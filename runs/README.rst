@@ -177,6 +177,50 @@ placed cells without taps and fill, area is the cell area.
      - +0.015 (fast)
      - 0
      - 0 (72 of 72 windows with drc-windows)
+   * - signoff (release 1.1 closing)
+     - eb76f75
+     - eg_cluster_asap7
+     - GDS, SIGNOFF PASS
+     - 27,551
+     - 4,485
+     - +0.042
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0 (91 of 91 windows, geometry equal to release 1.0)
+   * - signoff (release 1.1 closing)
+     - eb76f75
+     - eg_cluster_ihp
+     - GDS, SIGNOFF PASS
+     - 31,569
+     - 659,068
+     - +0.448
+     - 0
+     - +0.042 (fast)
+     - 5 tracks at global route
+     - 0
+   * - signoff (release 1.1 closing, release)
+     - eb76f75
+     - eg_cluster16_asap7
+     - GDS, SIGNOFF PASS, --release PASS
+     - 24,840
+     - 3,981
+     - +0.040
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0 (72 of 72 windows with drc-windows)
+   * - strip-timing
+     - 8f759cd
+     - eight eg_cluster16_asap7
+     - flat timing, slow and fast, both modes
+     - 8 x 24,840, and 560 chip cells
+     - 
+     - +0.040
+     - 0
+     - +0.015 (fast)
+     - 
+     - 
 
 Records
 =======
@@ -186,7 +230,8 @@ Records
 - placement.rst: placed timing on both kits at NUM_ETA 20, and why no RTL
   change was needed for long paths.
 - mutants.rst: mutant survivors and the tests that answered them.
-- signoff.rst: the closing and release run from a clean clone of commit
+- signoff.rst: the closing runs of release 1.1 (clean clone of eb76f75) and of
+  release 1.0, from a clean clone of commit
   f5062cc, and the earlier runs, their failures and fixes.
 - hold-repair.rst: the ASAP7 hold endpoints by class, and the 15 ps repair.
 - ihp-clock-tree.rst: where the IHP clk spread comes from, and the tree
@@ -197,5 +242,7 @@ Records
   union.
 - rtl-freeze.rst: the RTL freeze and the function checks at that point.
 - project-checks.rst: the project's own checks and the bad inputs they were seen to fail on.
+- strip-timing.rst: eight 16-tower instances timed flat, against the block
+  alone and against the views.
 - eg16-level.rst: the 16-tower level, from the RTL change and the first
   placement to sign-off, the DRC windows and the hand-off package.

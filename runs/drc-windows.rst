@@ -51,3 +51,23 @@ few windows along the top edge took many seeds: 1,6 in seed 13, 0,6 in seed
 The GDS file differs from one rebuild to the next in its time stamps although
 the DEF is the same, so draws on an earlier build of the same layout could not
 be counted here and were run again on this run's GDS.
+
+The 16-tower level
+==================
+
+eg_cluster16_asap7's die has 72 windows (12 columns by 6 rows). Its sign-off
+run's own draw and seeds 1 to 6 covered all 72 with no marker, and seeds 7 to
+20, run before the union was read, added none. ``make LEVEL=eg_cluster16_asap7
+drc-windows`` in the closing run's clone, with the clone's own draw and the
+six seed runs of the project's checkout, ended::
+
+   layout build/eg_cluster16_asap7/flow/final.gds 0152f71db2cc67a4
+   windows as column,row from the lower left; never checked: none
+   drc_windows: every window checked, no markers
+
+Since the GDS merge writes no time stamps, the clone's GDS has the same bytes
+as the checkout's, which the script checks for every run it reads.
+
+The GDS of eg_cluster_asap7 in the release 1.1 closing run differs in its
+bytes from the one above (no time stamps), and a KLayout layout comparison
+found its geometry identical to it, so the 91-window union above holds for it.

@@ -121,6 +121,19 @@ and the IHP one ``485 signal pins (405 on Metal2, 80 on Metal3)`` and
 shapes``. The two untracked files were the Python caches that the model tests
 leave in the clone. The 497 Liberty pins are the 485 pins and 12 buses.
 
+Constraints per corner
+======================
+
+On the 16-tower layout the single register for all corners was up to 2.9 ps
+off the slow-corner mean, and the package check failed (pclk hold 2.9 ps more
+optimistic than the project's constraints at the slow corner). Since then each
+mode has one file per corner, whose reference registers are found with that
+corner alone loaded, as sign-off finds them. In the release 1.1 closing run's
+clone, the package check of every level read no difference above 0.00005 ns
+between the package's files and the project's constraints, at any corner or
+mode, and the views agreed with sign-off's port slacks within 1.2 ps
+(eg_cluster_asap7), 11 ps (eg_cluster_ihp) and 1.9 ps (eg_cluster16_asap7).
+
 Not checked
 ===========
 

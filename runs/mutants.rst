@@ -44,3 +44,16 @@ the draws of seeds 1 to 3 three survivors remain, which no input can show:
 Line and branch coverage of all runs together is 100 % (231 of 231 lines,
 37 of 37 branches) on both kits. The ten runs take 21 s on ASAP7 and 11 s on
 IHP in Verilator, most of it the build.
+
+At 16 towers
+============
+
+eg_cluster16_asap7 runs the eleven 16-wide cases (the ten above and
+column_edges). The default draw caught 30 of 30 mutants (2 proved equal) and
+20 of 20 in control logic, in its sign-off run and in the closing run. Under
+seed 1 it caught 30 of 30 and 18 of 20, and under seed 2 29 of 30 (4 proved
+equal, 1 set aside) and 19 of 20. The four survivors are of the two kinds
+listed above (rtl/eg_row_pipeline.sv:58 under both seeds, and the s4_valid
+qualifier at rtl/eg_window_sum.sv:33 under both seeds). Each was applied to a
+scratch copy of the RTL and all eleven cases still passed, so no new test was
+written for them. Coverage at 16 is 100 % of lines and branches.

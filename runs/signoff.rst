@@ -2,6 +2,77 @@
 Whole sign-off on both levels
 =============================
 
+Release 1.1 closing run
+=======================
+
+The closing run of release 1.1 is ``make signoff THREADS=4`` in a fresh clone
+of commit eb76f75, laid out beside a copy of the locked limits, with an empty
+HOME. It rebuilt the three levels from the committed files to GDS, ran the
+project's checks and then the sign-off command, one level at a time, in 47
+minutes, and exited 0::
+
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The lock check passed on every level (3 locked files), the goal check (the
+die areas locked for the 20-wide levels, the region and latency goals on all
+three) and the record check, 17 of 17 figures on each level against
+runs/signoff.csv, whose 16-tower rows the run of the run record The 16-tower
+level had written. ``signoff run signoff/eg_cluster16_asap7.toml --release``
+in the same clone gave::
+
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with nothing open under the release bars. In the same clone, ``make
+LEVEL=... handoff handoff-check handoff-compare`` passed on every level. The
+clone was then brought to commit 8f759cd, which adds only the strip-timing
+files (their constraints lie under constraints/strip/, outside the files that
+the flow reads), and ``make LEVEL=eg_cluster16_asap7 strip-timing`` ran there
+on the run's own package (run record Strip of eight, timed flat).
+
+The 20-wide levels rebuilt to the synthesized netlists, final netlists and
+final DEF of release 1.0 (SHA-256 equal to those of the closing run of
+f5062cc), and every sign-off figure of theirs equals the one in the table
+below. Their GDS files now carry no time stamps, so their bytes differ from
+the release 1.0 files, and a KLayout layout comparison found the geometry of
+both identical (it reports a difference between two different layouts). The
+16-tower level rebuilt to the same DEF, netlist and GDS bytes as the
+checkout's run in the run record The 16-tower level, so its figures are those
+of that record and of the table here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eg_cluster16_asap7
+   * - setup slack, func, slow / typical / fast
+     - +40.3 / +171.3 / +211.4 ps
+   * - hold slack, func and shift, slow / typical / fast
+     - +41.8 / +25.9 / +14.5 ps
+   * - setup slack, shift, slow
+     - +3.14 ns
+   * - placed cells, cell area, die, utilization
+     - 24,840, 3,981 um2, 113.40 x 56.70 um, 65.8 %
+   * - mean clk arrival, slow / typical / fast
+     - 274 / 191 / 144 ps
+   * - clock skew and clock latency (slow), clock-pin slew (typical), port register skew
+     - 18.3 ps, 274 ps, 25.7 ps, 9.7 ps
+   * - router violations, DRC markers
+     - 0, 0 (the run's 36 windows; all 72 with seeds 1 to 6 on the same GDS bytes)
+   * - power on the workload, static IR drop
+     - 7.36 mW, 0.59 % (4.1 mV)
+   * - wire length
+     - 135,076 um
+
+The project's checks passed on all three final layouts before the sign-off
+command: scan shift through every chain (11, 11 and 10), the four-state check
+(11 candidates on each), the slice report (3,428, 3,428 and 2,784 registers,
+none outside), SLVT 0 % on the ASAP7 levels and the clock figures.
+
+Release 1.0 closing run
+=======================
+
 The closing run is ``make signoff THREADS=4`` in a fresh clone of commit
 f5062cc, laid out beside a copy of the locked limits so that the lock check
 compares, with an empty HOME. It rebuilt both levels from the committed files

@@ -1,44 +1,97 @@
 # eg_cluster
 
 eg_cluster is the electron/photon cluster and isolation processor of a calorimeter trigger. Every
-main-clock cycle it takes one phi row of 20 core tower energies plus two halo towers from each
+main-clock cycle it takes one phi row of NUM_ETA core tower energies plus two halo towers from each
 neighbouring module, finds the 2x2 windows that are local maxima, sums the ring of twelve towers
 around each, and reports the four lowest-eta maxima of the row with a calibrated energy and an
 isolation bit. Calibration and threshold tables sit behind an APB slave on a clock of their own.
-One SystemVerilog RTL is hardened as a flat, logic-only block on ASAP7 at 1.0 GHz
-(level eg_cluster_asap7) and on IHP SG13G2 at 6.0 ns (level eg_cluster_ihp).
+One SystemVerilog RTL is hardened as a flat, logic-only block at three levels: 20 towers on ASAP7
+at 1.0 GHz (eg_cluster_asap7) and on IHP SG13G2 at 6.0 ns (eg_cluster_ihp), and 16 towers on
+ASAP7 at 1.0 GHz (eg_cluster16_asap7), eight of which make the strips of the Level-1 trigger ASIC
+(doc/integration.rst says which level serves which product).
 
 ![ASAP7 routed layout](runs/eg_cluster_asap7_final.png)
 
 ## Targets and results
 
 Figures are sign-off's or the project's checks' on the final layouts of the closing sign-off run,
-`make signoff` from a clean clone of commit f5062cc (runs/signoff.rst), unless the row names
-another run; records in `runs/`.
+`make signoff` from a clean clone of the release commit (runs/signoff.rst), unless the row names
+another run; records in `runs/`. The 20-wide levels are those of release 1.0 (commit f5062cc),
+rebuilt to the same netlists and layouts.
 
-| Target | ASAP7 | IHP | Run |
-|---|---|---|---|
-| main clock, setup at the slow corner (1.0 GHz SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +41.7 ps | +0.448 ns | signoff |
-| APB clock (200 MHz; 50 MHz), both modes and corners | met | met | signoff |
-| hold at the fast corner | +14.1 ps | +0.042 ns | signoff |
-| shift mode (100 MHz; 25 MHz), setup and hold | +3.47 ns, +14.1 ps | +14.71 ns, +0.042 ns | signoff |
-| port budgets, drivers, loads, uncertainty, 5 % derates | met | met | signoff (sdc, constrained) |
-| latency, at most 14 cycles | 13 | 13 | bench workload run |
-| cycles per region, at most 24 | 24 | 24 | bench workload run |
-| planned size, corrected to the measured placed cells (about 27,500 and 31,500; first estimates 46,000 and 33,000) | 27,551 | 31,569 | signoff, first-synthesis |
-| utilization 58 % at the floorplan, 2:1 outline | 58.0 % after the scan swap, 65.5 % final | 58.0 %, 63.2 % final | placement, signoff |
-| outline at RTL freeze (die area at most 7,251 and 1,075,700 um2) | 120.42 x 60.21 um, 7,250 um2 | 1466.88 x 733.32 um, 1,075,692 um2 | signoff (goals) |
-| SLVT at most 35 % of cells | 0 % (RVT and LVT only) | no SLVT in the kit | signoff |
-| static IR drop, 3 % and 2 % per rail | 0.74 % | 0.35 % | signoff |
-| bit slices | 3,428 registers, none outside its slice | the same | signoff (slice report) |
-| DRC and LVS | 0 markers on all 91 windows (the run's 36 and 27 further draws), LVS clean | 0 markers, LVS clean | signoff, drc-windows |
-| scan chains of at most 600 flops, shift through every chain | 11 chains, at most 574 flops, all shift | the same | signoff |
-| no control output unknown after reset, with the block running | pass, 11 candidates | pass, 11 candidates | signoff (four-state check) |
-| mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | signoff |
+| Target | eg_cluster_asap7 | eg_cluster_ihp | eg_cluster16_asap7 | Run |
+|---|---|---|---|---|
+| main clock, setup at the slow corner (1.0 GHz SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +41.7 ps | +0.448 ns | +40.3 ps | signoff |
+| APB clock (200 MHz; 50 MHz), both modes and corners | met | met | met | signoff |
+| hold at the fast corner, both modes (project's target +10 ps on ASAP7) | +14.1 ps | +0.042 ns | +14.5 ps | signoff |
+| shift mode (100 MHz; 25 MHz), setup and hold | +3.47 ns, +14.1 ps | +14.71 ns, +0.042 ns | +3.14 ns, +14.5 ps | signoff |
+| port budgets, drivers, loads, uncertainty, 5 % derates | met | met | met | signoff (sdc, constrained) |
+| latency, at most 14 cycles | 13 | 13 | 13 | bench workload run |
+| cycles per region, at most 24 | 24 | 24 | 24 | bench workload run |
+| placed cells (planned about 27,500 and 31,500, first estimates 46,000 and 33,000; 16-tower ceiling 45,000) | 27,551 | 31,569 | 24,840 | signoff, first-synthesis |
+| utilization 58 % at the floorplan, 2:1 outline | 58.0 % after the scan swap, 65.5 % final | 58.0 %, 63.2 % final | 58.0 %, 65.8 % final | placement, eg16-level, signoff |
+| outline (die area locked at RTL freeze for the 20-wide levels: at most 7,251 and 1,075,700 um2) | 120.42 x 60.21 um, 7,250 um2 | 1466.88 x 733.32 um, 1,075,692 um2 | 113.40 x 56.70 um, 6,429.78 um2 (not yet locked) | signoff (goals) |
+| SLVT at most 35 % of cells | 0 % (RVT and LVT only) | no SLVT in the kit | 0 % | signoff |
+| static IR drop, 3 % and 2 % per rail | 0.74 % | 0.35 % | 0.59 % | signoff |
+| bit slices | 3,428 registers, none outside its slice | the same | 2,784 registers, none outside | signoff (slice report) |
+| DRC and LVS | 0 markers on all 91 windows (the run's 36 and 27 further draws), LVS clean | 0 markers, LVS clean | 0 markers on all 72 windows (the run's 36 and 6 further draws), LVS clean | signoff, drc-windows |
+| scan chains of at most 600 flops, shift through every chain | 11 chains, at most 574 flops, all shift | the same | 10 chains, at most 549 flops, all shift | signoff |
+| no control output unknown after reset, with the block running | pass, 11 candidates | pass, 11 candidates | pass, 11 candidates | signoff (four-state check) |
+| mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | 100 %, 100 % | signoff |
+| hand-off views against sign-off's port slacks; stand-alone constraints against the project's | within 1.2 ps; 0.0 ps | within 11 ps; 0.0 ps | within 1.9 ps; 0.0 ps | signoff (closing clone) |
+| strip of eight timed flat: inside each instance against alone; halo arcs, views against flat | | | 0.0 ps; within 0.9 ps | strip-timing |
 
 ASAP7 maps the RTL to fewer cells than IHP because its library has full adders and AND-OR cells of
 up to eight inputs, each of which takes the place of several of IHP's smaller gates
 (runs/first-synthesis.rst).
+
+## Release 1.1
+
+Release 1.1 adds the level eg_cluster16_asap7, the 16-tower block for the strips of the Level-1
+trigger ASIC, and leaves the two released levels as they were. The release commit is 8f759cd.
+`make signoff` from a clean clone of eb76f75 laid out beside a copy of the locked limits ended in SIGNOFF
+PASS on all three levels with the lock, goal and record checks judged, and the project's checks
+passed on each; `signoff run --release` on eg_cluster16_asap7 gave SIGNOFF PASS with nothing open,
+and the hand-off packages of all three levels were built and checked there (runs/signoff.rst).
+8f759cd adds only the strip-timing files, which the flow does not read, and the strip timing ran
+in the same clone brought to it. The whole run took 47 minutes here, one level at a time, and
+about 20 minutes more for the packages, the release run and the strip.
+
+Closed for this release:
+
+- eg_cluster16_asap7 signed off at NUM_ETA 16 with its own outline (113.40 x 56.70 um,
+  6,429.78 um2, which joins the lock at this level's freeze), 10 scan chains, all 72 DRC windows
+  clean, and its hand-off package checked (runs/eg16-level.rst).
+- A level sets NUM_ETA by the define EG_NUM_ETA (a change after RTL freeze). The 20-wide levels
+  rebuild to the same synthesized and final netlists and DEF as release 1.0, and their
+  synthesized netlists are proved equal to the released RTL.
+- The strip of eight instances timed flat, with each instance's SPEF and with the views
+  (runs/strip-timing.rst). Inside every instance the worst setup and hold equal the block's
+  alone; the hold-repair record no longer gives an unmeasured flat-timing penalty.
+- Hand-off constraints per mode and corner, which time as the project's own to 0.1 ps, and a GDS
+  without time stamps, so that a rebuild gives the same bytes.
+
+Open, each listed with its cause:
+
+- The die area of eg_cluster16_asap7 (6,429.78 um2) is not yet a locked goal; it joins the lock
+  at this level's freeze.
+- IHP clk arrivals spread over 175 ps at the slow corner (sign-off 161 ps) against the tree
+  builder's 150 ps target, with a pclk port-register skew of 84 ps, as in release 1.0
+  (runs/ihp-clock-tree.rst); sign-off's limits are met.
+- The strip timing assumes ideal chip wires and a chip clock tree balanced to the blocks' mean
+  register arrival; the chip's own wires, tree and crosstalk are the chip's to time. The views
+  leave out the rst_n and presetn exceptions, which the chip must constrain itself.
+- No check compares the GDS with the LEF. The scan shift check cannot see two flops swapped
+  inside one chain. The four-state check covers one enable and one region without timing.
+- Mutant survivors under other draws that no input can show: three at NUM_ETA 20, and at 16 two
+  under seed 1 and two under seed 2 of the same kinds (runs/mutants.rst).
+- SCAN_CHAINS follows a flop count per column measured in synthesis; nothing in the RTL notices if
+  the count drifts. The reference model's functions default to 16 towers, while the package's
+  default is 20; the generator always passes the width.
+- The table-write rule needs clk more than twice as fast as pclk, and when both resets are applied
+  rst_n must rise no earlier than presetn (doc/integration.rst).
+
+Nothing stands in signoff/pending.
 
 ## Release 1.0
 
@@ -73,9 +126,10 @@ Open, each listed with its cause:
 - The table-write rule needs clk more than twice as fast as pclk, and when both resets are applied
   rst_n must rise no earlier than presetn (doc/integration.rst).
 
-Nothing stands in signoff/pending. To rebuild and re-sign: `make signoff` (about an hour here, one
-level at a time), then `make KIT=asap7 drc-draws drc-windows` for the DRC windows that the run did
-not draw, and `make KIT=asap7 handoff handoff-check handoff-compare` (and `KIT=ihp`) for the
+Nothing stood in signoff/pending. To rebuild and re-sign the two levels of this release,
+`make signoff` took 32 minutes here, one level at a time (about 30, not the hour that this README
+gave before), then `make KIT=asap7 drc-draws drc-windows` for the DRC windows that the run did not
+draw, and `make KIT=asap7 handoff handoff-check handoff-compare` (and `KIT=ihp`) for the
 package.
 
 ## Layout of the repository
@@ -86,11 +140,11 @@ package.
 | `model/` | bit- and cycle-exact Python reference model and its tests |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | testbench (a vector player) and the generator of its vectors in `tests/cases/` |
-| `constraints/` | SDC by clock and interface, per kit and mode |
-| `flow/` | one Tcl script per layout stage, driven by make, with the kit settings in `flow/asap7.mk` and `flow/ihp.mk` |
+| `constraints/` | SDC by clock and interface, per kit and mode; the strip's in `constraints/strip/` |
+| `flow/` | one Tcl script per layout stage, driven by make, with the kit settings in `flow/asap7.mk` and `flow/ihp.mk` and the 16-tower level's in `flow/eg_cluster16_asap7.mk`; hand-off and strip timing |
 | `signoff/` | sign-off configuration per level and the locked limits |
 | `designs/` | design descriptions per level |
-| `scripts/` | project scripts: placed-design check, project checks, hand-off package, DRC windows, layout picture, content stamps, CI driver |
+| `scripts/` | project scripts: placed-design check, project checks, hand-off package, strip netlist and report, DRC windows, layout picture, content stamps, CI driver |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `runs/` | run table and run records |
 
@@ -101,27 +155,29 @@ The test command is
     make ci
 
 It runs the model's tests, regenerates the test vectors and compares them with the committed ones,
-runs the sign-off command's lock, design, bench, coverage and mutants checks on both levels, takes both kits
-through detailed placement with the placed-design check (`scripts/check_placed.py`), proves the
-placed netlist equal to the RTL and runs the early sign-off on each placed layout. It ends with a
-line `ci: N passed, N failed`.
+runs the sign-off command's lock, design, bench, coverage and mutants checks on all three levels,
+takes each level through detailed placement with the placed-design check
+(`scripts/check_placed.py`), proves the placed netlist equal to the RTL and runs the early
+sign-off on each placed layout. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both levels from the committed files to GDS, runs the project's checks
-(`make KIT=... CHECK_STAGE=final checks`: scan shift, four-state reset, slice report, layout
-figures) and the sign-off command, one level at a time; it reproduces every figure above but the
-DRC windows beyond the run's own draw.
+`make signoff` rebuilds the three levels from the committed files to GDS, runs the project's
+checks (`make LEVEL=... CHECK_STAGE=final checks`: scan shift, four-state reset, slice report,
+layout figures) and the sign-off command, one level at a time; it reproduces every figure above
+but the DRC windows beyond the run's own draw.
 
-Other targets take `KIT=asap7` or `KIT=ihp`: `make synth`, `make place`, `make final`,
-`make picture`, `make check-placed`, `make equiv-placed`, `make signoff-function`,
-`make signoff-early`, `make power-sources`. Every stage saves a database under
-`build/eg_cluster_KIT/` and reruns only when the content of its inputs changes.
-`make handoff` collects what chip integration needs under `build/eg_cluster_KIT/handoff/`: the
-GDS, the abstract LEF, Liberty views and SPEF files at the slow, typical and fast corners, the
-final netlist, one stand-alone SDC file per mode, the scan chains, the slice report and a
-manifest (doc/integration.rst). `make handoff-check` reads the package back with only the kit
-beside it, and `make handoff-compare` times the views against a sign-off run of the same layout.
-`make KIT=asap7 drc-draws` runs the DRC check for further seeds and `make KIT=asap7 drc-windows`
-lists the windows that they and the whole run checked.
+Other targets take `LEVEL=eg_cluster_asap7`, `eg_cluster_ihp` or `eg_cluster16_asap7`
+(`KIT=asap7` or `KIT=ihp` still names the 20-wide level of a kit): `make synth`, `make place`,
+`make final`, `make picture`, `make check-placed`, `make equiv-placed`, `make signoff-function`,
+`make signoff-early`, `make power-sources`. Every stage saves a database under `build/LEVEL/`
+and reruns only when the content of its inputs changes. `make handoff` collects what chip
+integration needs under `build/LEVEL/handoff/`: the GDS, the abstract LEF, Liberty views and SPEF
+files at the slow, typical and fast corners, the final netlist, one stand-alone SDC file per mode
+and corner, the scan chains, the slice report and a manifest (doc/integration.rst).
+`make handoff-check` reads the package back with only the kit beside it, and
+`make handoff-compare` times the views against a sign-off run of the same layout. On the ASAP7
+levels `make drc-draws` runs the DRC check for further seeds and `make drc-windows` lists the
+windows that they and the whole run checked. `make LEVEL=eg_cluster16_asap7 strip-timing` times
+eight instances of the 16-tower level flat, as the trigger ASIC joins them (runs/strip-timing.rst).
 
 ## Tools needed
 
