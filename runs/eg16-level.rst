@@ -19,12 +19,11 @@ we checked that nothing changed for them:
 
 - Their synthesized netlists are byte-identical to those of the release
   commit f5062cc on both kits.
-- Equivalence proves each of them equal to the RTL of f5062cc::
-
-     make KIT=asap7 eqcheck-synth RTL_FILES="<f5062cc's rtl/*.sv>" BUILD=build/released_eq/eg_cluster_asap7 ...
-     Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, scan_mode=0
-
-  and the same on IHP.
+- Equivalence proves each of them equal to the RTL of f5062cc. The reference
+  was read from that commit's rtl/ in a scratch folder
+  (``make KIT=asap7 equiv-synth RTL_FILES=... BUILD=build/released_eq/eg_cluster_asap7``
+  with the current synthesized netlist), and the check passed (exit 0) with
+  scan_en and scan_mode held at 0, on ASAP7 and on IHP.
 - ``make final`` on both rebuilt final.v and final.def with the same SHA-256
   as the closing run of f5062cc (0163b39a... and ba51d6c5... on ASAP7,
   bc350bd4... and 31fc1a1f... on IHP).
