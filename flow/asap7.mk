@@ -67,6 +67,9 @@ TIE_HIGH_CELL      := TIEHIx1_ASAP7_75t_R
 TIE_HIGH_PIN       :=
 SCAN_OUT_BUFFER    := BUFx2_ASAP7_75t_R
 SCAN_OUT_BUFFER_PINS := A:Y
+# chains by clock gate and, once the tree stands, by leaf buffer, so that a
+# hop's two flops share their clock path and need no hold buffer
+SCAN_ORDER         := clock
 
 # placement
 PLACE_DENSITY      := 0.66
@@ -104,6 +107,9 @@ SETUP_MARGIN       := 5
 # +10 ps at every corner (flat timing of eight copies read the same hold inside each as alone)
 HOLD_MARGIN        := 15
 ECO_HOLD_MARGIN    := 15
+# The platform's bar on its weakest cells (*xp*) also takes its delay cells, so hold repair built its
+# delay from chains of BUFx2 and BUFx4. Hold repair alone may use them.
+HOLD_CELLS         := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 PORT_BUFFER        := BUFx2_ASAP7_75t_R
 
 # global route; no antenna rules in this kit. Signal wires start on M2:

@@ -31,6 +31,17 @@ proc load_corners_stage {previous} {
   set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Hold repair, with the kit's delay cells free for it alone
+proc repair_hold {args} {
+  if {$::env(HOLD_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_CELLS)
+  }
+  repair_timing -hold {*}$args {*}$::env(HOLD_REPAIR_OPTIONS)
+  if {$::env(HOLD_CELLS) ne ""} {
+    set_dont_use $::env(HOLD_CELLS)
+  }
+}
+
 # The port budgets count from the mean arrival of the tree, which the
 # constraints measure when they are read with the tree built and wires known
 proc propagate_clocks {} {

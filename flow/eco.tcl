@@ -36,7 +36,7 @@ if {$setup_misses || $hold_misses || $limits > 0} {
     repair_timing -setup -setup_margin 0
   }
   if {$hold_misses} {
-    repair_timing -hold -setup_margin 0 -hold_margin $hold_target
+    repair_hold -setup_margin 0 -hold_margin $hold_target
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -108,6 +108,15 @@ proc next_scan_flop {net} {
 set chains [open $::env(FLOW_DIR)/scan_chains.txt]
 set chain_lines [split [string trim [read $chains]] \n]
 close $chains
+set listing [open $::env(FLOW_DIR)/scan_order.txt]
+set orders [dict create]
+foreach line [split [string trim [read $listing]] \n] {
+  if {![regexp {^(\d+) (\d+) (\S+)$} $line -> index position name]} {
+    error "Scan order: unparsed line $line"
+  }
+  dict lappend orders $index $name
+}
+close $listing
 foreach line $chain_lines {
   if {![regexp {^chain (\d+) clock (\S+) flops (\d+) first (\S+) last (\S+)} $line -> index clock count first last]} {
     error "Scan chain list: unparsed line $line"
@@ -125,6 +134,9 @@ foreach line $chain_lines {
   if {[llength $flops] != $count || [lindex $flops 0] ne $first || [lindex $flops end] ne $last ||
       $step ne [list port "scan_out\[$index\]"]} {
     error "Scan chain $index is not as stitched: [llength $flops] flops of $count, ends at $step"
+  }
+  if {![dict exists $orders $index] || $flops ne [dict get $orders $index]} {
+    error "Scan chain $index does not follow the scan order list"
   }
 }
 

@@ -20,7 +20,7 @@ FLOW_VARIABLES := NETLIST SDC_FUNC FLOW_DIR DESIGN PLATFORM_DIR \
   PDN_RAIL_CONNECTS PDN_MESH_STRAPS PDN_MESH_CONNECTS PDN_LAYER_RC SUPPLY_VOLTAGE IR_INPUT_ACTIVITY \
   REGISTER_MASTERS CLOCK_GATE_MASTERS SYNC_STAGE_REGEXP SCAN_FLOP_MAP \
   SCAN_IN_PIN SCAN_ENABLE_PIN SCAN_OUT_PIN CLOCK_GATE_TEST_PIN TIE_HIGH_CELL TIE_HIGH_PIN \
-  MAX_FANOUT SCAN_MAX_FLOPS SCAN_OUT_BUFFER SCAN_OUT_BUFFER_PINS \
+  MAX_FANOUT SCAN_MAX_FLOPS SCAN_ORDER SCAN_OUT_BUFFER SCAN_OUT_BUFFER_PINS \
   PLACE_DENSITY GPL_TIMING_DRIVEN REPORT_PATHS
 export THREADS $(FLOW_VARIABLES)
 
@@ -83,11 +83,14 @@ check-placed: $(FLOW_DIR)/placed.def
 	  --floorplan-def $(FLOW_DIR)/4_scan.def \
 	  --lef $(TECH_LEF) $(SC_LEF)
 
+# Options of the layout tool's own for hold repair, set in tools/
+HOLD_REPAIR_OPTIONS ?=
+
 # Clock tree to layout, with settings of their own so that these stages
 # can be tuned without placing again
 ROUTE_VARIABLES := LIB_FAST SDC_SHIFT ROUTE_MIN_LAYER CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_MAX_FANOUT CLOCK_FANOUT_BUFFER \
-  PORT_BUFFER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN \
+  PORT_BUFFER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN HOLD_CELLS HOLD_REPAIR_OPTIONS GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN \
   RCX_RULES FILL_CELLS
 export $(ROUTE_VARIABLES)
 
@@ -99,7 +102,8 @@ $(FLOW_DIR)/route_settings.txt: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(eval $(call flow_stage,8_clock_tree,clock_tree,$(FLOW_DIR)/7_detail_place.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
-$(eval $(call flow_stage,9_repair,repair,$(FLOW_DIR)/8_clock_tree.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
+$(eval $(call flow_stage,8_1_scan_order,scan_order,$(FLOW_DIR)/8_clock_tree.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
+$(eval $(call flow_stage,9_repair,repair,$(FLOW_DIR)/8_1_scan_order.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
 $(eval $(call flow_stage,10_global_route,global_route,$(FLOW_DIR)/9_repair.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
 $(eval $(call flow_stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_route.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
 $(eval $(call flow_stage,12_eco,eco,$(FLOW_DIR)/11_detail_route.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
@@ -123,8 +127,13 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 	  $(LAYOUT_VIEWER) -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1; \
 	  test -s $@ || (tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1)
 
-.PHONY: clock_tree repair global_route route eco final final-picture
+# The scan order stage also writes the chain list and order
+$(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_order.txt: $(FLOW_DIR)/8_1_scan_order.odb
+	@test -s $@ || (echo "flow: $@ is missing; remove $< to redo the stage"; exit 1)
+
+.PHONY: clock_tree scan_order repair global_route route eco final final-picture
 clock_tree: $(FLOW_DIR)/8_clock_tree.odb
+scan_order: $(FLOW_DIR)/8_1_scan_order.odb
 repair: $(FLOW_DIR)/9_repair.odb
 global_route: $(FLOW_DIR)/10_global_route.odb
 route: $(FLOW_DIR)/11_detail_route.odb

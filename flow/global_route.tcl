@@ -31,7 +31,7 @@ report_stage $report
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 tee -variable messages [list global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/congestion.rpt]

@@ -121,7 +121,7 @@ handoff: $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(FLOW_DIR)/final.gds 
 	@cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	@cp $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)
 	@cp $(HANDOFF_CHECKS)/slice_report.txt $(HANDOFF_DIR)
-	@$(PYTHON) scripts/handoff_scan.py --chains $(FLOW_DIR)/scan_chains.txt --shift $(HANDOFF_CHECKS)/scan_shift.txt \
+	@$(PYTHON) scripts/handoff_scan.py --chains $(FLOW_DIR)/scan_chains.txt --order $(FLOW_DIR)/scan_order.txt --shift $(HANDOFF_CHECKS)/scan_shift.txt \
 	  --netlist $(FLOW_DIR)/final.v --out $(HANDOFF_DIR)/$(DESIGN)_scan.txt \
 	  --title "Scan chains of $(LEVEL), from the flow's chain list and the shift check of the final netlist"
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --cell $(DESIGN) --level $(LEVEL) \

@@ -59,6 +59,8 @@ TIE_HIGH_CELL      := sg13g2_tiehi
 TIE_HIGH_PIN       := RESET_B
 SCAN_OUT_BUFFER    := sg13g2_buf_2
 SCAN_OUT_BUFFER_PINS := A:X
+# chains by location as released; this level has few hold buffers (232 of 31,569 cells)
+SCAN_ORDER         := location
 
 # placement; timing-driven placement works here because the scan swap is
 # done on the database before placement, not by the placer's scan commands
@@ -91,6 +93,7 @@ CLOCK_FANOUT_BUFFER := sg13g2_buf_4
 SETUP_MARGIN       := 0.05
 HOLD_MARGIN        := 0.06
 ECO_HOLD_MARGIN    := 0
+HOLD_CELLS         :=
 PORT_BUFFER        := sg13g2_buf_2
 
 # global route; Metal2 is held back most, since crowding it slows detailed routing

@@ -113,3 +113,33 @@ proc driving_port {net} {
   }
   return ""
 }
+
+# Clock gate behind a clock net: back through buffers and inverters; NULL
+# where the net comes from a port
+proc clock_gate_of {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    if {[is_clock_gate $driver]} {
+      return $driver
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "Clock net [$net getName] is driven by [$driver getName], neither buffer nor clock gate"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "Clock net [$net getName]: no port or clock gate within 64 levels"
+}

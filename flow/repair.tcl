@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
-load_corners_stage 8_clock_tree
+load_corners_stage 8_1_scan_order
 
 set report $::env(FLOW_DIR)/9_repair.rpt
 file delete $report
@@ -47,14 +47,14 @@ if {$::env(MAX_FANOUT) ne ""} {
 }
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 
 # scan_en reaches the scan-enable and clock-gate test pins only in shift
 # mode, so hold there is repaired under the shift constraints before the
 # functional ones are read back
 unset_case_analysis [get_ports scan_en]
 read_constraints $::env(SDC_SHIFT)
-repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 unset_case_analysis [get_ports {scan_mode rst_n presetn}]
 read_constraints
 detailed_placement

@@ -74,8 +74,7 @@ while {$assigned > $num_chains} {
   incr assigned -1
 }
 
-# Order by location: columns of equal count from left to right, each
-# walked up and down in bands of a few rows
+# Location order: a snake in bands of a few rows
 set site [[lindex [$block getRows] 0] getSite]
 set band [expr {4 * [$site getHeight]}]
 proc snake {flops band} {
@@ -89,6 +88,48 @@ proc snake {flops band} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Clock order: the flops of one clock gate follow each other, so that a hop
+# rarely leaves its gate. Gates, and tiles of the ungated flops, are walked
+# in a snake of upright strips by their centre; each group in location order.
+set core [$block getCoreArea]
+proc clock_order {flops chain_count band} {
+  upvar core core
+  set strips [expr {2 * $chain_count}]
+  set strip_width [expr {max(1, ([$core xMax] - [$core xMin]) / $strips)}]
+  set tile_height [expr {2 * $band}]
+  set groups [dict create]
+  foreach flop $flops {
+    lassign $flop inst x y
+    set gate [clock_gate_of [[$inst findITerm CLK] getNet]]
+    if {$gate eq "NULL"} {
+      set key [list tile [expr {($x - [$core xMin]) / $strip_width}] [expr {$y / $tile_height}]]
+    } else {
+      set key [list gate [$gate getName]]
+    }
+    dict lappend groups $key $flop
+  }
+  set keyed {}
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      incr sum_x [lindex $flop 1]
+      incr sum_y [lindex $flop 2]
+    }
+    set center_x [expr {$sum_x / [llength $members]}]
+    set center_y [expr {$sum_y / [llength $members]}]
+    set strip [expr {min($strips - 1, ($center_x - [$core xMin]) / $strip_width)}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$center_y : $center_y}] $center_x $key]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend order {*}[snake [dict get $groups [lindex $entry 3]] $band]
+  }
+  return [list [dict size $groups] $order]
+}
+
+# Chains of equal count: in clock order cut along the walk, in location
+# order columns from left to right, each walked up and down
 set chains {}
 foreach clock $clocks {
   set flops [lsort -integer -index 1 [dict get $domains $clock]]
@@ -97,9 +138,19 @@ foreach clock $clocks {
   if {$size > $::env(SCAN_MAX_FLOPS)} {
     error "Chains on $clock would hold $size flops, over $::env(SCAN_MAX_FLOPS)"
   }
-  for {set i 0} {$i < $chain_count} {incr i} {
-    set part [lrange $flops [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
-    lappend chains [list $clock [snake $part $band]]
+  if {$::env(SCAN_ORDER) eq "clock"} {
+    lassign [clock_order $flops $chain_count $band] group_count order
+    puts "Stitch: $clock flops in $group_count groups by clock gate"
+    for {set i 0} {$i < $chain_count} {incr i} {
+      lappend chains [list $clock [lrange $order [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]]
+    }
+  } elseif {$::env(SCAN_ORDER) eq "location"} {
+    for {set i 0} {$i < $chain_count} {incr i} {
+      set part [lrange $flops [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+      lappend chains [list $clock [snake $part $band]]
+    }
+  } else {
+    error "Unknown SCAN_ORDER $::env(SCAN_ORDER)"
   }
 }
 
@@ -138,7 +189,7 @@ proc remove_driver {net} {
 
 set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
 lassign [split $::env(SCAN_OUT_BUFFER_PINS) :] buffer_in buffer_out
-set report [open $::env(FLOW_DIR)/scan_chains.txt w]
+set report [open $::env(FLOW_DIR)/placed_chains.txt w]
 set index 0
 foreach chain $chains {
   lassign $chain clock flops

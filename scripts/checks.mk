@@ -4,7 +4,7 @@ CHECK_STAGE   ?= placed
 CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
 CHECK_DEF     ?= $(FLOW_DIR)/$(CHECK_STAGE).def
 CHECK_SPEF    ?= $(FLOW_DIR)/$(CHECK_STAGE).spef
-CHECK_CHAINS  ?= $(FLOW_DIR)/scan_chains.txt
+CHECK_CHAINS  ?= $(FLOW_DIR)/$(if $(filter placed,$(CHECK_STAGE)),placed_chains,scan_chains).txt
 CHECK_SEED    ?= 1
 CHECKS_DIR    := $(BUILD)/checks/$(CHECK_STAGE)
 

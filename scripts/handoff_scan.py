@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chain description of the hand-off: ports, clock, length, polarity and end registers of each chain."""
+"""Scan chain description of the hand-off: ports, clock, length, polarity and registers of each chain in order."""
 import argparse
 import re
 import sys
@@ -12,6 +12,7 @@ SHIFT = re.compile(r"^chain (\d+): (\S+), (\d+) flops, expected latency (\d+) (t
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", required=True, help="the flow's scan_chains.txt")
+    parser.add_argument("--order", required=True, help="the flow's scan_order.txt")
     parser.add_argument("--shift", required=True, help="report of the scan shift check on the final netlist")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--title", required=True)
@@ -26,6 +27,23 @@ def main():
         chains.append(match.groups())
     if not chains:
         sys.exit("scan: no chains in %s" % args.chains)
+
+    # Every register in shift order, which must agree with the chain list
+    orders = {}
+    for line in open(args.order):
+        match = re.match(r"^(\d+) (\d+) (\S+)$", line.strip())
+        if not match:
+            sys.exit("scan: unparsed line in %s: %s" % (args.order, line.strip()))
+        index, position, name = match.groups()
+        orders.setdefault(index, []).append(name)
+        if int(position) != len(orders[index]) - 1:
+            sys.exit("scan: %s lists chain %s out of order at %s" % (args.order, index, position))
+    for index, clock, length, first, last in chains:
+        order = orders.get(index, [])
+        if len(order) != int(length) or order[0] != first or order[-1] != last:
+            sys.exit("scan: chain %s in %s does not match its list entry" % (index, args.order))
+    if len(orders) != len(chains):
+        sys.exit("scan: %s has %d chains, the list %d" % (args.order, len(orders), len(chains)))
 
     # Shift results: each chain passed, with the flow's clock and length
     shifted = {}
@@ -64,6 +82,9 @@ def main():
              ""]
     for row in [heads] + rows:
         lines.append("  ".join(value.ljust(size) for value, size in zip(row, sizes)).rstrip())
+    lines += ["", "# Registers of each chain from scan_in to scan_out: chain, position, register", ""]
+    for index, _, _, _, _ in chains:
+        lines += ["%s %d %s" % (index, position, name) for position, name in enumerate(orders[index])]
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("scan: %s, %d chains" % (args.out, len(rows)))
