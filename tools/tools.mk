@@ -6,6 +6,10 @@ STA        ?= sta -no_splash -threads $(THREADS) -exit
 EQCHECK    ?= eqcheck
 
 SDC_FILES  := $(sort $(wildcard constraints/*.sdc))
+
+# laypnr's hold repair also pads ends that already meet the margin: on the routed ASAP7 layout
+# 11 ends under the margin drew 458 delay cells. -hold_missed_only mends those ends alone.
+HOLD_REPAIR_OPTIONS := $(if $(filter asap7,$(KIT)),-hold_missed_only)
 SDC_MODES  := func shift
 
 # Synthesis
