@@ -30,6 +30,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/strip.mk
+include flow/hops.mk
 
 .PHONY: FORCE
 FORCE:
