@@ -27,5 +27,5 @@ scan-hops: $(HOPS_TRACES)
 	@$(PYTHON) scripts/scan_hops.py --dir $(HOPS_OUT) --chains $(HOPS_FLOW_DIR)/scan_chains.txt \
 	  --timing-stage $(HOPS_TIMING_STAGE) --buffer-stages $(HOPS_BUFFER_STAGES) \
 	  --scan-in-pin $(SCAN_IN_PIN) --scan-out-pin $(SCAN_OUT_PIN) --hold-margin $(HOLD_MARGIN) \
-	  --title "$(LEVEL), $(HOPS_FLOW_DIR)"
+	  --title "$(LEVEL), $(HOPS_FLOW_DIR)" $(if $(wildcard $(HOPS_FLOW_DIR)/final.def),--def $(HOPS_FLOW_DIR)/final.def)
 	@cat $(HOPS_OUT)/summary.txt

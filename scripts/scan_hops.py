@@ -115,6 +115,24 @@ def clock_split(entry, launch, capture, path):
     return common
 
 
+def read_locations(path):
+    """Cell origins of a DEF in microns, by plain instance name."""
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS", start)
+    if not units or start < 0 or end < 0:
+        fail("%s has no units or components" % path)
+    scale = float(units.group(1))
+    locations = {}
+    for name, x, y in re.findall(r"^\s*- (\S+) \S+.*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)",
+                                 text[start:end], re.M | re.S):
+        locations[name.replace("\\", "")] = (int(x) / scale, int(y) / scale)
+    if not locations:
+        fail("no placed components in %s" % path)
+    return locations
+
+
 def mean(values):
     return sum(values) / len(values) if values else None
 
@@ -133,6 +151,7 @@ def main():
     parser.add_argument("--scan-out-pin", default="QN")
     parser.add_argument("--hold-margin", type=float, required=True, help="hold margin of the repair stages in ps")
     parser.add_argument("--title", required=True)
+    parser.add_argument("--def", dest="def_path", help="a DEF of the layout, for the length of the hops")
     args = parser.parse_args()
 
     flops, hops, timing_holds = read_trace(os.path.join(args.dir, args.timing_stage + ".trace.tsv"))
@@ -330,6 +349,17 @@ def main():
         notes.append("Mixed hops %s: %d, mean skew %s ps, mean slack %s ps, %d hold buffers" %
                      (direction, len(members), number(mean([row["skew"] for row in members])),
                       number(mean([row["slack"] for row in members])), sum(sum(row["holds"]) for row in members)))
+
+    if args.def_path:
+        locations = read_locations(args.def_path)
+        lengths = []
+        for row in flop_rows:
+            if row["launch"] not in locations or row["capture"] not in locations:
+                fail("%s lacks %s or %s" % (args.def_path, row["launch"], row["capture"]))
+            (x0, y0), (x1, y1) = locations[row["launch"]], locations[row["capture"]]
+            lengths.append(abs(x1 - x0) + abs(y1 - y0))
+        notes.append("Scan hop length between flop origins in %s: %.0f um over %d flop hops, mean %.2f um" %
+                     (os.path.basename(args.def_path), sum(lengths), len(lengths), mean(lengths)))
 
     def plain_table(heads, table):
         sizes = [max(len(line[column]) for line in [heads] + table) for column in range(len(heads))]
