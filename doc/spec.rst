@@ -556,8 +556,13 @@ Scan
 Every flop is a mux-D scan flop except the eight synchronizer stages, which
 stay plain flops on no chain. A chain therefore never ends on a synchronizer's
 first stage, where the scan output would load a node that may be metastable.
-The flow stitches the chains by placement, one clock to a chain, with at most
-600 flops in a chain. The package derives SCAN_CHAINS from the clk scan flop
+The flow stitches the chains one clock to a chain, with at most 600 flops in a
+chain. On ASAP7 the flops of one clock gate follow each other in a chain, and
+once the clock tree stands they are ordered again so that the flops of one
+leaf buffer follow each other, since two flops on one leaf share nearly all of
+their clock path and their hop then needs no hold buffer. On IHP the chains
+follow placement alone. The hand-off's scan description lists the registers
+of every chain in shift order. The package derives SCAN_CHAINS from the clk scan flop
 count, 193 NUM_ETA + 1,303, as that count divided by 600 and rounded up, plus
 the two pclk chains.
 
@@ -965,7 +970,9 @@ After the tree it also repairs hold under the shift constraints, because
 scan_en reaches the scan-enable and clock-gate test pins only in shift mode.
 Every port but clk, pclk and the supplies gets a buffer of its own
 (BUFx2_ASAP7_75t_R, sg13g2_buf_2), and the hold repair leaves these buffers as
-they are, so that it cannot turn them into delay cells.
+they are, so that it cannot turn them into delay cells. On ASAP7 hold repair
+may use the kit's delay cells (HB1xp67 to HB4xp67), which every other step
+leaves alone, and it mends only the ends under its margin of 15 ps.
 
 In the closing sign-off run (run records Whole sign-off on both levels and The
 16-tower level), sign-off timed both modes at every corner on the extracted

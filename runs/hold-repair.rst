@@ -42,6 +42,15 @@ derates on the part of the clock path that the two flops don't share. Moving
 the pairs or reordering the chains would not add delay to such a hop, so we
 fixed the class at the repair margin.
 
+That conclusion was wrong, and release 1.2 superseded it (run record Hold
+buffers and scan order, ASAP7). Reordering adds no delay, but it shrinks the
+clock path that the two flops don't share, and with it the derates that the
+hop must cover. A hop between two flops of one leaf shares all but about
+1.5 ps of its clock path and met hold by +18.7 ps or more before any repair;
+stitching the chains by clock gate and then by leaf left about 90 hops a level
+that need a buffer. The counts below also leave out the 379 hold buffers that
+the repair on the global routes put in: the layout of 90b8a76 held 2,754.
+
 Fix
 ===
 
