@@ -1,34 +1,34 @@
 name,figure,value
 eg_cluster16_asap7,bench_latency_cycles,13
 eg_cluster16_asap7,bench_region_cycles,24
-eg_cluster16_asap7,cell_area_um2,3981.38
+eg_cluster16_asap7,cell_area_um2,3826.8
 eg_cluster16_asap7,core_area_um2,6084.7
 eg_cluster16_asap7,die_area_um2,6429.78
 eg_cluster16_asap7,excepted_endpoints,364
 eg_cluster16_asap7,exceptions,13
-eg_cluster16_asap7,hold_slack_ns,0.014512
+eg_cluster16_asap7,hold_slack_ns,0.014092
 eg_cluster16_asap7,max_delays_ns,16
 eg_cluster16_asap7,period_ns,1
-eg_cluster16_asap7,power_mw,7.363
-eg_cluster16_asap7,setup_slack_ns,0.040292
+eg_cluster16_asap7,power_mw,7.3111
+eg_cluster16_asap7,setup_slack_ns,0.038708
 eg_cluster16_asap7,synth_cells,20072
 eg_cluster16_asap7,timed_endpoints,28423
-eg_cluster16_asap7,wire_length_um,135076
+eg_cluster16_asap7,wire_length_um,142036
 eg_cluster_asap7,bench_latency_cycles,13
 eg_cluster_asap7,bench_region_cycles,24
-eg_cluster_asap7,cell_area_um2,4485.32
+eg_cluster_asap7,cell_area_um2,4298.99
 eg_cluster_asap7,core_area_um2,6883.8
 eg_cluster_asap7,die_area_um2,7250.49
 eg_cluster_asap7,excepted_endpoints,364
 eg_cluster_asap7,exceptions,13
-eg_cluster_asap7,hold_slack_ns,0.014129
+eg_cluster_asap7,hold_slack_ns,0.013735
 eg_cluster_asap7,max_delays_ns,16
 eg_cluster_asap7,period_ns,1
-eg_cluster_asap7,power_mw,8.97681
-eg_cluster_asap7,setup_slack_ns,0.041684
+eg_cluster_asap7,power_mw,8.54223
+eg_cluster_asap7,setup_slack_ns,0.068938
 eg_cluster_asap7,synth_cells,22397
 eg_cluster_asap7,timed_endpoints,32329
-eg_cluster_asap7,wire_length_um,152669
+eg_cluster_asap7,wire_length_um,157081
 eg_cluster_ihp,bench_latency_cycles,13
 eg_cluster_ihp,bench_region_cycles,24
 eg_cluster_ihp,cell_area_um2,659068
