@@ -100,21 +100,22 @@ because the table write rule depends on it.
 Each clock has its own tree in the block. The port budgets count from the
 clock's mean arrival at the registers, so the chip's timing of the block's
 ports must include these delays. The mean arrivals below are sign-off's, on
-the layouts of the closing sign-off run (runs/signoff.rst).
+the layouts of the release 1.2 sign-off runs on ASAP7 (run record Hold buffers
+and scan order, ASAP7) and of the closing sign-off run on IHP (run record Whole
+sign-off on both levels).
 
 +-------------+--------------+-------------+------------+-------------+--------------+--------------+
 | Corner      | ASAP7 clk    | ASAP7 pclk  | IHP clk    | IHP pclk    | 16-tower clk | 16-tower     |
 |             |              |             |            |             |              | pclk         |
 +=============+==============+=============+============+=============+==============+==============+
-| slow        | 246 ps       | 230 ps      | 1.176 ns   | 1.046 ns    | 274 ps       | 209 ps       |
+| slow        | 245 ps       | 211 ps      | 1.176 ns   | 1.046 ns    | 269 ps       | 206 ps       |
 +-------------+--------------+-------------+------------+-------------+--------------+--------------+
-| typical     | 171 ps       | 161 ps      | 0.750 ns   | 0.673 ns    | 191 ps       | 145 ps       |
+| typical     | 170 ps       | 146 ps      | 0.750 ns   | 0.673 ns    | 187 ps       | 144 ps       |
 +-------------+--------------+-------------+------------+-------------+--------------+--------------+
-| fast        | 129 ps       | 121 ps      | 0.506 ns   | 0.454 ns    | 144 ps       | 109 ps       |
+| fast        | 128 ps       | 110 ps      | 0.506 ns   | 0.454 ns    | 141 ps       | 108 ps       |
 +-------------+--------------+-------------+------------+-------------+--------------+--------------+
 
-The 16-tower figures are those of its sign-off run in the run record The
-16-tower level. A chip that times the hand-off views needs none of these figures, because the
+A chip that times the hand-off views needs none of these figures, because the
 views carry the tree (see Timing views below).
 
 rst_n and presetn are active low and may change at any time, since each passes
@@ -148,8 +149,9 @@ chains (11 on the 20-wide levels, 10 on eg_cluster16_asap7). In functional use s
 scan_mode is 1, scan_en is 1 and both clocks run at the shift clock (10 ns on
 ASAP7, 40 ns on IHP). scan_mode bypasses both reset synchronizers, so the
 tester drives rst_n and presetn directly and holds both high while it shifts.
-The package's scan description (eg_cluster_scan.txt) gives each chain's first
-and last register.
+The package's scan description (eg_cluster_scan.txt) gives each chain's
+ports, clock, length and scan_out polarity, and lists its registers in shift
+order from scan_in to scan_out.
 
 +-----------------+--------+--------+---------------------+-------------------+
 | Chains          | Clock  | Length | scan_out on ASAP7   | scan_out on IHP   |
@@ -177,10 +179,11 @@ ASAP7, 2 % on IHP) is measured from its top straps. The block is signed off
 flat, so it uses the whole limit, and the chip's own drop to the straps comes
 on top of it.
 
-Sign-off measured a drop of 0.74 % on eg_cluster_asap7, 0.35 % on
-eg_cluster_ihp and 0.59 % on eg_cluster16_asap7, at the workload's power at the
-typical corner (8.98 mW, 48.3 mW and 7.36 mW), in the closing sign-off runs
-(runs/signoff.rst, runs/eg16-level.rst). It fed the
+Sign-off measured a drop of 0.78 % on eg_cluster_asap7, 0.35 % on
+eg_cluster_ihp and 0.62 % on eg_cluster16_asap7, at the workload's power at the
+typical corner (8.54 mW, 48.3 mW and 7.31 mW), in the release 1.2 sign-off runs
+on ASAP7 (run record Hold buffers and scan order, ASAP7) and the closing
+sign-off run on IHP (run record Whole sign-off on both levels). It fed the
 supply where the M9 straps cross lines 20 um apart on ASAP7, and where the
 TopMetal1 straps cross lines 151.2 um apart on IHP, as a chip grid on every
 other TopMetal2 strap pair would. These figures hold for a chip grid that
@@ -189,7 +192,7 @@ feeds the straps at least that densely: 42 VDD and 45 VSS feed points on
 eg_cluster_ihp, and 39 VDD and 42 VSS points on 6,430 um2 on
 eg_cluster16_asap7 (signoff/LEVEL.power.toml, written by
 scripts/power_sources.py). The trigger ASIC's eight instances draw about
-8 x 7.36 = 59 mW at the workload's activity.
+8 x 7.31 = 58 mW at the workload's activity.
 
 Hand-off package
 ================

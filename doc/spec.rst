@@ -36,15 +36,16 @@ the define is absent. Three levels are hardened from the same RTL:
 At 20, the value chosen after trial synthesis, the placed cell counts come
 nearest the first estimates of 46,000 on ASAP7 and 33,000 on IHP. Those
 estimates assumed more logic per column than the RTL needs, so the planned
-size is now the measured one: about 27,500 placed cells on ASAP7 and 31,500
-on IHP (27,551 and 31,569 in the layouts of the closing sign-off run, taps and
-fill left out). ASAP7 maps the same RTL to fewer cells because its library has
+size is now the measured one: about 25,300 placed cells on ASAP7 and 31,500
+on IHP (25,290 and 31,569 in the signed-off layouts, taps and fill left out,
+run records Hold buffers and scan order, ASAP7, and Whole sign-off on both
+levels). ASAP7 maps the same RTL to fewer cells because its library has
 full adders and AND-OR cells of up to eight inputs, each of which takes the
 place of several of the smaller gates that IHP needs. The run record First
 synthesis and the NUM_ETA choice, section Choice of NUM_ETA, gives the counts
 behind the choice. The 16-tower level is the one whose tower input is 160 bits
 and whose sixteen calibration eta bins fall one to a column. Its layout has
-24,840 placed cells (run record The 16-tower level).
+22,884 placed cells (run record Hold buffers and scan order, ASAP7).
 
 The figures below are for NUM_ETA 20 unless a table gives a column for 16.
 
@@ -581,10 +582,11 @@ the two pclk chains.
 +----------------------+---------------------------+---------------------------+
 
 The project's scan-shift check shifted through every chain at its length on
-the final layouts of the closing sign-off run (run record Whole sign-off on
-both levels at 20, run record The 16-tower level at 16). The scan ports are declared in the RTL, scan_out is tied to 0 there
-and scan_in is unread. The chain count, and with it the width of scan_in and
-scan_out, follows the flop count.
+the final layouts, those of the release 1.2 sign-off runs on ASAP7 (run record
+Hold buffers and scan order, ASAP7) and that of the closing sign-off run on
+IHP (run record Whole sign-off on both levels). The scan ports are declared in
+the RTL, scan_out is tied to 0 there and scan_in is unread. The chain count,
+and with it the width of scan_in and scan_out, follows the flop count.
 
 scan_en drives the scan-enable pin of every flop and the test enable of every
 clock gate. scan_mode bypasses both reset synchronizers with a mux in
@@ -650,7 +652,7 @@ that the floorplan step printed for each level.
 +-----------------------+-------------------------+-------------------------+-------------------------+
 | utilization, placed   | 59.2 %                  | 59.8 %                  | 59.2 %                  |
 +-----------------------+-------------------------+-------------------------+-------------------------+
-| utilization, signed   | 65.5 %                  | 63.2 %                  | 65.8 %                  |
+| utilization, signed   | 62.8 %                  | 63.2 %                  | 63.3 %                  |
 | off                   |                         |                         |                         |
 +-----------------------+-------------------------+-------------------------+-------------------------+
 
@@ -659,10 +661,10 @@ wider than twice its height. Placement adds cells (23,491 placed against
 22,397 synthesized on ASAP7, 29,513 against 26,602 on IHP and 21,057 against
 20,072 at 16 towers), so the placed utilization is a little above 58 % (run
 records Placement on both kits, NUM_ETA 20, and The 16-tower level). The
-clock trees, the port buffers and the timing repair add more, to 27,551,
-31,569 and 24,840 cells, and the signed-off layouts reach 65.5 %, 63.2 % and
-65.8 % (cells and taps over the core, run records Whole sign-off on both
-levels and The 16-tower level).
+clock trees, the port buffers and the timing repair add more, to 25,290,
+31,569 and 22,884 cells, and the signed-off layouts reach 62.8 %, 63.2 % and
+63.3 % (cells and taps over the core, run records Hold buffers and scan order,
+ASAP7, and Whole sign-off on both levels).
 
 Slices
 ------
@@ -800,8 +802,9 @@ at most four slice widths (20 um on ASAP7, 242 um on IHP, 22 um at NUM_ETA
 columns. On ASAP7 the 350 ps
 lose 30 ps of uncertainty, which leaves 320 ps for the path from the clock pin
 of the register to the output pin. At detailed placement with ideal clocks the
-worst halo output path took 159 ps of those 320 ps on ASAP7 and 0.77 ns of 1.92
-ns on IHP. The slice strips run the full height of the band, so the placer is
+worst halo output path took 178 ps of those 320 ps on ASAP7 (release 1.2
+layout; 159 ps before the chains were ordered by clock gate) and 0.77 ns of
+1.92 ns on IHP. The slice strips run the full height of the band, so the placer is
 free to move these registers up towards the halo pins. In the signed-off
 layouts every port budget is met at every corner, with the clock arrival at
 the port registers taken from the tree (see Clock trees below).
@@ -832,34 +835,36 @@ IHP allows a clock net to drive at most 8 pins. After the tree is built, the
 flow therefore gives every clock net that still drives more, the outputs of
 the clock gates included, a buffer level with its loads shared out by place.
 
-The project's layout-figure check measured both trees on the final layouts of
-the closing sign-off run (run record Whole sign-off on both levels), at the slow corner
-with the extracted wires. Insertion is the clock's arrival at the clock pins of
-the registers, and the spread is the latest arrival minus the earliest.
+The project's layout-figure check measured both trees on the final layouts
+(run records Hold buffers and scan order, ASAP7, and Whole sign-off on both
+levels), at the slow corner with the extracted wires. Insertion is the clock's
+arrival at the clock pins of the registers, and the spread is the latest
+arrival minus the earliest.
 
 +---------------------------------+--------------------+-----------------------+--------------------+
 | Clock figure, slow corner       | eg_cluster_asap7   | eg_cluster_ihp        | eg_cluster16_asap7 |
 +=================================+====================+=======================+====================+
-| clk insertion, min / mean / max | 254 / 266 / 280 ps | 1081 / 1173 / 1255 ps | 287 / 295 / 306 ps |
+| clk insertion, min / mean / max | 253 / 264 / 281 ps | 1081 / 1173 / 1255 ps | 278 / 289 / 300 ps |
 +---------------------------------+--------------------+-----------------------+--------------------+
-| clk arrival spread              | 25 ps              | 175 ps                | 19 ps              |
+| clk arrival spread              | 27 ps              | 175 ps                | 23 ps              |
 +---------------------------------+--------------------+-----------------------+--------------------+
-| pclk insertion, min / mean /    | 244 / 250 / 257 ps | 961 / 1046 / 1095 ps  | 223 / 227 / 233 ps |
+| pclk insertion, min / mean /    | 224 / 228 / 233 ps | 961 / 1046 / 1095 ps  | 219 / 224 / 230 ps |
 | max                             |                    |                       |                    |
 +---------------------------------+--------------------+-----------------------+--------------------+
-| pclk arrival spread             | 12 ps              | 135 ps                | 10 ps              |
+| pclk arrival spread             | 9 ps               | 135 ps                | 11 ps              |
 +---------------------------------+--------------------+-----------------------+--------------------+
 
 On IHP the routed clk spread ends above the builder's target, because the
 clock gates' stage is about 60 ps slower than a buffer stage (run record IHP
 clock tree, where the spread lies), and the slacks in Timing closure below are
-timed with it. At the slow corner sign-off reads a clock latency of 246 ps and
+timed with it. At the slow corner sign-off reads a clock latency of 245 ps and
 a skew of 23 ps on ASAP7, and 1.18 ns and 161 ps on IHP, and at the typical
-corner a clock-pin slew of 27.7 ps and 52.3 ps. Its clock check puts the skew
-of the port registers at 12.6 ps on ASAP7 and 84.0 ps on IHP. On the 16-tower
-level it reads 274 ps, 18 ps, 25.7 ps and 9.7 ps (run record The 16-tower
-level). Its clk tree is about 30 ps later than the 20-wide level's, although
-it drives fewer registers.
+corner a clock-pin slew of 26.4 ps and 52.3 ps. Its clock check puts the skew
+of the port registers at 14.0 ps on ASAP7 and 84.0 ps on IHP. On the 16-tower
+level it reads 269 ps, 23 ps, 27.1 ps and 11.5 ps, and its clk tree is about
+25 ps later than the 20-wide level's, although it drives fewer registers. The
+ASAP7 figures are those of the release 1.2 sign-off runs (run record Hold
+buffers and scan order, ASAP7).
 
 Power grid
 ==========
@@ -914,13 +919,13 @@ the whole limit.
 IR drop
 -------
 
-In the signoff run (run record Whole sign-off on both levels), sign-off
-computed the static drop on each supply net from the power of the workload run
-at the typical corner, with the supply fed at fixed points on the top straps.
-On ASAP7 they lie where the M9 straps cross lines 20 um apart, for a chip grid
-that meets the block along such lines, and on IHP where the TopMetal1 straps
-cross lines 151.2 um apart, for a chip grid on every other TopMetal2 strap
-pair. The feed points are listed in the sign-off power configuration of each
+In the sign-off runs (run records Hold buffers and scan order, ASAP7, and
+Whole sign-off on both levels), sign-off computed the static drop on each
+supply net from the power of the workload run at the typical corner, with the
+supply fed at fixed points on the top straps. On ASAP7 they lie where the M9
+straps cross lines 20 um apart, for a chip grid that meets the block along
+such lines, and on IHP where the TopMetal1 straps cross lines 151.2 um apart,
+for a chip grid on every other TopMetal2 strap pair. The feed points are listed in the sign-off power configuration of each
 level.
 
 The flow also runs a vectorless static analysis after detailed placement as a
@@ -933,19 +938,19 @@ figures are estimates, and it reads well above sign-off.
 | Level              | Workload power | Sign-off drop        | Vectorless estimate | Limit |
 |                    | (typical)      | (typical)            | (slow, worst net)   |       |
 +====================+================+======================+=====================+=======+
-| eg_cluster_asap7   | 8.98 mW        | 5.2 mV, 0.74 %       | 1.98 %              | 3 %   |
+| eg_cluster_asap7   | 8.54 mW        | 5.5 mV, 0.78 %       | 1.98 %              | 3 %   |
 +--------------------+----------------+----------------------+---------------------+-------+
 | eg_cluster_ihp     | 48.3 mW        | 4.3 mV, 0.35 %       | 1.25 %              | 2 %   |
 +--------------------+----------------+----------------------+---------------------+-------+
-| eg_cluster16_asap7 | 7.36 mW        | 4.1 mV, 0.59 %       | 2.68 %              | 3 %   |
+| eg_cluster16_asap7 | 7.31 mW        | 4.3 mV, 0.62 %       | 2.68 %              | 3 %   |
 +--------------------+----------------+----------------------+---------------------+-------+
 
 On ASAP7 the resistance of the thin rails sets the M9 pitch, and 8.1 um is 30
 rows. That holds at any width, so the 16-tower level keeps the grid of the
 ASAP7 settings. Its die is 56.7 um high, and the feed lines 20 um apart cross
 its M9 straps three times, as on the 20-wide level, which gives 39 VDD and 42
-VSS feed points. Its workload power is lower in proportion to its width, and
-the drop with it. On IHP the drop leaves room at 75.6 um (20 rows). The chip may join the
+VSS feed points. Its workload power is lower with its width (7.31 mW against
+8.54 mW), and the drop with it. On IHP the drop leaves room at 75.6 um (20 rows). The chip may join the
 TopMetal1 straps from TopMetal2 along their length, which only lowers the drop.
 
 Routing
@@ -974,20 +979,20 @@ they are, so that it cannot turn them into delay cells. On ASAP7 hold repair
 may use the kit's delay cells (HB1xp67 to HB4xp67), which every other step
 leaves alone, and it mends only the ends under its margin of 15 ps.
 
-In the closing sign-off run (run records Whole sign-off on both levels and The
-16-tower level), sign-off timed both modes at every corner on the extracted
-final layouts, and these are the worst slacks:
+In the sign-off runs (run records Hold buffers and scan order, ASAP7, and
+Whole sign-off on both levels), sign-off timed both modes at every corner on
+the extracted final layouts, and these are the worst slacks:
 
 +------------------------------+------------------+----------------+--------------------+
 | Slack                        | eg_cluster_asap7 | eg_cluster_ihp | eg_cluster16_asap7 |
 +==============================+==================+================+====================+
-| func, setup, slow corner     | +41.7 ps         | +0.448 ns      | +40.3 ps           |
+| func, setup, slow corner     | +68.9 ps         | +0.448 ns      | +38.7 ps           |
 +------------------------------+------------------+----------------+--------------------+
-| func, hold, fast corner      | +14.1 ps         | +0.042 ns      | +14.5 ps           |
+| func, hold, fast corner      | +13.7 ps         | +0.042 ns      | +14.1 ps           |
 +------------------------------+------------------+----------------+--------------------+
-| shift, setup, slow corner    | +3.47 ns         | +14.71 ns      | +3.14 ns           |
+| shift, setup, slow corner    | +3.44 ns         | +14.71 ns      | +3.02 ns           |
 +------------------------------+------------------+----------------+--------------------+
-| shift, hold, fast corner     | +14.1 ps         | +0.042 ns      | +14.5 ps           |
+| shift, hold, fast corner     | +13.7 ps         | +0.042 ns      | +14.1 ps           |
 +------------------------------+------------------+----------------+--------------------+
 
 The 16-tower level runs the flow of the ASAP7 level unchanged, with the

@@ -228,6 +228,13 @@ On eg_cluster_asap7 the 639 final hold buffers are 382 HB1xp67, 11 HB2xp67,
 tower inputs, 30 the halo inputs, about 230 functional register pairs, 99
 scan hops between flops and 11 the scan inputs.
 
+The project's checks passed on both final layouts in the same runs: scan
+shift through all 11 and 10 chains at their lengths (eight of 574 and one of
+571 on clk, two of 535 on pclk; seven of 549, one of 548 and two of 535), the
+four-state check with 11 candidates, the slice report (3,428 and 2,784
+registers, none outside its slice), SLVT 0 %, and the layout figures (clk
+insertion 253 to 281 ps and 278 to 300 ps at the slow corner).
+
 Before and after
 ================
 
