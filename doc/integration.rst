@@ -325,8 +325,9 @@ What was checked
 
 Every level is signed off (runs/signoff.rst). On ASAP7 each sign-off run
 checks 36 of the die's windows with the DRC deck; further draws covered all
-91 windows of eg_cluster_asap7 and all 72 of eg_cluster16_asap7, with no
-marker (run records DRC windows on ASAP7 and The 16-tower level). The views of
+91 windows of eg_cluster_asap7 and 71 of the 72 of eg_cluster16_asap7, whose
+lower-left window no draw picked on the release 1.2 layout, with no marker
+(run record DRC windows on ASAP7). The views of
 eg_cluster16_asap7 were tried in a chip netlist of eight instances, flat and
 as views (run record Strip of eight, timed flat): inside every instance flat
 timing equals the block alone, and on the halo arcs the views come within 0.9

@@ -2,5 +2,6 @@
 
 LEVEL_DEFINES := EG_NUM_ETA=16
 
-# design-rule draws beyond sign-off's own: the run's draw and these six covered all 72 windows
-DRC_SEEDS := 1 2 3 4 5 6
+# design-rule draws beyond sign-off's own; on the release 1.2 layout the run's draw and seeds 1 to 23
+# left the lower-left window unchecked
+DRC_SEEDS := $(shell seq 1 30)

@@ -222,6 +222,73 @@ placed cells without taps and fill, area is the cell area.
      - 
      - 
 
+   * - hold-recovery (release 1.1 measured)
+     - eb76f75
+     - eg_cluster_asap7, eg_cluster16_asap7
+     - scan hops before hold repair, fast corner, shift
+     - 27,551; 24,840
+     - 4,485; 3,981
+     -
+     -
+     - 2,754 and 2,715 hold buffers
+     -
+     -
+   * - hold-recovery
+     - 801d3d9
+     - eg_cluster_asap7
+     - GDS, SIGNOFF PASS (checkout, --record)
+     - 25,290
+     - 4,299
+     - +0.069
+     - 0
+     - +0.014 (fast), 639 hold buffers
+     - 0
+     - 0 (91 of 91 windows with drc-windows)
+   * - hold-recovery
+     - 801d3d9
+     - eg_cluster16_asap7
+     - GDS, SIGNOFF PASS (checkout, --record)
+     - 22,884
+     - 3,827
+     - +0.039
+     - 0
+     - +0.014 (fast), 622 hold buffers
+     - 0
+     - 0 (71 of 72 windows; window 0,0 never drawn)
+   * - signoff (release 1.2 closing, release)
+     - f5bdc08
+     - eg_cluster_asap7
+     - GDS, SIGNOFF PASS, --release PASS
+     - 25,290
+     - 4,299
+     - +0.069
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - signoff (release 1.2 closing)
+     - f5bdc08
+     - eg_cluster_ihp
+     - GDS, SIGNOFF PASS
+     - 31,569
+     - 659,068
+     - +0.448
+     - 0
+     - +0.042 (fast)
+     - 5 tracks at global route
+     - 0
+   * - signoff (release 1.2 closing, release)
+     - f5bdc08
+     - eg_cluster16_asap7
+     - GDS, SIGNOFF PASS, --release PASS
+     - 22,884
+     - 3,827
+     - +0.039
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+
 Records
 =======
 
@@ -230,10 +297,14 @@ Records
 - placement.rst: placed timing on both kits at NUM_ETA 20, and why no RTL
   change was needed for long paths.
 - mutants.rst: mutant survivors and the tests that answered them.
-- signoff.rst: the closing runs of release 1.1 (clean clone of eb76f75) and of
+- signoff.rst: the closing runs of release 1.2 (clean clone of f5bdc08), of
+  release 1.1 (clean clone of eb76f75) and of
   release 1.0, from a clean clone of commit
   f5062cc, and the earlier runs, their failures and fixes.
 - hold-repair.rst: the ASAP7 hold endpoints by class, and the 15 ps repair.
+- hold-recovery.rst: the scan hops by shared clock path, the chains ordered
+  by clock gate and leaf, the delay cells for hold repair, and the hold
+  buffers and power before and after on both ASAP7 levels.
 - ihp-clock-tree.rst: where the IHP clk spread comes from, and the tree
   settings tried.
 - handoff-views.rst: parasitics and timing views per corner against sign-off,

@@ -71,3 +71,33 @@ as the checkout's, which the script checks for every run it reads.
 The GDS of eg_cluster_asap7 in the release 1.1 closing run differs in its
 bytes from the one above (no time stamps), and a KLayout layout comparison
 found its geometry identical to it, so the 91-window union above holds for it.
+
+Release 1.2
+===========
+
+The release 1.2 layouts of both ASAP7 levels are new, so their windows were
+drawn again on the GDS of the checkout's sign-off runs, which the closing
+clone rebuilt byte for byte (run record Whole sign-off on both levels,
+section Release 1.2 closing run). The draws depend on the layout as well as on
+the seed: the run's own draw on eg_cluster_asap7 differs from release 1.1's in
+one window.
+
+On eg_cluster_asap7 the run's draw and seeds 1 to 20, 25 and 27 covered all
+91 windows with no marker (union 36 after the run's draw, 85 after seed 6, 89
+after seed 13, 90 after seed 25, 91 after seed 27). ``make drc-windows`` with
+those draws ended::
+
+   layout build/eg_cluster_asap7/flow/final.gds d9bad00d24efd183
+   windows as column,row from the lower left; never checked: none
+   drc_windows: every window checked, no markers
+
+On eg_cluster16_asap7 the run's draw and seeds 1 to 15, 17 to 19 and 21 to 23
+checked 71 of the 72 windows with no marker, and ``make drc-windows`` ended::
+
+   layout build/eg_cluster16_asap7/flow/final.gds cc1cdcca7f1f0c17
+   windows as column,row from the lower left; never checked: 0,0
+   drc_windows: 1 of 72 windows never checked
+
+The lower-left window 0,0, which seed draws covered on the release 1.1
+layout, came up in none of these 22 draws, and the remaining draws were
+stopped for time. That window is unchecked on this layout and stays open.

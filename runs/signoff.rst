@@ -2,6 +2,43 @@
 Whole sign-off on both levels
 =============================
 
+Release 1.2 closing run
+=======================
+
+The closing run of release 1.2 is ``make signoff THREADS=4`` in a fresh clone
+of commit f5bdc08, laid out beside a copy of the locked limits, with an empty
+HOME. It rebuilt the three levels from the committed files to GDS, ran the
+project's checks and then the sign-off command, one level at a time, in 47
+minutes, and exited 0::
+
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The lock check passed on every level (3 locked files and the locked
+testbench), the goal check (the three die areas, the region and latency
+goals) and the record check, 17 of 17 figures on each level against
+runs/signoff.csv, whose ASAP7 rows the checkout's runs on commit 801d3d9 had
+written (run record Hold buffers and scan order, ASAP7). The project's checks
+passed on every level: scan shift through 11, 11 and 10 chains, the four-state
+check with 11 candidates, the slice report and the layout figures.
+``signoff run signoff/LEVEL.toml --release`` in the same clone then gave, on
+each ASAP7 level in turn::
+
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with nothing open under the release bars (590 and 565 s).
+
+Every level rebuilt to the same final DEF, final netlist and GDS bytes as the
+project's checkout (SHA-256 of final.def 92b529cf3d7e785d, 31fc1a1fe6876a1e
+and cc5811e487e564d7 for eg_cluster_asap7, eg_cluster_ihp and
+eg_cluster16_asap7), and eg_cluster_ihp to those of release 1.1. The DRC
+draws, the hand-off packages (built, read back and compared) and the strip
+timing ran in the checkout on these bytes, so they count for the clone's
+layouts too. The figures of the ASAP7 levels are those of the run record Hold
+buffers and scan order, ASAP7; the excerpts are in runs/excerpts/.
+
 Release 1.1 closing run
 =======================
 

@@ -16,34 +16,104 @@ ASAP7 at 1.0 GHz (eg_cluster16_asap7), eight of which make the strips of the Lev
 
 Figures are sign-off's or the project's checks' on the final layouts of the closing sign-off run,
 `make signoff` from a clean clone of the release commit (runs/signoff.rst), unless the row names
-another run; records in `runs/`. The 20-wide levels are those of release 1.0 (commit f5062cc),
-rebuilt to the same netlists and layouts.
+another run; records in `runs/`. The ASAP7 levels are those of release 1.2
+(runs/hold-recovery.rst); eg_cluster_ihp is that of release 1.0 (commit f5062cc), rebuilt to the
+same netlists and layouts.
 
 | Target | eg_cluster_asap7 | eg_cluster_ihp | eg_cluster16_asap7 | Run |
 |---|---|---|---|---|
-| main clock, setup at the slow corner (1.0 GHz SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +41.7 ps | +0.448 ns | +40.3 ps | signoff |
+| main clock, setup at the slow corner (1.0 GHz SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +68.9 ps | +0.448 ns | +38.7 ps | signoff |
 | APB clock (200 MHz; 50 MHz), both modes and corners | met | met | met | signoff |
-| hold at the fast corner, both modes (project's target +10 ps on ASAP7) | +14.1 ps | +0.042 ns | +14.5 ps | signoff |
-| shift mode (100 MHz; 25 MHz), setup and hold | +3.47 ns, +14.1 ps | +14.71 ns, +0.042 ns | +3.14 ns, +14.5 ps | signoff |
+| hold at the fast corner, both modes (project's target +10 ps on ASAP7) | +13.7 ps | +0.042 ns | +14.1 ps | signoff |
+| shift mode (100 MHz; 25 MHz), setup and hold | +3.44 ns, +13.7 ps | +14.71 ns, +0.042 ns | +3.02 ns, +14.1 ps | signoff |
 | port budgets, drivers, loads, uncertainty, 5 % derates | met | met | met | signoff (sdc, constrained) |
 | latency, at most 14 cycles | 13 | 13 | 13 | bench workload run |
 | cycles per region, at most 24 | 24 | 24 | 24 | bench workload run |
-| placed cells (planned about 27,500 and 31,500, first estimates 46,000 and 33,000; 16-tower ceiling 45,000) | 27,551 | 31,569 | 24,840 | signoff, first-synthesis |
-| utilization 58 % at the floorplan, 2:1 outline | 58.0 % after the scan swap, 65.5 % final | 58.0 %, 63.2 % final | 58.0 %, 65.8 % final | placement, eg16-level, signoff |
-| outline (die area locked at RTL freeze for the 20-wide levels: at most 7,251 and 1,075,700 um2) | 120.42 x 60.21 um, 7,250 um2 | 1466.88 x 733.32 um, 1,075,692 um2 | 113.40 x 56.70 um, 6,429.78 um2 (not yet locked) | signoff (goals) |
+| placed cells (planned about 25,300 and 31,500, first estimates 46,000 and 33,000; 16-tower ceiling 45,000) | 25,290 | 31,569 | 22,884 | signoff, first-synthesis |
+| hold buffers (release 1.1: 2,754 and 2,715 on ASAP7) | 639 | 232 | 622 | hold-recovery |
+| workload power at the typical corner | 8.54 mW | 48.3 mW | 7.31 mW | signoff |
+| utilization 58 % at the floorplan, 2:1 outline | 58.0 % after the scan swap, 62.8 % final | 58.0 %, 63.2 % final | 58.0 %, 63.3 % final | placement, eg16-level, signoff |
+| outline (die area locked: at most 7,251, 1,075,700 and 6,430 um2) | 120.42 x 60.21 um, 7,250 um2 | 1466.88 x 733.32 um, 1,075,692 um2 | 113.40 x 56.70 um, 6,429.78 um2 | signoff (goals) |
 | SLVT at most 35 % of cells | 0 % (RVT and LVT only) | no SLVT in the kit | 0 % | signoff |
-| static IR drop, 3 % and 2 % per rail | 0.74 % | 0.35 % | 0.59 % | signoff |
+| static IR drop, 3 % and 2 % per rail | 0.78 % | 0.35 % | 0.62 % | signoff |
 | bit slices | 3,428 registers, none outside its slice | the same | 2,784 registers, none outside | signoff (slice report) |
-| DRC and LVS | 0 markers on all 91 windows (the run's 36 and 27 further draws), LVS clean | 0 markers, LVS clean | 0 markers on all 72 windows (the run's 36 and 6 further draws), LVS clean | signoff, drc-windows |
+| DRC and LVS | 0 markers on all 91 windows (the run's 36 and 22 further draws), LVS clean | 0 markers, LVS clean | 0 markers on 71 of 72 windows (the run's 36 and 21 further draws; window 0,0 never drawn, open), LVS clean | signoff, drc-windows |
 | scan chains of at most 600 flops, shift through every chain | 11 chains, at most 574 flops, all shift | the same | 10 chains, at most 549 flops, all shift | signoff |
 | no control output unknown after reset, with the block running | pass, 11 candidates | pass, 11 candidates | pass, 11 candidates | signoff (four-state check) |
 | mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | 100 %, 100 % | signoff |
-| hand-off views against sign-off's port slacks; stand-alone constraints against the project's | within 1.2 ps; 0.0 ps | within 11 ps; 0.0 ps | within 1.9 ps; 0.0 ps | signoff (closing clone) |
-| strip of eight timed flat: inside each instance against alone; halo arcs, views against flat | | | 0.0 ps; within 0.9 ps | strip-timing |
+| hand-off views against sign-off's port slacks; stand-alone constraints against the project's | within 1.4 ps; 0.0 ps | within 11 ps; 0.0 ps | within 1.5 ps; 0.0 ps | handoff-compare, handoff-check (release 1.2 checkout; IHP closing clone of 1.1) |
+| strip of eight timed flat: inside each instance against alone; halo arcs, views against flat | | | 0.0 ps; within 0.9 ps | strip-timing (release 1.2 package) |
 
 ASAP7 maps the RTL to fewer cells than IHP because its library has full adders and AND-OR cells of
 up to eight inputs, each of which takes the place of several of IHP's smaller gates
 (runs/first-synthesis.rst).
+
+## Release 1.2
+
+Release 1.2 takes most of the hold buffers out of both ASAP7 levels, with their outlines, function,
+RTL, testbench and constraints unchanged, and leaves eg_cluster_ihp as released. The release
+commit is f5bdc08. `make signoff` from a clean clone of it laid out beside a copy of the locked
+limits ended in SIGNOFF PASS on all three levels with the lock, goal and record checks judged, and
+the project's checks passed on each, in 47 minutes; `signoff run --release` then gave SIGNOFF PASS
+on both ASAP7 levels with nothing open (runs/signoff.rst). The clone rebuilt the final DEF, netlist
+and GDS of every level byte for byte as the checkout's runs, whose DRC draws, hand-off packages and
+strip timing count for it. The commits after f5bdc08 add only this README, run records and the
+16-tower level's list of DRC draws.
+
+Closed for this release:
+
+- Hold buffers fell from 2,754 to 639 on eg_cluster_asap7 (23.2 %) and from 2,715 to 622 on
+  eg_cluster16_asap7 (22.9 %), and their area from 221 to 47 um2 and from 217 to 44 um2
+  (runs/hold-recovery.rst). Placed cells fell to 25,290 and 22,884, utilization to 62.8 % and
+  63.3 %, and workload power to 8.54 mW (from 8.98) and 7.31 mW (from 7.36), the combinational
+  share by a quarter on both. Hold stays at least +13.7 ps at every corner in both modes.
+- `make scan-hops` times every scan hop before hold repair and classes it by the clock path its
+  two flops share. On release 1.1 half the hops left their clock leaf, and those between gates
+  lost 7 ps to the derates on the unshared path and most of their reconvergence credit; a hop on
+  one leaf met hold by +18.7 ps or more with no buffer.
+- The chains follow the clock gates when they are stitched, and a stage after the clock tree
+  orders each gate's run by leaf buffer; the finishing stage checks every chain against the
+  order, and the hand-off's scan description lists every register in shift order.
+- Hold repair may use the kit's delay cells, which the platform's bar on its weakest cells had
+  taken too, and it mends only the ends under its margin (the option is named in tools/).
+- The hold-repair record's conclusion that reordering could not help is corrected, and its count
+  of hold buffers now includes the 379 of the repair on the global routes.
+- eg_cluster16_asap7's die area is a locked goal (at most 6,430 um2) and passes. eg_cluster_ihp
+  keeps its location order and repair, with 232 hold buffers in 31,569 cells; its synthesized and
+  final netlists and final DEF are byte-identical to release 1.1's.
+- Both ASAP7 hand-off packages were rebuilt, read back and compared, and the strip of eight was
+  timed again on the new 16-tower package.
+
+Open, each listed with its cause:
+
+- Against the 2,375 hold buffers that the hold-repair record gave for release 1.1, 639 is 26.9 %;
+  that count left out the global-route repair. About 260 of the 639 delay the tower and halo
+  inputs, whose minimum input delay of 0 at the mean-arrival register leaves no reconvergence
+  credit, and about 230 serve functional register pairs behind different clock gates; only a new
+  input budget or RTL gating would take them.
+- The chains are longer: 6.7 and 9.6 mm more scan hop length, 2.9 % and 5.2 % more wire. Walking
+  each leaf by nearest neighbour cut the hop length by about a fifth for 5 to 6 % more hold
+  buffers, and was not taken. The 16-tower level's clock network came out 0.14 mW higher in the
+  new tree, so it gained only 0.05 mW in all.
+- On eg_cluster16_asap7 the run's draw and 21 further DRC draws (seeds 1 to 15, 17 to 19, 21 to 23)
+  checked 71 of the 72 windows with no marker; the lower-left window 0,0 was never drawn on this
+  layout, so it is unchecked (runs/drc-windows.rst).
+- The flops without a clock gate take 3.49 mW of eg_cluster_asap7's 8.54 mW, most of it in the
+  isolation sums and the selector, which are clocked on rows that carry no valid data; a clock
+  gate there is an RTL change for a later job.
+- IHP clk arrivals spread over 175 ps at the slow corner (sign-off 161 ps) against the tree
+  builder's 150 ps target, with a pclk port-register skew of 84 ps (runs/ihp-clock-tree.rst).
+- The strip timing assumes ideal chip wires and a chip clock tree balanced to the blocks' mean
+  register arrival; the views leave out the rst_n and presetn exceptions; no check compares the
+  GDS with the LEF.
+- The scan shift check cannot see two flops swapped inside one chain; the finishing stage's trace
+  against the order list does. The four-state check covers one enable and one region.
+- Mutant survivors under other draws that no input can show (runs/mutants.rst); SCAN_CHAINS
+  follows a measured flop count; the model's functions default to 16 towers.
+- The table-write rule needs clk more than twice as fast as pclk, and rst_n must rise no earlier
+  than presetn (doc/integration.rst).
+
+Nothing stands in signoff/pending.
 
 ## Release 1.1
 
@@ -168,7 +238,8 @@ but the DRC windows beyond the run's own draw.
 Other targets take `LEVEL=eg_cluster_asap7`, `eg_cluster_ihp` or `eg_cluster16_asap7`
 (`KIT=asap7` or `KIT=ihp` still names the 20-wide level of a kit): `make synth`, `make place`,
 `make final`, `make picture`, `make check-placed`, `make equiv-placed`, `make signoff-function`,
-`make signoff-early`, `make power-sources`. Every stage saves a database under `build/LEVEL/`
+`make signoff-early`, `make power-sources`, and `make scan-hops`, which times and classes every
+scan hop before hold repair (runs/hold-recovery.rst). Every stage saves a database under `build/LEVEL/`
 and reruns only when the content of its inputs changes. `make handoff` collects what chip
 integration needs under `build/LEVEL/handoff/`: the GDS, the abstract LEF, Liberty views and SPEF
 files at the slow, typical and fast corners, the final netlist, one stand-alone SDC file per mode
