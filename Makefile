@@ -15,12 +15,26 @@ ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error unknown level $(LEVEL); the levels are $(LEVELS))
 endif
 FLOW_HOME ?= /opt/orfs/flow
-BUILD     := build/$(LEVEL)
 THREADS   ?= 4
 PYTHON    ?= python3
 STAMP     := $(PYTHON) scripts/hash_stamp.py
 
 RTL_FILES := rtl/eg_cluster_pkg.sv $(filter-out rtl/eg_cluster_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# ECO=eco1 builds a level's ECO: the RTL, model and bench come from the patched copy, and the
+# results go to a folder of their own
+ECOS      := eco1
+ECO       ?=
+ifeq ($(ECO),)
+BUILD     := build/$(LEVEL)
+else
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error unknown ECO $(ECO); the ECOs are $(ECOS))
+endif
+BUILD     := build/$(LEVEL)_$(ECO)
+ECO_SRC   := build/$(ECO)/src
+RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+endif
 
 include flow/$(KIT).mk
 # a derivative level's own settings, after its kit's
@@ -31,6 +45,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/strip.mk
 include flow/hops.mk
+include flow/eco1.mk
 
 .PHONY: FORCE
 FORCE:
