@@ -76,20 +76,29 @@ equiv-placed: place
 
 # Sign-off runs, each in a folder of its own
 
-SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_NAME   := $(LEVEL)$(if $(ECO),_$(ECO))
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 .PHONY: signoff-function signoff-early
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out build/signoff/$(LEVEL).function
+	  --out build/signoff/$(SIGNOFF_NAME).function
 
+# An ECO level has no placement of its own before the ECO, so its early run reads the
+# synthesized netlist of the patched RTL
+ifeq ($(ECO),)
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j $(THREADS) \
-	  --out build/signoff/$(LEVEL).early
+	  --out build/signoff/$(SIGNOFF_NAME).early
+else
+signoff-early: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) -j $(THREADS) \
+	  --out build/signoff/$(SIGNOFF_NAME).early
+endif
 
-# Whole sign-off: every level from the committed files to GDS, the project's checks and the
-# sign-off command, one level at a time. It runs every step and fails at the end if one failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off: every level and every ECO from the committed files to GDS, the project's
+# checks and the sign-off command, one at a time. It runs every step and fails at the end if
+# one failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 
 .PHONY: signoff signoff-level
 signoff:
@@ -97,13 +106,19 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(MAKE) LEVEL=$$level KIT=$${level##*_} THREADS=$(THREADS) signoff-level || status=1; \
 	done; \
+	for eco in $(ECOS); do \
+	  for level in $(LEVELS); do \
+	    $(MAKE) LEVEL=$$level KIT=$${level##*_} ECO=$$eco THREADS=$(THREADS) signoff-level || status=1; \
+	  done; \
+	done; \
 	exit $$status
 
+# An ECO keeps its level's power grid, and so the level's supply feed points
 signoff-level:
 	@status=0; \
-	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) final final-picture power-sources || status=1; \
-	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) CHECK_STAGE=final checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) final final-picture $(if $(ECO),,power-sources) || status=1; \
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) CHECK_STAGE=final checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	exit $$status
 
 # ASAP7's deck checks a sample of the die's windows in each run; further draws, each in a
@@ -115,14 +130,14 @@ drc-draws:
 	@status=0; \
 	for seed in $(DRC_SEEDS); do \
 	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(THREADS) \
-	    --out build/signoff/$(LEVEL).drc_seed$$seed > build/signoff/$(LEVEL).drc_seed$$seed.log 2>&1 || status=1; \
-	  tail -n 3 build/signoff/$(LEVEL).drc_seed$$seed.log; \
+	    --out build/signoff/$(SIGNOFF_NAME).drc_seed$$seed > build/signoff/$(SIGNOFF_NAME).drc_seed$$seed.log 2>&1 || status=1; \
+	  tail -n 3 build/signoff/$(SIGNOFF_NAME).drc_seed$$seed.log; \
 	done; \
 	exit $$status
 
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --def $(FLOW_DIR)/final.def default=build/signoff/$(LEVEL) \
-	  $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/$(LEVEL).drc_seed$(seed))
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FLOW_DIR)/final.def default=build/signoff/$(SIGNOFF_NAME) \
+	  $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/$(SIGNOFF_NAME).drc_seed$(seed))
 
 # Supply feed points on the final layout's top straps, for sign-off's IR check
 .PHONY: power-sources
