@@ -33,6 +33,8 @@ $(error unknown ECO $(ECO); the ECOs are $(ECOS))
 endif
 BUILD     := build/$(LEVEL)_$(ECO)
 ECO_SRC   := build/$(ECO)/src
+# the ECO's own finishing stage, whose database the hand-off views read
+FINAL_STAGE := 16_$(ECO)_finish
 RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 endif
 

@@ -99,3 +99,13 @@ eco1-edit: $(FLOW_DIR)/14_eco1_edit.odb
 eco1-route: $(FLOW_DIR)/15_eco1_route.odb
 
 endif
+
+# The ECO's cells on the die
+ifeq ($(ECO),eco1)
+$(FLOW_DIR)/eco1_cells.png: $(FLOW_DIR)/final.def scripts/eco_picture.py
+	@$(PYTHON_EXE) scripts/eco_picture.py --def $< --lef $(TECH_LEF) $(SC_LEF) --cells $(FLOW_DIR)/eco1_cells.txt \
+	  --skip $(FILL_CELLS) $(TAP_CELL_NAME) --out $@
+
+.PHONY: eco1-picture
+eco1-picture: $(FLOW_DIR)/eco1_cells.png
+endif

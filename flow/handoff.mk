@@ -52,7 +52,8 @@ VIEW_LIBS_slow     = $(LIB_SLOW)
 VIEW_LIBS_typical  = $(LIB_TYP)
 VIEW_LIBS_fast     = $(LIB_FAST)
 VIEW_FILES        := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(VIEW_DIR)/$(DESIGN).lef
-VIEW_INPUTS       := $(FLOW_DIR)/13_finish.odb flow/views.tcl flow/corners.tcl flow/load.tcl \
+FINAL_STAGE       ?= 13_finish
+VIEW_INPUTS       := $(FLOW_DIR)/$(FINAL_STAGE).odb flow/views.tcl flow/corners.tcl flow/load.tcl \
   $(VIEW_DIR)/settings.txt $(FLOW_SDC) $(VIEW_SDC)
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_INPUTS)
@@ -61,7 +62,7 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_INPUTS)
 	@echo "flow: view $*"
 	@start=$$(date +%s); \
 	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_KIT=$(KIT) VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ \
-	VIEW_SPEF=$< VIEW_LEF=$(if $(filter slow,$*),$(VIEW_DIR)/$(DESIGN).lef) \
+	VIEW_SPEF=$< VIEW_LEF=$(if $(filter slow,$*),$(VIEW_DIR)/$(DESIGN).lef) VIEW_DB=$(FLOW_DIR)/$(FINAL_STAGE).odb \
 	  $(PNR) flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1; status=$$?; \
 	echo "flow: view $* took $$(( $$(date +%s) - start )) s, status $$status"; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(VIEW_DIR)/$*.log; rm -f $@; fi; \
@@ -112,7 +113,7 @@ HANDOFF_CHECKS    := $(BUILD)/checks/final
 
 .PHONY: handoff handoff-check
 handoff: $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
-	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) BUILD=$(BUILD) CHECK_STAGE=final \
+	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) BUILD=$(BUILD) CHECK_STAGE=final \
 	  slice-report scan-shift > $(VIEW_DIR)/handoff_checks.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/handoff_checks.log; echo "handoff: the slice report or scan shift failed"; exit 1; }
 	@rm -rf $(HANDOFF_DIR)
@@ -123,9 +124,9 @@ handoff: $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(FLOW_DIR)/final.gds 
 	@cp $(HANDOFF_CHECKS)/slice_report.txt $(HANDOFF_DIR)
 	@$(PYTHON) scripts/handoff_scan.py --chains $(FLOW_DIR)/scan_chains.txt --order $(FLOW_DIR)/scan_order.txt --shift $(HANDOFF_CHECKS)/scan_shift.txt \
 	  --netlist $(FLOW_DIR)/final.v --out $(HANDOFF_DIR)/$(DESIGN)_scan.txt \
-	  --title "Scan chains of $(LEVEL), from the flow's chain list and the shift check of the final netlist"
-	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --cell $(DESIGN) --level $(LEVEL) \
-	  --command "make LEVEL=$(LEVEL) handoff" --corners $(KIT_CORNERS_$(KIT)) --modes $(HANDOFF_MODES)
+	  --title "Scan chains of $(SIGNOFF_NAME), from the flow's chain list and the shift check of the final netlist"
+	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --cell $(DESIGN) --level $(SIGNOFF_NAME) \
+	  --command "make LEVEL=$(LEVEL)$(if $(ECO), ECO=$(ECO)) handoff" --corners $(KIT_CORNERS_$(KIT)) --modes $(HANDOFF_MODES)
 	@echo "handoff: $(HANDOFF_DIR)"
 
 # Read check of the package in a scratch copy, where sign-off's sdc.tcl is out
@@ -144,7 +145,7 @@ handoff-check:
 
 # Views against sign-off's port slacks at the same corner:
 # make KIT=K handoff-compare [SIGNOFF_RUN=folder of a sign-off run of this layout]
-SIGNOFF_RUN            ?= build/signoff/$(LEVEL)
+SIGNOFF_RUN            ?= build/signoff/$(SIGNOFF_NAME)
 COMPARE_LIMIT_NS_asap7 := 0.005
 COMPARE_LIMIT_NS_ihp   := 0.030
 COMPARE_UNIT_asap7     := ps

@@ -68,7 +68,7 @@ endef
 $(foreach corner,$(STRIP_CORNERS),$(foreach index,$(shell seq $(words $(STRIP_SESSIONS))),$(eval $(call strip_session,$(corner),$(firstword $(subst _, ,$(word $(index),$(STRIP_SESSIONS)))),$(lastword $(subst _, ,$(word $(index),$(STRIP_SESSIONS)))),$(word $(index),$(STRIP_PREVIOUS))))))
 
 $(STRIP_DIR)/report.txt: $(STRIP_RESULTS) scripts/strip_report.py
-	@$(PYTHON) scripts/strip_report.py report --dir $(STRIP_DIR) --level $(LEVEL) --package $(STRIP_PACKAGE) \
+	@$(PYTHON) scripts/strip_report.py report --dir $(STRIP_DIR) --level $(SIGNOFF_NAME) --package $(STRIP_PACKAGE) \
 	  --corners $(STRIP_CORNERS) --modes $(STRIP_MODES) --limit-internal $(STRIP_LIMIT_INTERNAL) \
 	  --limit-halo $(STRIP_LIMIT_HALO) --out $@ || { rm -f $@; exit 1; }
 	@cat $@

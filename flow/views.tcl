@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] corners.tcl]
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(FLOW_DIR)/13_finish.odb
+read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 
 # Port budgets against the built tree, as at the finishing stage

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Picture of an ECO's cells on the die: every placed cell in grey, the ECO's cells in red."""
+import argparse
+import fnmatch
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def cell_sizes(lef_paths):
+    """Width and height of each macro, in microns."""
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", match.group(2), re.M)
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def components(def_path):
+    """Die box in DEF units, units per micron, and each placed component's name, master and origin."""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not units or not die or not section:
+        sys.exit("eco_picture: no UNITS, DIEAREA or COMPONENTS in %s" % def_path)
+    placed = []
+    pattern = re.compile(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
+                         re.M)
+    for match in pattern.finditer(section.group(1)):
+        placed.append((match.group(1).replace("\\", ""), match.group(2), int(match.group(3)), int(match.group(4)),
+                       match.group(5)))
+    return [int(value) for value in die.groups()], int(units.group(1)), placed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--cells", required=True, help="the ECO's cell list, one name a line first")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--skip", nargs="*", default=[], help="masters left out of the picture, such as fill")
+    args = parser.parse_args()
+
+    sizes = cell_sizes(args.lef)
+    die, scale, placed = components(args.def_path)
+    with open(args.cells) as handle:
+        eco = {line.split()[0] for line in handle if line.strip()}
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / scale
+    top = layout.create_cell("eco")
+    outline = layout.layer(1, 0)
+    released = layout.layer(2, 0)
+    added = layout.layer(3, 0)
+    top.shapes(outline).insert(db.Box(die[0], die[1], die[2], die[3]))
+    found = 0
+    for name, master, x, y, orientation in placed:
+        if any(fnmatch.fnmatch(master, pattern) for pattern in args.skip):
+            continue
+        if master not in sizes:
+            sys.exit("eco_picture: no LEF size for %s" % master)
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.Box(x, y, x + int(round(width * scale)), y + int(round(height * scale)))
+        if name in eco:
+            found += 1
+            # Drawn larger than the cell itself, so that a single cell shows at this size
+            top.shapes(added).insert(box.enlarged(int(0.004 * (die[2] - die[0]))))
+        else:
+            top.shapes(released).insert(box)
+    if found != len(eco):
+        sys.exit("eco_picture: %d of the %d listed cells are in the layout" % (found, len(eco)))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    index = view.create_layout(True)
+    view.cellview(index).layout().assign(layout)
+    view.cellview(index).cell_name = "eco"
+    for layer, (frame, fill, pattern) in {1: ("#000000", "#ffffff", 1), 2: ("#a0a0a0", "#d0d0d0", 0),
+                                          3: ("#c00000", "#ff2020", 0)}.items():
+        properties = lay.LayerPropertiesNode()
+        properties.source = "%d/0@%d" % (layer, index + 1)
+        properties.frame_color = int(frame[1:], 16)
+        properties.fill_color = int(fill[1:], 16)
+        properties.dither_pattern = pattern
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_fit()
+    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(args.out, args.width, height)
+    print("eco_picture: %d ECO cells of %d placed components, fill and taps included, %s" % (found, len(placed), args.out))
+
+
+if __name__ == "__main__":
+    main()
