@@ -119,7 +119,7 @@ signoff:
 signoff-level:
 	@status=0; \
 	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) final final-picture $(if $(ECO),,power-sources) || status=1; \
-	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) CHECK_STAGE=final checks || status=1; \
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) CHECK_STAGE=final checks $(if $(ECO),$(ECO)-check-placed) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	exit $$status
 

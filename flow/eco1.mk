@@ -108,4 +108,26 @@ $(FLOW_DIR)/eco1_cells.png: $(FLOW_DIR)/final.def scripts/eco_picture.py
 
 .PHONY: eco1-picture
 eco1-picture: $(FLOW_DIR)/eco1_cells.png
+
+# Floorplan and scan targets on the ECO's final layout, against the released floorplan
+.PHONY: eco1-check-placed
+eco1-check-placed: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/check_placed.py --settings flow/$(KIT).mk --def $(FLOW_DIR)/final.def \
+	  --floorplan-def $(RELEASED_FLOW)/4_scan.def --lef $(TECH_LEF) $(SC_LEF)
+
+# Setup and hold of the new paths at each corner and in both modes, on the hand-off parasitics
+define eco1_paths_corner
+	@PATHS_CORNER=$(1) PATHS_LIBS="$(VIEW_LIBS_$(1))" PATHS_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef PATHS_KIT=$(KIT) PATHS_UNIT=$(COMPARE_UNIT_$(KIT)) \
+	PATHS_SDC_func=$(SDC_FUNC) PATHS_SDC_shift=$(SDC_SHIFT) PATHS_OUT=$(VIEW_DIR)/eco1_paths_$(1).txt \
+	  $(OPENROAD) flow/eco1_paths.tcl > $(VIEW_DIR)/eco1_paths_$(1).log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/eco1_paths_$(1).log; exit 1; }
+
+endef
+
+.PHONY: eco1-paths
+eco1-paths: $(SPEF_FILES) $(FLOW_DIR)/final.def flow/eco1_paths.tcl
+	$(foreach corner,$(VIEW_CORNERS),$(call eco1_paths_corner,$(corner)))
+	@{ echo "corner mode check endpoints worst_slack unit worst_endpoint"; \
+	  cat $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/eco1_paths_$(corner).txt); } > $(FLOW_DIR)/eco1_paths.txt
+	@cat $(FLOW_DIR)/eco1_paths.txt
 endif
