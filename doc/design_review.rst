@@ -10,7 +10,7 @@ case. Two later findings, D1 and D2, came from a second reading of the plan and
 changed the architecture; each has a directed test. Row T1 records the clock-ratio condition on which the table
 write rule rests. No target was eased for any of them.
 
-The bench runs named below are those of the design files of both levels, and
+The bench runs named below are those of the design files of every level, and
 each plays the same scenario on both kits:
 
 +------------------+---------------------------------------------------------+
@@ -42,6 +42,11 @@ each plays the same scenario on both kits:
 | datapath         | chosen energies, rings and tables at every bin edge     |
 +------------------+---------------------------------------------------------+
 | scan             | scan_mode = 1 with short resets of both domains         |
++------------------+---------------------------------------------------------+
+| dropped          | ECO levels only. A dropped row leaving in the last      |
+|                  | cycle before active falls, a restart after a drop, and  |
+|                  | a pclk reset alone after a drop, with STATUS read in    |
+|                  | the pclk cycles around each                             |
 +------------------+---------------------------------------------------------+
 
 Every run starts with both resets low and writes every table entry before it
@@ -187,4 +192,64 @@ on both levels, section Second run, from a clean checkout).
 |      | late after a short enable pulse, |           | ratio). The kits run    |                         |
 |      | when a table write is accepted.  |           | clk 5 and 3.3 times as  |                         |
 |      |                                  |           | fast as pclk.           |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+
+Findings of the ECO 1 review
+============================
+
+The ECO section of the plan was reviewed in the same way, against the
+requirements and the released specification and interface, by working cases
+through it. Each finding below came with its failing case, and the fixes are
+part of ECO 1 as the specification gives it (section Dropped maxima in ECO 1).
+The bench case dropped and the ECO sign-off apply to the ECO levels only, and
+their results are in the run record ECO 1.
+
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| Item | Failing case                     | Severity  | Fix, or reason for none | Covered by              |
++======+==================================+===========+=========================+=========================+
+| E1   | On every level the released      | serious   | The ECO starts from the | the frozen check in the |
+|      | final layout has no free site,   |           | released routed         | ECO sign-off of each    |
+|      | because the finishing step fills |           | database before fill,   | level, with cells_moved |
+|      | every free site. Taking the fill |           | which is also the       | and cells_removed at 0  |
+|      | out to make room breaks the      |           | frozen start, and       |                         |
+|      | target of no start cell removed  |           | places fill again at    |                         |
+|      | and the frozen placement check.  |           | the end.                |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| E2   | On eg_cluster_ihp a new flop on  | serious   | A new flop joins a leaf | the sign-off electrical |
+|      | the nearest clock leaf breaks    |           | with room, or the       | check on                |
+|      | the fanout limit of 8, since the |           | script adds a leaf      | eg_cluster_ihp_eco1,    |
+|      | leaves are built with 8 sinks.   |           | buffer. Design repair   | with the leaf fanouts   |
+|      | The drop flop beside the slot    |           | runs on the new and     | and any added leaf      |
+|      | valids would make a leaf of 9,   |           | changed nets.           | buffer listed in the    |
+|      | and the synchronizer would do    |           |                         | run record ECO 1        |
+|      | the same on pclk.                |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| E3   | After a pclk reset alone         | minor     | The dropped             | the bench case dropped  |
+|      | STATUS.dropped read 0 and then 1 |           | synchronizer has no     | (a pclk reset alone     |
+|      | with no new drop. With a drop    |           | reset.                  | after a drop, STATUS    |
+|      | recorded and presetn low for 4   |           |                         | read in the first       |
+|      | cycles, a synchronizer cleared   |           |                         | allowed cycle and in    |
+|      | by the pclk reset returns 0x0 to |           |                         | each of the next two),  |
+|      | a read whose setup phase is in   |           |                         | and the four-state      |
+|      | either of the first two allowed  |           |                         | check (power-up with    |
+|      | cycles, and 0x2 to later reads.  |           |                         | both resets)            |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| E4   | STATUS.dropped and STATUS.active | minor     | dropped is set at the   | the bench case dropped  |
+|      | disagree for a cycle at each end |           | edge that loads         | (a dropped row leaving  |
+|      | of an enabled period. With       |           | cand_valid[3], so it    | in the last cycle       |
+|      | dropped set one cycle after      |           | rises with the          | before active falls,    |
+|      | cand_valid, a pclk edge in       |           | candidates. The         | and a restart after a   |
+|      | between samples active = 0 and   |           | interface tells         | drop, with STATUS read  |
+|      | dropped = 0, and software that   |           | software to read STATUS | in every pclk cycle     |
+|      | stops on that read and restarts  |           | once more after the     | around each)            |
+|      | loses the drop. On a restart a   |           | read that shows the new |                         |
+|      | read can show active = 1 with    |           | active.                 |                         |
+|      | last period's dropped = 1.       |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| E5   | The clear at the rise of active  | minor     | One more clk scan flop, | the sign-off crossing   |
+|      | needs last cycle's active, which |           | active_last. The drop   | check, and the          |
+|      | no register held, since the      |           | bit now ends at stage   | project's scan-shift    |
+|      | first stage of the enable        |           | 12, so the clk side     | check through every     |
+|      | synchronizer may feed nothing    |           | still adds 7 flops.     | chain                   |
+|      | but its second.                  |           |                         |                         |
 +------+----------------------------------+-----------+-------------------------+-------------------------+

@@ -141,6 +141,46 @@ A table write while CTRL.enable or STATUS.active is 1 ends with pslverr and
 changes nothing, so software should treat pslverr as a failed access. CONFIG
 reads NUM_ETA.
 
+Dropped maxima (ECO levels)
+===========================
+
+The three ECO levels, eg_cluster16_asap7_eco1, eg_cluster_ihp_eco1 and
+eg_cluster_asap7_eco1, add a flag to their released levels, read as STATUS
+bit 1 (dropped). A product that needs the flag takes the ECO level of the
+level it uses now, eg_cluster16_asap7_eco1 for the trigger ASIC and
+eg_cluster_ihp_eco1 for the space-borne ASIC. The released levels read the bit
+as 0. An ECO level keeps the ports, pins and outline of its released layout,
+but it adds cells, nets and seven clk scan flops, so the chip must time it
+with the views and parasitics of the ECO layout and test it with the ECO
+level's own scan description. The chain lengths in Scan below are those of the
+released levels.
+
+For monitoring software, STATUS.dropped = 1 means that at least one window row
+had more than four maxima since the block was last enabled, and that the
+maxima beyond the four with the lowest c were lost. It does not tell which row
+or how many. The flag is sticky. Only the clk reset and a new rise of active
+clear it, so software that wants the flag for each run of the block stops and
+restarts it, which loses the rows in flight and the rest of the region.
+
+Because STATUS.active and STATUS.dropped pass separate synchronizers, software
+reads the flag as the interface document gives it (section Dropped maxima in
+ECO 1):
+
+#. To stop the block, clear CTRL.enable, read STATUS until active reads 0,
+   read STATUS once more, and take dropped from that last read.
+#. After setting CTRL.enable again, take dropped from the read after the one
+   that first shows STATUS.active = 1.
+
+The synchronizer of dropped is not reset by presetn. A pclk reset alone keeps
+the flag, and the first access after the reset already reads it. The pclk
+reset also clears CTRL.enable, and setting it again clears the flag, so
+software reads STATUS before it restarts the block. rst_n clears the flag. A
+short clk reset may not show in STATUS.active, so a chip that resets the clk
+domain without the software's knowledge should tell the monitoring software
+that the flag was cleared. After power-up STATUS.dropped is unknown until the
+clk reset has cleared the flag and pclk has had two more edges. The software
+sequence above reads STATUS long after that.
+
 Scan
 ====
 
@@ -323,7 +363,7 @@ driver on every input.
 What was checked
 ----------------
 
-Every level is signed off (runs/signoff.rst). On ASAP7 each sign-off run
+Every level is signed off (run record Whole sign-off on both levels). On ASAP7 each sign-off run
 checks 36 of the die's windows with the DRC deck; further draws covered all
 91 windows of eg_cluster_asap7 and 71 of the 72 of eg_cluster16_asap7, whose
 lower-left window no draw picked on the release 1.2 layout, with no marker

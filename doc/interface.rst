@@ -11,7 +11,10 @@ calibration) is given in the eg_cluster specification, sections Function and
 Bins and indices. This document gives everything else that is seen at the ports
 and registers. NUM_ETA is 20 on eg_cluster_asap7 and eg_cluster_ihp and 16 on
 eg_cluster16_asap7. Where a figure depends on it, the value at 20 comes first
-and the value at 16 follows.
+and the value at 16 follows. The ECO levels eg_cluster_asap7_eco1,
+eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1 have the ports and registers
+of their released levels and add STATUS bit 1, and what is marked ECO 1 below
+holds for them only.
 
 Cycle t is the period of a clock that ends with its rising edge t. A register
 that samples its inputs in cycle t shows them in cycle t + 1. A value "in cycle
@@ -173,8 +176,9 @@ Candidates
 +---------+----------+---------------------------------------------------+
 
 The maxima of one window row are sorted by c. Slot 0 holds the lowest c, valid
-slots are packed from slot 0, and maxima beyond the fourth are dropped. A
-reporting row with no maximum gives cand_valid = 0.
+slots are packed from slot 0, and maxima beyond the fourth are dropped. The
+ECO levels record that in STATUS.dropped (see Dropped maxima in ECO 1 below).
+A reporting row with no maximum gives cand_valid = 0.
 
 cand_valid is 1 for one cycle per candidate. A cand_data slot holds its last
 valid value while the slot is not valid, and it is unknown until it is first
@@ -217,7 +221,11 @@ Register map
 |            |                |            | pclk reset                    |
 +------------+----------------+------------+-------------------------------+
 | 0x004      | STATUS         | read-only  | bit 0 active, the pclk copy   |
-|            |                |            | of the clk domain's active    |
+|            |                |            | of the clk domain's active.   |
+|            |                |            | Bit 1 dropped (ECO 1), the    |
+|            |                |            | pclk copy of the drop flag,   |
+|            |                |            | which reads 0 on the released |
+|            |                |            | levels.                       |
 +------------+----------------+------------+-------------------------------+
 | 0x008      | CONFIG         | read-only  | NUM_ETA, 20 or 16             |
 +------------+----------------+------------+-------------------------------+
@@ -274,6 +282,40 @@ shorter than one pclk period. An enable pulse of a single transfer then always
 shows in STATUS.active in the setup phase of the next transfer after the one
 that clears it, so a table write right after such a pulse is refused.
 
+Dropped maxima in ECO 1
+=======================
+
+On the ECO levels STATUS.dropped tells software that at least one window row
+has lost a maximum since the block was last enabled. A taken row whose window
+row has more than four maxima sets the clk domain's flag, dropped, which is 1
+from cycle t + 13, the cycle of the row's four candidates. A row with exactly
+four maxima never sets it, and neither does a row whose candidates do not
+leave. The flag stays 1 until the clk reset clears it or until active rises
+again. In the second case it is 0 from the second cycle of the new enabled
+period. Software clears it by stopping and restarting the block. STATUS.dropped
+takes a new value of dropped from the second or third pclk edge after it
+changes, in the same way as STATUS.active.
+
+The synchronizer that carries dropped into pclk has no reset. A pclk reset
+alone therefore keeps the flag, and the first access after the reset reads it,
+even one whose setup phase is in the first cycle with pready = 1. The pclk
+reset also clears CTRL.enable, and the flag clears when software sets
+CTRL.enable again. A clk reset clears the flag. After power-up STATUS.dropped
+is unknown until the clk reset has cleared dropped and two pclk edges have
+passed.
+
+STATUS.active and STATUS.dropped pass separate synchronizers, so they can
+disagree in one pclk cycle at either end of an enabled period. Software
+therefore takes dropped from the right read:
+
+#. To stop the block, it clears CTRL.enable and reads STATUS until active
+   reads 0. It then reads STATUS once more and takes dropped from that read.
+#. After it sets CTRL.enable again, it reads STATUS until active reads 1 and
+   takes dropped from the read after that one.
+
+The specification gives the timing with a worked example (section Dropped
+maxima in ECO 1).
+
 Outcomes where requests meet
 ============================
 
@@ -324,8 +366,10 @@ Outcomes where requests meet
 | tower_first with tower_valid = 0    | no effect                          |
 +-------------------------------------+------------------------------------+
 | more than four maxima in one window | the four with the lowest c leave   |
-| row                                 | in slots 0 to 3, the rest are      |
-|                                     | dropped without any indication     |
+| row                                 | in slots 0 to 3 and the rest are   |
+|                                     | dropped. The released levels give  |
+|                                     | no indication, and the ECO levels  |
+|                                     | set STATUS.dropped (ECO 1).        |
 +-------------------------------------+------------------------------------+
 | saturated towers (1023)             | a window that contains one has C = |
 |                                     | 4095 and so t_bin 7. Maxima and    |
@@ -350,5 +394,15 @@ Outcomes where requests meet
 |                                     | is written, provided rst_n rises   |
 |                                     | no earlier than presetn            |
 |                                     | (specification, section Resets)    |
++-------------------------------------+------------------------------------+
+| a drop, then a pclk reset alone     | STATUS.dropped reads 1 from the    |
+| (ECO 1)                             | first access after the reset, with |
+|                                     | STATUS.active at 0. The flag       |
+|                                     | clears when CTRL.enable is set     |
+|                                     | again.                             |
++-------------------------------------+------------------------------------+
+| a drop, then a clk reset (ECO 1)    | the flag clears, and               |
+|                                     | STATUS.dropped follows as          |
+|                                     | STATUS.active does                 |
 +-------------------------------------+------------------------------------+
 

@@ -47,6 +47,14 @@ behind the choice. The 16-tower level is the one whose tower input is 160 bits
 and whose sixteen calibration eta bins fall one to a column. Its layout has
 22,884 placed cells (run record Hold buffers and scan order, ASAP7).
 
+ECO 1 adds a flag for window rows that lose maxima, made on the released
+routed layout of each of the three levels. The ECO levels are named
+eg_cluster_asap7_eco1, eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1, and
+their flag is specified in section Dropped maxima in ECO 1. Elsewhere, text and
+table rows marked ECO 1 hold for the ECO levels only, and the rest holds for
+all levels. The layout figures in this document are those of the released
+layouts.
+
 The figures below are for NUM_ETA 20 unless a table gives a column for 16.
 
 Function
@@ -209,6 +217,8 @@ Selection
 
 The maxima of one window row are sorted by c. Slot 0 holds the lowest c, the
 valid slots are packed from slot 0, and maxima beyond the fourth are dropped.
+The ECO levels record such a row in STATUS.dropped (section Dropped maxima
+in ECO 1).
 
 Pipeline
 ========
@@ -266,29 +276,36 @@ a 4x4 square (row r + 2 for window row r) is on tower_data in cycle t.
 +-------+----------------------+---------------------+---------------------+
 | 8     | selector             | four slots: valid,  | NUM_ETA:1 AND-OR    |
 |       |                      | E, ring sum,        | per slot, eta and   |
-|       |                      | saturation bit, c,  | energy bins         |
-|       |                      | phi, calibration    |                     |
-|       |                      | index               |                     |
+|       |                      | saturation bit, c,  | energy bins, OR of  |
+|       |                      | phi, calibration    | the dropped columns |
+|       |                      | index, the row's    | (ECO 1)             |
+|       |                      | drop bit (ECO 1)    |                     |
 +-------+----------------------+---------------------+---------------------+
 | 9     | calibration          | F per slot, enabled | 64:1 table read     |
 |       |                      | by slot valid and   |                     |
-|       |                      | active              |                     |
+|       |                      | active, drop bit    |                     |
+|       |                      | (ECO 1)             |                     |
 +-------+----------------------+---------------------+---------------------+
 | 10    | calibration          | E x F + 128 in      | partial products    |
-|       |                      | carry-save form     | and compression     |
+|       |                      | carry-save form,    | and compression     |
+|       |                      | drop bit (ECO 1)    |                     |
 +-------+----------------------+---------------------+---------------------+
-| 11    | calibration          | C                   | 22-bit add, shift,  |
+| 11    | calibration          | C, drop bit (ECO 1) | 22-bit add, shift,  |
 |       |                      |                     | saturation and      |
 |       |                      |                     | saturation override |
 +-------+----------------------+---------------------+---------------------+
 | 12    | cut                  | threshold per slot, | t_bin of C, 32:1    |
 |       |                      | enabled by slot     | table read          |
-|       |                      | valid and active    |                     |
+|       |                      | valid and active,   |                     |
+|       |                      | drop bit (ECO 1)    |                     |
 +-------+----------------------+---------------------+---------------------+
-| 13    | cut                  | cand_data (per      | 14-bit compare      |
+| 13    | cut, control         | cand_data (per      | 14-bit compare      |
 |       |                      | slot, enabled by    |                     |
 |       |                      | slot valid and      |                     |
-|       |                      | active), cand_valid |                     |
+|       |                      | active),            |                     |
+|       |                      | cand_valid, dropped |                     |
+|       |                      | (ECO 1, in the      |                     |
+|       |                      | control unit)       |                     |
 +-------+----------------------+---------------------+---------------------+
 
 The latency is 13 cycles, against the limit of 14. The row that completes a
@@ -361,7 +378,9 @@ Clocks
 The flop counts are those of the synthesis summary, which gives 6,241 flops
 and 283 clock gates on both kits at NUM_ETA 20, and 5,469 flops and 271 clock
 gates at 16. Each column adds 193 clk flops. Each domain has four
-synchronizer flops, and the rest are on the scan chains (see Scan below).
+synchronizer flops, and the rest are on the scan chains (see Scan below). The
+ECO levels add seven clk scan flops and two pclk synchronizer flops (section
+Dropped maxima in ECO 1).
 
 The two clocks are asynchronous. Setup is timed at ASAP7 SS, 0.63 V, 100 C
 and at IHP slow, 1.08 V, 125 C, and hold at the fast corners. The uncertainty is
@@ -400,12 +419,12 @@ What each reset does
 |            | synchronizer, next_index and | registers (cand_data holds), |
 |            | every pipeline valid, so     | and the tower input          |
 |            | cand_valid is 0 from cycle a | register, which loads every  |
-|            | + 3 and no row is taken      | cycle, so the halo outputs   |
-|            |                              | keep following tower_data    |
+|            | + 3 and no row is taken, and | cycle, so the halo outputs   |
+|            | dropped (ECO 1)              | keep following tower_data    |
 +------------+------------------------------+------------------------------+
-| pclk alone | CTRL.enable, the active      | the tables                   |
-|            | synchronizer (STATUS.active  |                              |
-|            | reads 0) and the APB         |                              |
+| pclk alone | CTRL.enable, the active      | the tables, and dropped with |
+|            | synchronizer (STATUS.active  | its synchronizer, which has  |
+|            | reads 0) and the APB         | no reset (ECO 1)             |
 |            | response state, and pready   |                              |
 |            | is 0 while pclk_in_reset is  |                              |
 |            | 1                            |                              |
@@ -529,6 +548,9 @@ Clock-domain crossings
 | active to STATUS.active      | clk  | pclk | eg_sync2 (act_sync),        |
 |                              |      |      | cleared by pclk_in_reset    |
 +------------------------------+------+------+-----------------------------+
+| dropped to STATUS.dropped    | clk  | pclk | eg_sync2 (u_dropped_sync),  |
+| (ECO 1)                      |      |      | no reset                    |
++------------------------------+------+------+-----------------------------+
 | CAL outputs to stage 9, THR  | pclk | clk  | qualified by active through |
 | outputs to stage 12          |      |      | the enable synchronizer     |
 +------------------------------+------+------+-----------------------------+
@@ -565,7 +587,9 @@ their clock path and their hop then needs no hold buffer. On IHP the chains
 follow placement alone. The hand-off's scan description lists the registers
 of every chain in shift order. The package derives SCAN_CHAINS from the clk scan flop
 count, 193 NUM_ETA + 1,303, as that count divided by 600 and rounded up, plus
-the two pclk chains.
+the two pclk chains. The ECO levels keep the released chains and add their
+seven new clk scan flops to them, and their dropped synchronizer stays off the
+chains (section Dropped maxima in ECO 1, Registers).
 
 +----------------------+---------------------------+---------------------------+
 | Scan                 | NUM_ETA 20                | NUM_ETA 16                |
@@ -1002,3 +1026,215 @@ and on the routed wires), and met every limit in its first layout.
 The ASAP7 flow reads only the RVT and LVT libraries, so the final netlist has
 no SLVT cells (0 % by the layout-figure check, against the limit of 35 %). The
 IHP kit has no SLVT cells.
+
+Dropped maxima in ECO 1
+=======================
+
+A window row can hold more than four maxima, and the selector keeps only the
+four with the lowest c (section Selection), so on the released levels the
+others are lost without any indication. The trigger's monitoring needs to know
+when that happens. ECO 1 adds a sticky flag, dropped, which software reads as
+STATUS bit 1. It is made as a functional ECO on the released routed layout of
+each level, and the results are the ECO levels eg_cluster_asap7_eco1,
+eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1. The RTL change is the patch
+eco/eco1.patch, which the build applies to a copy of the RTL, so the released
+RTL stays as it is. The released levels keep the released behaviour, and
+STATUS bit 1 reads 0 there. Everything in this section holds for the ECO
+levels only.
+
+Drop bit
+--------
+
+Stage 7 already holds each column's maximum flag beside its count of lower
+maxima, which saturates at 4 (thermometer code). A column whose flag is set
+and whose count is 4 is a maximum that gets no slot. The selector ORs this
+over the NUM_ETA columns of a valid row and registers the result at stage 8 as
+the row's drop bit, beside the slot valids. The bit then passes through stages
+9 to 11 in the calibration unit and stage 12 in the cut unit under the rule of
+a slot valid, so each stage takes it only while active is 1 and the clk domain
+is not in reset. A row with exactly four maxima leaves the bit at 0.
+
+Setting and clearing
+--------------------
+
+dropped is set at the edge that loads the row's cand_valid[3], under the same
+condition (the stage 12 drop bit, active, and the clk domain not in reset). It
+is therefore 1 from cycle t + 13, the cycle in which the row's four candidates
+are on the port. It stays 1 until it is cleared, which happens in two ways:
+
+* by the clk reset, which takes priority, so dropped is 0 from cycle a + 3
+  with the cycles counted as in section Resets
+* at the end of the first cycle in which active is 1 after a cycle in which it
+  was 0, so dropped is 0 from the second cycle of an enabled period
+
+The second clear needs last cycle's active, which no released register holds,
+because the first stage of the enable synchronizer may feed nothing but its
+second stage. The control unit therefore keeps it in a register of its own,
+active_last, beside dropped. No candidate loads at the end of the first cycle
+of active, because its stage 12 registers would have been taken in the cycle
+before, which had no active. A set and a clear therefore never meet.
+
+Only a row whose candidates leave can set the flag. A row that reports nothing
+never does, whether it was taken outside a region, has index 0 to 3, belongs to
+a region cut short by a tower_first, or is lost to a clk reset or to active
+falling before its candidates leave.
+
+STATUS.dropped
+--------------
+
+dropped changes at most twice per enabled period, so it crosses into pclk
+through a plain two-flop synchronizer, the instance u_control.u_dropped_sync
+of the project's wrapper eg_sync2 with its clear tied to 0. Its crossing falls
+under the bound of every register path from clk to pclk (section Clock-domain
+crossings). STATUS reads {30'b0, dropped, active}, both as seen in pclk, and
+STATUS.dropped takes a new value of dropped from the second or third pclk
+edge, as STATUS.active does.
+
+The synchronizer has no reset. A pclk reset alone leaves dropped in clk as it
+was, and the minimum pclk reset of 4 cycles refills the synchronizer from it,
+so the first access after the reset already reads the flag. Cleared by the
+pclk reset, the synchronizer would read 0 in that access and 1 two cycles
+later with no new drop (eg_cluster design review, item E3).
+
++------------+------------------------+-----------------------------------------+
+| Reset      | dropped                | STATUS.dropped                          |
++============+========================+=========================================+
+| clk alone  | cleared, 0 from cycle  | follows after two or three pclk edges,  |
+|            | a + 3                  | as STATUS.active does                   |
++------------+------------------------+-----------------------------------------+
+| pclk alone | kept                   | not reset, reads the flag from the      |
+|            |                        | first access after the reset            |
++------------+------------------------+-----------------------------------------+
+| both       | cleared                | known after both resets end, as after   |
+|            |                        | power-up                                |
++------------+------------------------+-----------------------------------------+
+
+A short clk reset can clear dropped without STATUS showing it for long, as
+for active (section Resets). STATUS.dropped stays 0 only until the next drop,
+and STATUS.active may not show the reset at all, so software that polls seldom
+can miss that the flag was cleared.
+
+After power-up dropped and both synchronizer stages are unknown.
+STATUS.dropped is known once the clk reset has cleared dropped and two pclk
+edges have passed since.
+
+Reading at the ends of an enabled period
+----------------------------------------
+
+active and dropped cross through separate synchronizers, so STATUS.active and
+STATUS.dropped can disagree in one pclk cycle at either end of an enabled
+period. When the block stops, the last row that can leave loads its
+candidates at the edge at which active falls. If that row drops a maximum,
+dropped rises at the same edge, and a pclk edge close to it can catch one
+change and miss the other. When the block starts again, active rises one clk
+edge before dropped clears, and a pclk edge between the two sees active = 1
+with last period's dropped. Software that stops the block
+therefore reads STATUS once more after STATUS.active first reads 0 and takes
+dropped from that read. After a restart it takes dropped from the read after
+the one that first shows STATUS.active = 1. dropped is set at the edge that
+loads the candidates, rather than a cycle later, so that at a stop both change
+at the same clk edge and disagree only when a pclk edge falls close to it
+(eg_cluster design review, item E4).
+
+Registers
+---------
+
++--------------------------+------+-------+---------------------+---------------------------+
+| Register                 | Bits | Clock | Unit                | Cleared by                |
++==========================+======+=======+=====================+===========================+
+| drop bit, stages 8 to 12 | 5    | clk   | selector (8),       | taken only while active   |
+|                          |      |       | calibration (9 to   | is 1 and the domain is    |
+|                          |      |       | 11), cut (12)       | not in reset, as a valid  |
++--------------------------+------+-------+---------------------+---------------------------+
+| active_last              | 1    | clk   | control             | clk reset                 |
++--------------------------+------+-------+---------------------+---------------------------+
+| dropped                  | 1    | clk   | control             | clk reset, first cycle of |
+|                          |      |       |                     | active                    |
++--------------------------+------+-------+---------------------+---------------------------+
+| dropped synchronizer     | 2    | pclk  | control             | no reset                  |
+| (u_dropped_sync)         |      |       |                     |                           |
++--------------------------+------+-------+---------------------+---------------------------+
+
+The seven clk registers are scan flops, which brings the clk scan flops to
+5,170 at NUM_ETA 20 and 4,398 at 16. Each joins the nearest clk scan chain in
+the layout. Every chain stays within 600 flops, so SCAN_CHAINS stays at 11 and
+10. The two synchronizer stages are plain flops on no chain, as in the
+released design, so no chain ends on a first stage. None of the new registers
+is a row, window or isolation register, so none belongs in a slice column, and
+they sit outside the slice columns beside the selector and the cut lanes.
+
+Worked example
+--------------
+
+Take a region sent back to back with row 0 on tower_data in cycle t0, with
+towers of 40 at row 10, core towers 1, 4, 7, 10 and 13, and zero elsewhere.
+Each tower gives one maximum as in the worked example of section Function.
+The towers are three columns apart, so no tower lies in another's 4x4 square
+and every ring sum is 0. Window row 10 therefore has five maxima, at c = 1,
+4, 7, 10 and 13, and no other window row has any. Row 12 completes the
+squares and is on tower_data in cycle t0 + 12. The maximum at c = 13 has four
+lower maxima at stage 7 (cycle t0 + 19), so the drop bit is 1 at stage 8 (cycle t0 + 20)
+and at stage 12 (cycle t0 + 24). In cycle t0 + 25 the four candidates with
+c = 1, 4, 7 and 10 are on the port with cand_valid = 0xF, the one at c = 13
+is lost, and dropped is 1 from the same cycle. With CAL[21] = 300, slot 2
+carries 0x50702F, as in the single-tower example. The same holds at NUM_ETA
+16, where only the calibrated energies differ.
+
+The block has been enabled since long before the region, with dropped at 0.
+For the reads we take the ASAP7 periods (clk 1 ns, pclk 5 ns), put clk edge
+t0 + n at n ns, and let pclk cycle p end at 5p + 2.5 ns, so that every pclk
+edge lies halfway between two clk edges and every first stage samples a
+settled value. A read registers STATUS at the end of its setup phase. dropped
+rises at 24 ns, in pclk cycle 5, so its synchronizer passes it at the ends of
+pclk cycles 5 and 6, and STATUS.dropped is 1 from pclk cycle 7. Software then
+stops the block with a write of CTRL.enable = 0 whose access phase is pclk
+cycle 10. active follows at the second clk edge after 52.5 ns and is 0 from
+clk cycle t0 + 55, and STATUS.active is 0 from pclk cycle 13. Last, software
+sets CTRL.enable with a write whose access phase is pclk cycle 20. active is 1
+from clk cycle t0 + 105, in which active_last is still 0, so dropped is 0
+from cycle t0 + 106. Both changes fall in pclk cycle 21, and STATUS reads 0x1
+from pclk cycle 23.
+
++----------------------------+--------+------------------------------------------+
+| Setup phase in pclk cycle  | STATUS | State seen                               |
++============================+========+==========================================+
+| 6 or before                | 0x1    | enabled, drop not yet through            |
++----------------------------+--------+------------------------------------------+
+| 7 to 12                    | 0x3    | enabled, drop recorded                   |
++----------------------------+--------+------------------------------------------+
+| 13 to 22                   | 0x2    | stopped, drop recorded                   |
++----------------------------+--------+------------------------------------------+
+| 23 and later               | 0x1    | enabled again, flag cleared              |
++----------------------------+--------+------------------------------------------+
+
+Software that polls STATUS after the stop first sees active = 0 in the read
+with its setup phase in pclk cycle 13. It reads once more, in cycle 15 at the
+earliest, and takes dropped = 1 from that read. After the restart the first
+read that shows active = 1 has its setup phase in cycle 23, and software takes
+dropped = 0 from the next read, in cycle 25 at the earliest.
+
+Here each pair of reads agrees. Both changes of a restart come within about
+three clk periods of the pclk edge that wrote CTRL.enable, so a pclk edge can
+fall between them only when clk is less than three times as fast as pclk,
+which the block allows down to twice. At a stop the reads disagree when the
+last row to leave drops a maximum and a pclk edge falls close to the clk edge
+at which dropped rises and active falls. Software follows the read rule in
+every case.
+
+Layout
+------
+
+The released final layout has no free site, because the finishing step fills
+every one. The ECO therefore starts from each level's released routed database
+before fill, which is also the frozen start that sign-off compares against.
+The script adds the new cells (about 40 to 100) at free sites near their
+drivers and loads, and it moves and removes no released cell. A new flop
+hangs on a clock leaf net with room, which on IHP means one that drives fewer
+than 8 pins, or else on a new leaf buffer. Only new and changed nets are
+rerouted, design repair runs on them, and fill is placed again at the end.
+
+Each ECO level has a sign-off configuration of its own. It keeps the limits of
+its released level and adds a frozen-design check against the released routed
+layout before fill (ports, pins, pin order, outline and placement kept), the
+new crossing, and the ECO's own targets: no cell moved or removed, and at most
+100 cells added. The figures of the ECO layouts are in the run record ECO 1.
