@@ -2,6 +2,6 @@
 
 LEVEL_DEFINES := EG_NUM_ETA=16
 
-# design-rule draws beyond sign-off's own; on the release 1.2 layout the run's draw and seeds 1 to 23
-# left the lower-left window unchecked
+# design-rule draws beyond sign-off's own; on the release 1.2 layout the lower-left window first
+# came up in seed 24
 DRC_SEEDS := $(shell seq 1 30)

@@ -101,3 +101,17 @@ checked 71 of the 72 windows with no marker, and ``make drc-windows`` ended::
 The lower-left window 0,0, which seed draws covered on the release 1.1
 layout, came up in none of these 22 draws, and the remaining draws were
 stopped for time. That window is unchecked on this layout and stays open.
+
+The lower-left window, release 1.2
+----------------------------------
+
+Further draws on the same eg_cluster16_asap7 GDS, rebuilt from the release 1.2
+scripts with the same bytes (final.def cc5811e487e564d7, final.gds
+cc1cdcca7f1f0c17), ran seeds 21 to 24 one after the other until window 0,0
+came up. Each passed with 0 markers, and seed 24 checked window 0,0::
+
+   seed24: drc pass, 0 markers, 36 windows, 5 new, union 66 of 72: 0,0 0,1 1,1 ...
+
+With the 71 windows of the draws above, all 72 windows of the release 1.2
+layout of eg_cluster16_asap7 are now checked with no marker, and the item is
+closed.

@@ -57,3 +57,38 @@ listed above (rtl/eg_row_pipeline.sv:58 under both seeds, and the s4_valid
 qualifier at rtl/eg_window_sum.sv:33 under both seeds). Each was applied to a
 scratch copy of the RTL and all eleven cases still passed, so no new test was
 written for them. Coverage at 16 is 100 % of lines and branches.
+
+ECO 1
+=====
+
+The ECO levels run the patched bench (the ten or eleven released cases and
+case dropped) on the patched RTL. With the sign-off configurations
+eg_cluster_asap7_eco1, eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1,
+``--only design,bench,coverage,mutants`` caught 30 of 30 mutants (2 proved
+equal on eg_cluster_asap7_eco1) and 20 of 20 in control logic at the default
+draw on each, and coverage was 100 % of lines and branches (249 of 249 lines
+and 41 of 41 branches at 20 towers). The default draw puts one mutant into the
+new logic (rtl/eg_control.sv:67), which was caught.
+
+Further draws put more mutants into the new logic: seeds 1 to 6 on
+eg_cluster_asap7_eco1, 1 to 3 on eg_cluster_ihp_eco1 and 1 to 2 on
+eg_cluster16_asap7_eco1 drew 17 of them in the control, selector, calibration
+and cut units. All were caught, except ``column_dropped[3]`` stuck at 0, which
+was proved equal (column 3 can never hold a fifth maximum). The survivors of
+those draws elsewhere:
+
+- rtl/eg_row_pipeline.sv:58 and rtl/eg_window_sum.sv:33, the two kinds listed
+  above.
+- rtl/eg_local_max.sv:43 (``s6_valid`` without active, seed 5 on
+  eg_cluster_asap7_eco1), new. Applied to a scratch copy of the RTL, it passed
+  all eleven cases, and no input shows it: active gates every later stage of
+  the valid, so a row that it lets into stage 6 is cut at stage 7. No test was
+  added for it.
+- rtl/eg_selector.sv:41, a node of the prefix count (seed 5, on the first
+  vectors of case dropped). It needs four maxima at c of 7 or less, none at 8 to
+  12 and one at 13. The packed layouts of case dropped were added for it, and
+  the same draw then caught it on cand_data[3].
+
+These draws ran in a scratch checkout of the patched copy before the patch was
+committed; the default draw ran again in each ECO level's whole sign-off run
+(run record ECO 1).
