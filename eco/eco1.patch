@@ -785,10 +785,10 @@ index 9377827..5052470 100644
      $display("BENCH PASS");
      $finish;
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index acbd2a9..519ce70 100644
+index acbd2a9..81701ac 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -12,7 +12,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
+@@ -12,10 +12,16 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
  sys.path.insert(0, str(ROOT))
  
  from model.eg_cluster_model import (  # noqa: E402
@@ -797,7 +797,16 @@ index acbd2a9..519ce70 100644
  )
  
  KITS = {"asap7": (1000, 5000), "ihp": (6000, 20000)}
-@@ -41,13 +41,13 @@ DEFAULT_NUM_ETA = package_num_eta()
++
++# The dropped case runs pclk at 3.2 clk periods on ASAP7. A restart clears the flag two to four clk
++# cycles after the pclk edge that sets CTRL.enable, so a clear one cycle late reaches STATUS only
++# when the next pclk edge comes within four clk periods, as it does at IHP's ratio of 3.3.
++CASE_PCLK_PS = {("asap7", "dropped"): 3200}
++
+ ROWS = 24
+ MAX_TOWER = 1023
+ 
+@@ -41,13 +47,13 @@ DEFAULT_NUM_ETA = package_num_eta()
  
  # Vector sets: folder, kit, NUM_ETA and cases. The testbench reads tests/cases/<kit>/ at the
  # default width and tests/cases/<kit>_eta<NUM_ETA>/ at any other. The 20-tower sets keep the ten
@@ -815,7 +824,18 @@ index acbd2a9..519ce70 100644
  }
  
  NUM_ETA = DEFAULT_NUM_ETA
-@@ -1282,6 +1282,358 @@ def case_column_edges(st):
+@@ -64,8 +70,9 @@ def set_num_eta(num_eta):
+ class Stimulus:
+     """Both input streams of one case, built side by side on a common time axis."""
+ 
+-    def __init__(self, kit, seed):
++    def __init__(self, kit, seed, pclk_ps=None):
+         self.clk_ps, self.pclk_ps = KITS[kit]
++        self.pclk_ps = pclk_ps or self.pclk_ps
+         self.offset_ps = self.clk_ps // 4
+         self.rng = random.Random(seed)
+         self.clk = []
+@@ -1282,6 +1289,358 @@ def case_column_edges(st):
      st.finish()
  
  
@@ -1174,7 +1194,7 @@ index acbd2a9..519ce70 100644
  CASES = {
      "workload": case_workload,
      "regions_random": case_regions_random,
-@@ -1294,6 +1646,7 @@ CASES = {
+@@ -1294,6 +1653,7 @@ CASES = {
      "datapath": case_datapath,
      "scan": case_scan,
      "column_edges": case_column_edges,
@@ -1182,3 +1202,12 @@ index acbd2a9..519ce70 100644
  }
  
  
+@@ -1316,7 +1676,7 @@ def main():
+         for seed, (name, build) in enumerate(CASES.items()):
+             if name not in cases or (args.case and name not in args.case):
+                 continue
+-            stimulus = Stimulus(kit, 1000 + seed)
++            stimulus = Stimulus(kit, 1000 + seed, CASE_PCLK_PS.get((kit, name)))
+             build(stimulus)
+             clk_lines, pclk_lines, valid_cycles, candidates = write_case(folder, name, stimulus)
+             print(f"{set_name} {name}: {clk_lines} clk lines, {pclk_lines} pclk lines, "
