@@ -288,6 +288,39 @@ placed cells without taps and fill, area is the cell area.
      - +0.014 (fast)
      - 0
      - 0
+   * - eco1
+     - 8ad2aa6
+     - eg_cluster_asap7_eco1
+     - ECO layout to GDS, SIGNOFF PASS (checkout, --record)
+     - 25,354 (64 added)
+     - 4,307
+     - +0.069
+     - 0
+     - +0.014 (fast)
+     - not reported (incremental route)
+     - 0 (DRC_A)
+   * - eco1
+     - 8ad2aa6
+     - eg_cluster_ihp_eco1
+     - ECO layout to GDS, SIGNOFF PASS (checkout, --record)
+     - 31,641 (72 added)
+     - 660,257
+     - +0.427
+     - 0
+     - +0.042 (fast)
+     - not reported (incremental route)
+     - 0
+   * - eco1
+     - 8ad2aa6
+     - eg_cluster16_asap7_eco1
+     - ECO layout to GDS, SIGNOFF PASS (checkout, --record)
+     - 22,946 (62 added)
+     - 3,835
+     - +0.039
+     - 0
+     - +0.014 (fast)
+     - not reported (incremental route)
+     - 0 (DRC_16)
 
 Records
 =======
@@ -317,3 +350,6 @@ Records
   alone and against the views.
 - eg16-level.rst: the 16-tower level, from the RTL change and the first
   placement to sign-off, the DRC windows and the hand-off package.
+- eco1.rst: ECO 1 (STATUS.dropped) on the three released layouts: the patch,
+  how the cells were derived, cells, nets, clock leaves, chains, the new paths'
+  timing, sign-off and power of the ECO levels.

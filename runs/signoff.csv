@@ -14,6 +14,21 @@ eg_cluster16_asap7,setup_slack_ns,0.038708
 eg_cluster16_asap7,synth_cells,20072
 eg_cluster16_asap7,timed_endpoints,28423
 eg_cluster16_asap7,wire_length_um,142036
+eg_cluster16_asap7_eco1,bench_latency_cycles,13
+eg_cluster16_asap7_eco1,bench_region_cycles,24
+eg_cluster16_asap7_eco1,cell_area_um2,3834.63
+eg_cluster16_asap7_eco1,core_area_um2,6084.7
+eg_cluster16_asap7_eco1,die_area_um2,6429.78
+eg_cluster16_asap7_eco1,excepted_endpoints,368
+eg_cluster16_asap7_eco1,exceptions,13
+eg_cluster16_asap7_eco1,hold_slack_ns,0.014093
+eg_cluster16_asap7_eco1,max_delays_ns,16
+eg_cluster16_asap7_eco1,period_ns,1
+eg_cluster16_asap7_eco1,power_mw,7.32456
+eg_cluster16_asap7_eco1,setup_slack_ns,0.038708
+eg_cluster16_asap7_eco1,synth_cells,19987
+eg_cluster16_asap7_eco1,timed_endpoints,28462
+eg_cluster16_asap7_eco1,wire_length_um,142394
 eg_cluster_asap7,bench_latency_cycles,13
 eg_cluster_asap7,bench_region_cycles,24
 eg_cluster_asap7,cell_area_um2,4298.99
@@ -29,6 +44,21 @@ eg_cluster_asap7,setup_slack_ns,0.068938
 eg_cluster_asap7,synth_cells,22397
 eg_cluster_asap7,timed_endpoints,32329
 eg_cluster_asap7,wire_length_um,157081
+eg_cluster_asap7_eco1,bench_latency_cycles,13
+eg_cluster_asap7_eco1,bench_region_cycles,24
+eg_cluster_asap7_eco1,cell_area_um2,4307.06
+eg_cluster_asap7_eco1,core_area_um2,6883.8
+eg_cluster_asap7_eco1,die_area_um2,7250.49
+eg_cluster_asap7_eco1,excepted_endpoints,368
+eg_cluster_asap7_eco1,exceptions,13
+eg_cluster_asap7_eco1,hold_slack_ns,0.013735
+eg_cluster_asap7_eco1,max_delays_ns,16
+eg_cluster_asap7_eco1,period_ns,1
+eg_cluster_asap7_eco1,power_mw,8.55646
+eg_cluster_asap7_eco1,setup_slack_ns,0.068949
+eg_cluster_asap7_eco1,synth_cells,22599
+eg_cluster_asap7_eco1,timed_endpoints,32368
+eg_cluster_asap7_eco1,wire_length_um,157563
 eg_cluster_ihp,bench_latency_cycles,13
 eg_cluster_ihp,bench_region_cycles,24
 eg_cluster_ihp,cell_area_um2,659068
@@ -44,3 +74,18 @@ eg_cluster_ihp,setup_slack_ns,0.448215
 eg_cluster_ihp,synth_cells,26602
 eg_cluster_ihp,timed_endpoints,32329
 eg_cluster_ihp,wire_length_um,2.03218e+06
+eg_cluster_ihp_eco1,bench_latency_cycles,13
+eg_cluster_ihp_eco1,bench_region_cycles,24
+eg_cluster_ihp_eco1,cell_area_um2,660257
+eg_cluster_ihp_eco1,core_area_um2,1.04248e+06
+eg_cluster_ihp_eco1,die_area_um2,1.07569e+06
+eg_cluster_ihp_eco1,excepted_endpoints,368
+eg_cluster_ihp_eco1,exceptions,13
+eg_cluster_ihp_eco1,hold_slack_ns,0.041778
+eg_cluster_ihp_eco1,max_delays_ns,66
+eg_cluster_ihp_eco1,period_ns,6
+eg_cluster_ihp_eco1,power_mw,48.3693
+eg_cluster_ihp_eco1,setup_slack_ns,0.426827
+eg_cluster_ihp_eco1,synth_cells,26476
+eg_cluster_ihp_eco1,timed_endpoints,32368
+eg_cluster_ihp_eco1,wire_length_um,2.0366e+06
