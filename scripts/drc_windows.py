@@ -46,7 +46,9 @@ def draw_summary(run):
             counts = int(match.group(1)), int(match.group(2))
     if counts is None:
         raise SystemExit("drc_windows: %s does not say how many windows the deck ran on" % run)
-    layout = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith((".def", ".gds"))}
+    # An ECO's whole run also reads the frozen check's start, which the deck does not
+    layout = {name: digest for name, digest in report.get("inputs", {}).items()
+              if name.endswith((".def", ".gds")) and os.path.basename(name) != "start.def"}
     if not layout:
         raise SystemExit("drc_windows: %s names no layout among its inputs" % run)
     return drc["status"], drc.get("figures", {}).get("drc_violations", {}).get("value"), counts, layout
