@@ -31,6 +31,9 @@ ifeq ($(ECO),eco1)
 RELEASED_FLOW := build/$(LEVEL)/flow
 ECO1_NETLIST  := $(SYNTH_NETLIST)
 
+# The patched copy comes before everything that reads its RTL
+$(SYNTH_DIR)/inputs.stamp $(EQ_REF_DIR)/inputs.stamp: build/eco1/src.done
+
 # The kit's cells for the hand-mapped logic: kind, inputs, cell, input pins and output pin
 ifeq ($(KIT),asap7)
 ECO1_GATES := inv:1:INVx1_ASAP7_75t_R:A:Y \
