@@ -363,14 +363,15 @@ driver on every input.
 What was checked
 ----------------
 
-Every level is signed off (run record Whole sign-off on both levels). On ASAP7 each sign-off run
-checks 36 of the die's windows with the DRC deck; further draws covered all
-91 windows of eg_cluster_asap7 and 71 of the 72 of eg_cluster16_asap7, whose
-lower-left window no draw picked on the release 1.2 layout, with no marker
-(run record DRC windows on ASAP7). The views of
-eg_cluster16_asap7 were tried in a chip netlist of eight instances, flat and
-as views (run record Strip of eight, timed flat): inside every instance flat
-timing equals the block alone, and on the halo arcs the views come within 0.9
-ps of flat. That run assumes ideal chip wires and a chip tree balanced to the
+Every level and every ECO level is signed off (run records Whole sign-off on
+both levels and ECO 1). On ASAP7 each sign-off run checks 36 of the die's
+windows with the DRC deck; further draws covered all 91 windows of
+eg_cluster_asap7 and all 72 of eg_cluster16_asap7 with no marker, and
+on the ECO levels the draws so far covered 89 of 91 and 71 of 72 windows with
+no marker (run record DRC windows on ASAP7). The views of
+eg_cluster16_asap7 and of eg_cluster16_asap7_eco1 were tried in a chip netlist
+of eight instances, flat and as views (run record Strip of eight, timed flat):
+inside every instance flat timing equals the block alone, and on the halo arcs
+the views come within 0.9 ps of flat. That run assumes ideal chip wires and a chip tree balanced to the
 blocks' mean register arrival. The views of the 20-wide levels were not tried
 in a chip netlist, and no check compares the GDS with the LEF.

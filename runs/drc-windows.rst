@@ -115,3 +115,15 @@ came up. Each passed with 0 markers, and seed 24 checked window 0,0::
 With the 71 windows of the draws above, all 72 windows of the release 1.2
 layout of eg_cluster16_asap7 are now checked with no marker, and the item is
 closed.
+
+ECO 1 layouts
+=============
+
+The ECO levels of both ASAP7 levels have new GDS files, so their windows were
+drawn again on the checkout's ECO GDS, which the closing run's clone rebuilt
+with the same bytes (eg_cluster_asap7_eco1: final.def 1164d4294f0b4754,
+final.gds 5d300b3a661cfb20). drc_windows.py now leaves the frozen check's
+start.def out of the layouts that it compares, since an ECO's whole run reads
+it beside the GDS.
+
+ECO_DRC_DETAIL

@@ -383,7 +383,10 @@ released floorplan. The equivalence check of each final ECO netlist against
 the patched RTL (``make LEVEL=... ECO=eco1 equiv``) ended EQUIVALENT.
 
 DRC on the ASAP7 ECO layouts, with the draws of ``make LEVEL=... ECO=eco1
-drc-draws`` on the checkout's ECO GDS: DRC_ECO.
+drc-draws`` on the checkout's ECO GDS: 0 markers on every draw so far; the union covers 89 of
+91 windows of eg_cluster_asap7_eco1 (0,6 and 12,6 not yet drawn) and 71 of 72
+of eg_cluster16_asap7_eco1 (0,0 not yet drawn), run record DRC windows on
+ASAP7. eg_cluster_ihp_eco1's deck checks the whole die: 0 markers.
 
 Power
 -----
@@ -436,11 +439,22 @@ cc5811e487e564d7):
    6793d6f716d42f6a  build/eg_cluster16_asap7/flow/final.v
    cc5811e487e564d7  build/eg_cluster16_asap7/flow/final.def
 
-RELEASED_CLOSING
+The closing run of release 1.3 rebuilt the same nine files byte for byte in a
+clean clone, and its ECO levels' final DEF and GDS equal the checkout's, so
+the DRC draws, hand-off packages and strip timing of the checkout count for
+it (run record Whole sign-off on both levels, section Release 1.3 closing
+run).
 
 What failed and what was not run
 --------------------------------
 
+- The first closing run, ``make signoff`` in a clean clone of a7bcf99, passed
+  the three released levels and failed every check of the three ECO
+  configurations: synthesis of an ECO level hashed the patched copy's RTL
+  before anything had built the copy (``hash_stamp.py: missing input
+  build/eco1/src/rtl/eg_cluster_pkg.sv``). CI had built the copy first, so it
+  did not show. Synthesis and the equivalence reference of an ECO level now
+  wait for the copy (a27fa8e).
 - The first sign-off reads of the ECO netlist failed in every netlist check:
   the edit stage had named each new gate and its output net alike, and the
   netlist reader refused a cell with the name of a wire. The nets now end in

@@ -2,6 +2,34 @@
 Whole sign-off on both levels
 =============================
 
+Release 1.3 closing run
+=======================
+
+The closing run of release 1.3 is ``make signoff THREADS=4`` in a fresh clone
+of commit a7bcf99, laid out beside a copy of the locked limits. It rebuilt the
+three levels and then their ECO 1 levels from the committed files, one
+configuration at a time, and exited 2 after 52 minutes::
+
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL eg_cluster_asap7_eco1 (not signed off): 1 passed; failed: design, bench, ...
+
+The three released levels passed with the lock, goal and record checks
+judged, and the project's checks passed on each. Their synthesized netlists,
+final netlists and final DEFs have the SHA-256 sums of the release 1.2 layouts
+(run record ECO 1, section Released levels). Every ECO configuration failed
+every check but the lock, because no ECO layout had been built:
+``hash_stamp.py: missing input build/eco1/src/rtl/eg_cluster_pkg.sv``. An ECO
+level's synthesis hashed the patched copy's RTL before anything had built the
+copy, which CI had always built first. Commit a27fa8e makes synthesis and the
+equivalence reference of an ECO level wait for the copy, and changes nothing
+that the released levels read. The same clone was brought to a27fa8e, and the
+ECO part of ``make signoff`` (``make LEVEL=... ECO=eco1 signoff-level`` for
+each level, as the target runs it) ran there from an empty ECO build:
+
+ECO_CLOSING
+
 Release 1.2 closing run
 =======================
 

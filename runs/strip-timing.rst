@@ -206,3 +206,18 @@ within 0.91 ps of flat.
 Not checked: the chip's real wires and clock tree, crosstalk (coupling counts
 to ground, OpenSTA's default), and any corner but slow and fast. The views' run has no internal paths, so only its port and
 halo arcs are compared.
+
+ECO 1 package
+=============
+
+``make LEVEL=eg_cluster16_asap7 ECO=eco1 strip-timing`` ran the same strip on
+the hand-off package of eg_cluster16_asap7_eco1, built in the project's
+checkout from the ECO layout that the closing run of release 1.3 rebuilt
+with the same DEF and GDS bytes (build/eg_cluster16_asap7_eco1/strip/report.txt).
+Inside each instance flat timing equals the block alone within 0.01 ps (slow
+setup +38.71 ps, hold +35.66 ps; fast hold +14.09 ps), and the halo arcs of
+the views come within 0.85 ps of flat (slow func, out setup +0.85, out hold
+-0.17 ps), as on the released package. The worst hold of the whole strip,
++14.09 ps flat, is a released scan hop inside u_strip0, not a path of the ECO.
+No difference exceeded the limits of 1.0 ps inside a block and 5.0 ps on a
+halo arc.

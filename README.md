@@ -8,7 +8,9 @@ isolation bit. Calibration and threshold tables sit behind an APB slave on a clo
 One SystemVerilog RTL is hardened as a flat, logic-only block at three levels: 20 towers on ASAP7
 at 1.0 GHz (eg_cluster_asap7) and on IHP SG13G2 at 6.0 ns (eg_cluster_ihp), and 16 towers on
 ASAP7 at 1.0 GHz (eg_cluster16_asap7), eight of which make the strips of the Level-1 trigger ASIC
-(doc/integration.rst says which level serves which product).
+(doc/integration.rst says which level serves which product). ECO 1 adds a flag for window rows
+that lose maxima, STATUS bit 1, to each level as a functional ECO on its released layout; the
+results are the levels eg_cluster_asap7_eco1, eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1.
 
 ![ASAP7 routed layout](runs/eg_cluster_asap7_final.png)
 
@@ -44,9 +46,103 @@ same netlists and layouts.
 | hand-off views against sign-off's port slacks; stand-alone constraints against the project's | within 1.4 ps; 0.0 ps | within 11 ps; 0.0 ps | within 1.5 ps; 0.0 ps | handoff-compare, handoff-check (release 1.2 checkout; IHP closing clone of 1.1) |
 | strip of eight timed flat: inside each instance against alone; halo arcs, views against flat | | | 0.0 ps; within 0.9 ps | strip-timing (release 1.2 package) |
 
+The ECO 1 levels, each on its released level's layout (runs/eco1.rst). Figures are sign-off's or
+the project's checks' in the closing run of release 1.3, unless the row names another run.
+
+| Target | eg_cluster_asap7_eco1 | eg_cluster_ihp_eco1 | eg_cluster16_asap7_eco1 | Run |
+|---|---|---|---|---|
+| main clock, setup at the slow corner | +68.9 ps | +0.427 ns | +38.7 ps | signoff |
+| APB clock, both modes and corners | met | met | met | signoff |
+| hold at the fast corner, both modes (+10 ps on ASAP7) | +13.7 ps | +0.042 ns | +14.1 ps | signoff |
+| new paths: setup at the slow corner; hold at the fast corner | +588 ps; +18.4 ps | +3.041 ns; +0.101 ns | +596 ps; +15.4 ps | eco1-paths (checkout) |
+| cells added (goal at most 100), moved and removed (goal 0) | 64, 0, 0 | 72, 0, 0 | 62, 0, 0 | signoff (frozen) |
+| ports, pins, pin order, outline and placement of the released layout | kept | kept | kept | signoff (frozen) |
+| latency, at most 14 cycles; cycles per region, at most 24 | 13; 24 | 13; 24 | 13; 24 | bench workload run |
+| workload power at the typical corner (released) | 8.56 mW (8.54) | 48.37 mW (48.30) | 7.32 mW (7.31) | signoff |
+| static IR drop, 3 % and 2 % per rail | 0.78 % | 0.35 % | 0.62 % | signoff |
+| SLVT at most 35 % of cells | 0 % | no SLVT in the kit | 0 % | signoff |
+| DRC and LVS | 0 markers on 89 of 91 windows (the run's draw and further draws; 0,6 and 12,6 not yet drawn), LVS clean | 0 markers, LVS clean | 0 markers on 71 of 72 windows (window 0,0 not yet drawn), LVS clean | signoff, drc-windows (checkout) |
+| scan chains of at most 600 flops, shift through every chain | 11 chains, at most 579 flops, all shift | 11, at most 581, all shift | 10, at most 551, all shift | project checks |
+| equivalence of the ECO netlist to the patched RTL | proved | proved | proved | signoff (equiv, rtl), equiv |
+| no control output unknown after reset, with the block running and STATUS read | pass, 11 candidates | pass | pass | four-state check |
+| mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | 100 %, 100 % | signoff |
+| hand-off views against sign-off's port slacks; stand-alone constraints against the project's | within 1.4 ps; 0.0 ps | within 11 ps; 0.0 ps | within 1.6 ps; 0.0 ps | handoff-compare, handoff-check (checkout) |
+| strip of eight timed flat: inside each instance; halo arcs | | | 0.01 ps; within 0.85 ps | strip-timing (checkout package) |
+
 ASAP7 maps the RTL to fewer cells than IHP because its library has full adders and AND-OR cells of
 up to eight inputs, each of which takes the place of several of IHP's smaller gates
 (runs/first-synthesis.rst).
+
+## Release 1.3
+
+Release 1.3 adds ECO 1, a flag for window rows that lose maxima, read as STATUS bit 1 (dropped),
+to all three levels as a functional ECO on their released layouts. The results are three more
+sign-off levels, eg_cluster_asap7_eco1, eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1
+(doc/spec.rst, section Dropped maxima in ECO 1; runs/eco1.rst). The released RTL, model,
+testbench and scripts stay as they were, and the released levels rebuild to the same
+synthesized netlists, final netlists and final DEFs. The change is the patch eco/eco1.patch,
+which make applies to a copy under build/eco1/src; `make LEVEL=... ECO=eco1 final` runs the ECO's
+three stages on the level's routed layout before fill, and each ECO level has its own sign-off
+configuration (signoff/LEVEL_eco1.toml) with the locked limits of its level, a frozen-design
+check against that layout and its own targets. The release commit is a27fa8e.
+`make signoff` from a clean clone of a7bcf99 beside a copy of the locked limits passed the three
+released levels and failed the ECO configurations, because nothing had built the patched copy
+before the ECO levels' synthesis read it; a27fa8e adds that one make dependency, and the ECO part
+of `make signoff` was then run in the same clone brought to a27fa8e (runs/signoff.rst, section
+Release 1.3 closing run).
+
+Closed for this release:
+
+- STATUS.dropped on the ECO levels: the drop bit of stages 8 to 12, active_last, dropped and a
+  two-flop synchronizer into pclk without a reset, 7 clk and 2 pclk flops, as planned; the
+  specification, interface, integration notes and review findings E1 to E5 give its behaviour,
+  its resets and the software read rule.
+- The bench's case dropped, written from the specification, on every ECO level: rows with four
+  and with five or more maxima, rows that report nothing, active falling at t + 8 to t + 14,
+  restarts, each reset alone and both; 100 % of lines and branches and every mutant of the
+  default draw caught (runs/mutants.rst). bench_region_cycles 24 and bench_latency_cycles 13.
+- The ECO adds 64, 72 and 62 cells (eg_cluster_asap7, eg_cluster_ihp, eg_cluster16_asap7;
+  goal at most 100) and moves and removes none; the frozen check passed on ports, pins, pin
+  order, outline and placement. New flops hang on clock leaves with room (8 sinks at most on IHP),
+  and one pclk flop of the 16-tower level got a leaf buffer of its own. The seven clk flops joined
+  the nearest chains, whose longest are 579, 581 and 551 of 600.
+- The ECO netlists are proved equal to the patched RTL, by sign-off and by the project's
+  equivalence check. Setup is met at the slow corner (+68.9 ps, +0.427 ns, +38.7 ps) and hold is
+  at least +13.7 ps and +14.1 ps at every corner in both modes on ASAP7 and +0.042 ns on IHP; the
+  new paths have at least +15.4 ps of hold on ASAP7 and +0.101 ns on IHP. Workload power rose by
+  14, 69 and 14 uW.
+- DRC with 0 markers on the ECO GDS: all windows of eg_cluster_ihp_eco1; 89 of 91 windows of
+  eg_cluster_asap7_eco1 and 71 of 72 of eg_cluster16_asap7_eco1 in the run's draw and the further
+  draws so far (runs/drc-windows.rst); LVS clean on all three.
+- Hand-off packages of the three ECO levels built, read back (stand-alone constraints against the
+  project's to 0.0 ps) and compared with their sign-off runs (within 1.4 ps, 11 ps and 1.6 ps), and the strip of eight
+  timed again on the ECO'd 16-tower package (inside each instance flat against alone within
+  0.01 ps, halo arcs views against flat within 0.85 ps).
+- eg_cluster16_asap7's lower-left DRC window on its release 1.2 layout, which no draw had picked,
+  was checked by seed 24 with no marker, so all 72 windows of that layout are clean
+  (runs/drc-windows.rst).
+- CI also runs the patched copy's model tests, the synthesis of the patched copy with its
+  equivalence to the patched RTL, the lock, design, bench, coverage and mutants checks and the
+  early sign-off of the three ECO configurations (21 checks in about 9 minutes).
+
+Open, each listed with its cause:
+
+- The ASAP7 bench runs case dropped at a pclk of 3.2 ns, because at 5 ns no read could tell a
+  restart clear that comes a clk cycle late; at 3.2 ns such a fault fails, but only 3 reads (2 at
+  16 towers) see it. The reads in which STATUS.active and STATUS.dropped disagree at the ends of
+  an enabled period do not occur at either kit's clock ratio, and the simulator resolves every
+  synchronizer at its second edge, so the software read rule is tested for its values only.
+- On eg_cluster_ihp_eco1 setup fell by 21 ps, to +0.427 ns, on a released path beside the new
+  cells; the cause was not traced.
+- Carried from release 1.2: the remaining hold buffers on ASAP7 (tower and halo inputs, register
+  pairs behind different clock gates), longer scan chains, ungated isolation sums and selector, the
+  IHP clk spread (175 ps against 150), the strip's assumptions, views without the rst_n and
+  presetn exceptions, no GDS-against-LEF check, the scan shift check's blindness to swaps inside a
+  chain, the four-state check's one enable and one region, mutant survivors that no input can
+  show, SCAN_CHAINS from a measured count, the model's default of 16 towers, and the chip's clock
+  ratio and reset order.
+
+Nothing stands in signoff/pending.
 
 ## Release 1.2
 
@@ -210,6 +306,7 @@ package.
 | `model/` | bit- and cycle-exact Python reference model and its tests |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | testbench (a vector player) and the generator of its vectors in `tests/cases/` |
+| `eco/` | ECO 1's patch of the RTL, model, testbench and vector generator, which make applies to a copy |
 | `constraints/` | SDC by clock and interface, per kit and mode; the strip's in `constraints/strip/` |
 | `flow/` | one Tcl script per layout stage, driven by make, with the kit settings in `flow/asap7.mk` and `flow/ihp.mk` and the 16-tower level's in `flow/eg_cluster16_asap7.mk`; hand-off and strip timing |
 | `signoff/` | sign-off configuration per level and the locked limits |
@@ -228,12 +325,18 @@ It runs the model's tests, regenerates the test vectors and compares them with t
 runs the sign-off command's lock, design, bench, coverage and mutants checks on all three levels,
 takes each level through detailed placement with the placed-design check
 (`scripts/check_placed.py`), proves the placed netlist equal to the RTL and runs the early
-sign-off on each placed layout. It ends with a line `ci: N passed, N failed`.
+sign-off on each placed layout. For ECO 1 it builds the patched copy and runs its model tests,
+synthesizes the patched RTL for each level and proves the netlist equal to it, and runs the lock,
+design, bench, coverage, mutants and early checks of the three ECO configurations. It ends with a
+line `ci: N passed, N failed`.
 
-`make signoff` rebuilds the three levels from the committed files to GDS, runs the project's
-checks (`make LEVEL=... CHECK_STAGE=final checks`: scan shift, four-state reset, slice report,
-layout figures) and the sign-off command, one level at a time; it reproduces every figure above
-but the DRC windows beyond the run's own draw.
+`make signoff` rebuilds the three levels and then their ECO 1 levels from the committed files
+to GDS, runs the project's checks (`make LEVEL=... CHECK_STAGE=final checks`: scan shift,
+four-state reset, slice report, layout figures, and on the ECO levels the floorplan and scan
+settings check) and the sign-off command, one configuration at a time; it reproduces every figure
+above but the DRC windows beyond the run's own draw. `ECO=eco1` with any target works on a
+level's ECO: `make LEVEL=... ECO=eco1 final` builds it under `build/LEVEL_eco1/` from the released
+layout, and `eco1-paths` and `eco1-picture` report its new paths and draw its cells.
 
 Other targets take `LEVEL=eg_cluster_asap7`, `eg_cluster_ihp` or `eg_cluster16_asap7`
 (`KIT=asap7` or `KIT=ihp` still names the 20-wide level of a kit): `make synth`, `make place`,
