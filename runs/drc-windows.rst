@@ -126,4 +126,8 @@ final.gds 5d300b3a661cfb20). drc_windows.py now leaves the frozen check's
 start.def out of the layouts that it compares, since an ECO's whole run reads
 it beside the GDS.
 
-ECO_DRC_DETAIL
+With the checkout's whole sign-off run and seeds 1 to 19, every draw passed
+with 0 markers. The union covered 89 of the 91 windows of
+eg_cluster_asap7_eco1 (never checked: 0,6 and 12,6) and, with seeds 1 to 16,
+71 of the 72 of eg_cluster16_asap7_eco1 (never checked: 0,0). Further seeds
+were running when this was written.

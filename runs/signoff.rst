@@ -28,7 +28,8 @@ that the released levels read. The same clone was brought to a27fa8e, and the
 ECO part of ``make signoff`` (``make LEVEL=... ECO=eco1 signoff-level`` for
 each level, as the target runs it) ran there from an empty ECO build:
 
-ECO_CLOSING
+The ECO part was running when this record was written; its results follow in
+the next revision of this record.
 
 Release 1.2 closing run
 =======================
