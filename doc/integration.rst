@@ -367,8 +367,8 @@ Every level and every ECO level is signed off (run records Whole sign-off on
 both levels and ECO 1). On ASAP7 each sign-off run checks 36 of the die's
 windows with the DRC deck; further draws covered all 91 windows of
 eg_cluster_asap7 and all 72 of eg_cluster16_asap7 with no marker, and
-on the ECO levels the draws so far covered 89 of 91 and 71 of 72 windows with
-no marker (run record DRC windows on ASAP7). The views of
+on the ECO levels further draws covered all 91 and all 72 windows with no
+marker (run record DRC windows on ASAP7). The views of
 eg_cluster16_asap7 and of eg_cluster16_asap7_eco1 were tried in a chip netlist
 of eight instances, flat and as views (run record Strip of eight, timed flat):
 inside every instance flat timing equals the block alone, and on the halo arcs

@@ -321,6 +321,72 @@ placed cells without taps and fill, area is the cell area.
      - +0.014 (fast)
      - not reported (incremental route)
      - 0 (DRC_16)
+   * - signoff (release 1.3 closing)
+     - a7bcf99
+     - eg_cluster_asap7
+     - GDS, SIGNOFF PASS
+     - 25,290
+     - 4,299
+     - +0.069
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - signoff (release 1.3 closing)
+     - a7bcf99
+     - eg_cluster_ihp
+     - GDS, SIGNOFF PASS
+     - 31,569
+     - 659,068
+     - +0.448
+     - 0
+     - +0.042 (fast)
+     - 5 tracks at global route
+     - 0
+   * - signoff (release 1.3 closing)
+     - a7bcf99
+     - eg_cluster16_asap7
+     - GDS, SIGNOFF PASS
+     - 22,884
+     - 3,827
+     - +0.039
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - signoff (release 1.3 closing)
+     - a27fa8e
+     - eg_cluster_asap7_eco1
+     - ECO GDS, SIGNOFF PASS, --release PASS
+     - 25,354
+     - 4,307
+     - +0.069
+     - 0
+     - +0.014 (fast)
+     - not reported (incremental route)
+     - 0
+   * - signoff (release 1.3 closing)
+     - a27fa8e
+     - eg_cluster_ihp_eco1
+     - ECO GDS, SIGNOFF PASS, --release running
+     - 31,641
+     - 660,257
+     - +0.427
+     - 0
+     - +0.042 (fast)
+     - not reported (incremental route)
+     - 0
+   * - signoff (release 1.3 closing)
+     - a27fa8e
+     - eg_cluster16_asap7_eco1
+     - ECO GDS, SIGNOFF PASS, --release running
+     - 22,946
+     - 3,835
+     - +0.039
+     - 0
+     - +0.014 (fast)
+     - not reported (incremental route)
+     - 0
 
 Records
 =======
@@ -330,7 +396,8 @@ Records
 - placement.rst: placed timing on both kits at NUM_ETA 20, and why no RTL
   change was needed for long paths.
 - mutants.rst: mutant survivors and the tests that answered them.
-- signoff.rst: the closing runs of release 1.2 (clean clone of f5bdc08), of
+- signoff.rst: the closing runs of release 1.3 (clean clone of a7bcf99, its
+  ECO part at a27fa8e), of release 1.2 (clean clone of f5bdc08), of
   release 1.1 (clean clone of eb76f75) and of
   release 1.0, from a clean clone of commit
   f5062cc, and the earlier runs, their failures and fixes.

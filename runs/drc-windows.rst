@@ -126,8 +126,21 @@ final.gds 5d300b3a661cfb20). drc_windows.py now leaves the frozen check's
 start.def out of the layouts that it compares, since an ECO's whole run reads
 it beside the GDS.
 
-With the checkout's whole sign-off run and seeds 1 to 19, every draw passed
-with 0 markers. The union covered 89 of the 91 windows of
-eg_cluster_asap7_eco1 (never checked: 0,6 and 12,6) and, with seeds 1 to 16,
-71 of the 72 of eg_cluster16_asap7_eco1 (never checked: 0,0). Further seeds
-were running when this was written.
+Every draw passed with 0 markers. On eg_cluster_asap7_eco1 the checkout's
+whole sign-off run and seeds 1 to 20, 22, 25 and 27 covered all 91 windows
+(union 36 after the run's draw, 56 after seed 1, 86 after seed 16, 89 after
+seed 25, 90 after seed 27, 91 with seed 6; the top corners 0,6 and 12,6 came
+only with seeds 25 and 27, as on the release 1.2 layout)::
+
+   layout build/eg_cluster_asap7_eco1/flow/final.gds 5d300b3a661cfb20
+   windows as column,row from the lower left; never checked: none
+   drc_windows: every window checked, no markers
+
+On eg_cluster16_asap7_eco1 the checkout's whole run and seeds 1 to 16, 18 and
+24 covered all 72 windows (window 0,0 again only with seed 24)::
+
+   layout build/eg_cluster16_asap7_eco1/flow/final.gds 095b9bc3cc6ab8de
+   windows as column,row from the lower left; never checked: none
+   drc_windows: every window checked, no markers
+
+The closing run's own draws on the same GDS bytes passed with 0 markers too.

@@ -383,10 +383,11 @@ released floorplan. The equivalence check of each final ECO netlist against
 the patched RTL (``make LEVEL=... ECO=eco1 equiv``) ended EQUIVALENT.
 
 DRC on the ASAP7 ECO layouts, with the draws of ``make LEVEL=... ECO=eco1
-drc-draws`` on the checkout's ECO GDS: 0 markers on every draw so far; the union covers 89 of
-91 windows of eg_cluster_asap7_eco1 (0,6 and 12,6 not yet drawn) and 71 of 72
-of eg_cluster16_asap7_eco1 (0,0 not yet drawn), run record DRC windows on
-ASAP7. eg_cluster_ihp_eco1's deck checks the whole die: 0 markers.
+drc-draws`` on the checkout's ECO GDS: 0 markers on every draw, and the union covers all 91
+windows of eg_cluster_asap7_eco1 (the run's draw and seeds 1 to 20, 22, 25 and
+27) and all 72 of eg_cluster16_asap7_eco1 (the run's draw and seeds 1 to 16,
+18 and 24), run record DRC windows on ASAP7. eg_cluster_ihp_eco1's deck checks
+the whole die: 0 markers.
 
 Power
 -----

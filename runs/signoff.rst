@@ -28,8 +28,37 @@ that the released levels read. The same clone was brought to a27fa8e, and the
 ECO part of ``make signoff`` (``make LEVEL=... ECO=eco1 signoff-level`` for
 each level, as the target runs it) ran there from an empty ECO build:
 
-The ECO part was running when this record was written; its results follow in
-the next revision of this record.
+::
+
+   SIGNOFF PASS eg_cluster_asap7_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp_eco1: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_asap7_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+It took 50 minutes and exited 0. On each ECO configuration the lock check
+passed (3 locked files, among them the ECO's limits), the frozen check (5 of
+5), the goal check (6 of 6: the region and latency goals, the die area, and
+the ECO's cells_added at most 100, cells_moved and cells_removed at 0) and
+the record check, 17 of 17 figures against the rows that the checkout's runs
+had written (run record ECO 1). The project's checks passed on every ECO
+layout: scan shift through 11, 11 and 10 chains, the four-state check with 11
+candidates, the slice report, the layout figures and the floorplan and scan
+settings check. Every ECO layout's final DEF and GDS equal the checkout's
+byte for byte (eg_cluster_asap7_eco1 1164d4294f0b4754 and 5d300b3a661cfb20,
+eg_cluster_ihp_eco1 0c4666f35c852248, eg_cluster16_asap7_eco1
+1389bc527585a01d and 095b9bc3cc6ab8de), so the checkout's DRC draws, hand-off
+packages, new-path timing and strip timing count for the clone. The released
+levels' files are the release 1.2 bytes, as above.
+
+``signoff run signoff/LEVEL_eco1.toml --release`` in the same clone then gave,
+on eg_cluster_asap7_eco1 (726 s)::
+
+   SIGNOFF PASS eg_cluster_asap7_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+with nothing open under the release bars. The release runs of the other two
+ECO configurations were still going when this was written.
+
+The excerpts are in runs/excerpts/. The clone's HOME was the session's, not
+an empty one.
 
 Release 1.2 closing run
 =======================

@@ -61,7 +61,7 @@ the project's checks' in the closing run of release 1.3, unless the row names an
 | workload power at the typical corner (released) | 8.56 mW (8.54) | 48.37 mW (48.30) | 7.32 mW (7.31) | signoff |
 | static IR drop, 3 % and 2 % per rail | 0.78 % | 0.35 % | 0.62 % | signoff |
 | SLVT at most 35 % of cells | 0 % | no SLVT in the kit | 0 % | signoff |
-| DRC and LVS | 0 markers on 89 of 91 windows (the run's draw and further draws; 0,6 and 12,6 not yet drawn), LVS clean | 0 markers, LVS clean | 0 markers on 71 of 72 windows (window 0,0 not yet drawn), LVS clean | signoff, drc-windows (checkout) |
+| DRC and LVS | 0 markers on all 91 windows (the run's draw and 23 further draws), LVS clean | 0 markers, LVS clean | 0 markers on all 72 windows (the run's draw and 18 further draws), LVS clean | signoff, drc-windows (checkout) |
 | scan chains of at most 600 flops, shift through every chain | 11 chains, at most 579 flops, all shift | 11, at most 581, all shift | 10, at most 551, all shift | project checks |
 | equivalence of the ECO netlist to the patched RTL | proved | proved | proved | signoff (equiv, rtl), equiv |
 | no control output unknown after reset, with the block running and STATUS read | pass, 11 candidates | pass | pass | four-state check |
@@ -86,10 +86,15 @@ three stages on the level's routed layout before fill, and each ECO level has it
 configuration (signoff/LEVEL_eco1.toml) with the locked limits of its level, a frozen-design
 check against that layout and its own targets. The release commit is a27fa8e.
 `make signoff` from a clean clone of a7bcf99 beside a copy of the locked limits passed the three
-released levels and failed the ECO configurations, because nothing had built the patched copy
-before the ECO levels' synthesis read it; a27fa8e adds that one make dependency, and the ECO part
-of `make signoff` was then run in the same clone brought to a27fa8e (runs/signoff.rst, section
-Release 1.3 closing run).
+released levels (SIGNOFF PASS with the lock, goal and record checks judged, and the project's
+checks passing) and failed the ECO configurations, because nothing had built the patched copy
+before the ECO levels' synthesis read it. a27fa8e adds that one make dependency, and the ECO part
+of `make signoff`, run in the same clone brought to a27fa8e, gave SIGNOFF PASS on all three ECO
+configurations with the lock, frozen, goal and record checks judged and the project's checks
+passing (runs/signoff.rst, section Release 1.3 closing run). `signoff run --release` then gave SIGNOFF PASS on eg_cluster_asap7_eco1 with nothing open; the runs on the other two ECO configurations were still going when this was written. The released
+levels rebuilt to the release 1.2 bytes, and the ECO layouts to the checkout's, whose DRC draws,
+hand-off packages and strip timing therefore count for the clone. The commits after a27fa8e hold
+only records: this README, run records, excerpts and the documents' figures.
 
 Closed for this release:
 
@@ -111,9 +116,9 @@ Closed for this release:
   at least +13.7 ps and +14.1 ps at every corner in both modes on ASAP7 and +0.042 ns on IHP; the
   new paths have at least +15.4 ps of hold on ASAP7 and +0.101 ns on IHP. Workload power rose by
   14, 69 and 14 uW.
-- DRC with 0 markers on the ECO GDS: all windows of eg_cluster_ihp_eco1; 89 of 91 windows of
-  eg_cluster_asap7_eco1 and 71 of 72 of eg_cluster16_asap7_eco1 in the run's draw and the further
-  draws so far (runs/drc-windows.rst); LVS clean on all three.
+- DRC with 0 markers on the ECO GDS: eg_cluster_ihp_eco1 in full, and all 91 windows of
+  eg_cluster_asap7_eco1 and all 72 of eg_cluster16_asap7_eco1 in the union of the checkout run's
+  draw and further seeds (runs/drc-windows.rst); LVS clean on all three.
 - Hand-off packages of the three ECO levels built, read back (stand-alone constraints against the
   project's to 0.0 ps) and compared with their sign-off runs (within 1.4 ps, 11 ps and 1.6 ps), and the strip of eight
   timed again on the ECO'd 16-tower package (inside each instance flat against alone within
