@@ -379,7 +379,7 @@ placed cells without taps and fill, area is the cell area.
    * - signoff (release 1.3 closing)
      - a27fa8e
      - eg_cluster16_asap7_eco1
-     - ECO GDS, SIGNOFF PASS, --release running
+     - ECO GDS, SIGNOFF PASS, --release PASS
      - 22,946
      - 3,835
      - +0.039

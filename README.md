@@ -91,7 +91,7 @@ checks passing) and failed the ECO configurations, because nothing had built the
 before the ECO levels' synthesis read it. a27fa8e adds that one make dependency, and the ECO part
 of `make signoff`, run in the same clone brought to a27fa8e, gave SIGNOFF PASS on all three ECO
 configurations with the lock, frozen, goal and record checks judged and the project's checks
-passing (runs/signoff.rst, section Release 1.3 closing run). `signoff run --release` then gave SIGNOFF PASS on eg_cluster_asap7_eco1 with nothing open; the runs on the other two ECO configurations were still going when this was written. The released
+passing (runs/signoff.rst, section Release 1.3 closing run). `signoff run --release` then gave SIGNOFF PASS on eg_cluster_asap7_eco1 and eg_cluster16_asap7_eco1 with nothing open; the run on eg_cluster_ihp_eco1 was still going when this was written. The released
 levels rebuilt to the release 1.2 bytes, and the ECO layouts to the checkout's, whose DRC draws,
 hand-off packages and strip timing therefore count for the clone. The commits after a27fa8e hold
 only records: this README, run records, excerpts and the documents' figures.
