@@ -368,7 +368,7 @@ placed cells without taps and fill, area is the cell area.
    * - signoff (release 1.3 closing)
      - a27fa8e
      - eg_cluster_ihp_eco1
-     - ECO GDS, SIGNOFF PASS, --release running
+     - ECO GDS, SIGNOFF PASS, --release PASS
      - 31,641
      - 660,257
      - +0.427

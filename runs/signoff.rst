@@ -50,13 +50,15 @@ packages, new-path timing and strip timing count for the clone. The released
 levels' files are the release 1.2 bytes, as above.
 
 ``signoff run signoff/LEVEL_eco1.toml --release`` in the same clone then gave,
-on eg_cluster_asap7_eco1 (726 s) and eg_cluster16_asap7_eco1 (641 s)::
+on each ECO configuration (726, 641 and 649 s)::
 
    SIGNOFF PASS eg_cluster_asap7_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS eg_cluster16_asap7_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp_eco1: 30 passed; not applicable: macros, rebuilt, levels, faults
 
-with nothing open under the release bars. The release run of
-eg_cluster_ihp_eco1 was still going when this was written.
+with nothing open under the release bars. No single ``make signoff`` from a
+clean clone has passed all six configurations in one run: the released levels
+passed at a7bcf99 and the ECO levels after the clone was brought to a27fa8e.
 
 The excerpts are in runs/excerpts/. The clone's HOME was the session's, not
 an empty one.

@@ -91,8 +91,8 @@ checks passing) and failed the ECO configurations, because nothing had built the
 before the ECO levels' synthesis read it. a27fa8e adds that one make dependency, and the ECO part
 of `make signoff`, run in the same clone brought to a27fa8e, gave SIGNOFF PASS on all three ECO
 configurations with the lock, frozen, goal and record checks judged and the project's checks
-passing (runs/signoff.rst, section Release 1.3 closing run). `signoff run --release` then gave SIGNOFF PASS on eg_cluster_asap7_eco1 and eg_cluster16_asap7_eco1 with nothing open; the run on eg_cluster_ihp_eco1 was still going when this was written. The released
-levels rebuilt to the release 1.2 bytes, and the ECO layouts to the checkout's, whose DRC draws,
+passing (runs/signoff.rst, section Release 1.3 closing run). `signoff run --release` then gave
+SIGNOFF PASS on all three ECO configurations with nothing open. The released levels rebuilt to the release 1.2 bytes, and the ECO layouts to the checkout's, whose DRC draws,
 hand-off packages and strip timing therefore count for the clone. The commits after a27fa8e hold
 only records: this README, run records, excerpts and the documents' figures.
 
@@ -132,6 +132,9 @@ Closed for this release:
 
 Open, each listed with its cause:
 
+- No single `make signoff` from a clean clone has yet passed all six configurations: in the
+  closing clone the released levels passed at a7bcf99 and the ECO levels after the clone was
+  brought to a27fa8e, whose one new make dependency the ECO levels needed in a clean checkout.
 - The ASAP7 bench runs case dropped at a pclk of 3.2 ns, because at 5 ns no read could tell a
   restart clear that comes a clk cycle late; at 3.2 ns such a fault fails, but only 3 reads (2 at
   16 towers) see it. The reads in which STATUS.active and STATUS.dropped disagree at the ends of
