@@ -66,7 +66,8 @@
       "+case=reset_single +kit=asap7 +pclk_ns=5.0",
       "+case=reset_both +kit=asap7 +pclk_ns=5.0",
       "+case=datapath +kit=asap7 +pclk_ns=5.0",
-      "+case=scan +kit=asap7 +pclk_ns=5.0"
+      "+case=scan +kit=asap7 +pclk_ns=5.0",
+      "+case=dropped +kit=asap7 +pclk_ns=3.2"
     ]
   },
   "spec": "doc/spec.rst",

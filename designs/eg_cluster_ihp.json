@@ -66,7 +66,8 @@
       "+case=reset_single +kit=ihp +pclk_ns=20.0",
       "+case=reset_both +kit=ihp +pclk_ns=20.0",
       "+case=datapath +kit=ihp +pclk_ns=20.0",
-      "+case=scan +kit=ihp +pclk_ns=20.0"
+      "+case=scan +kit=ihp +pclk_ns=20.0",
+      "+case=dropped +kit=ihp +pclk_ns=20.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -45,6 +45,13 @@ to = ["u_control.u_active_sync.stage0*"]
 gated_by = ["u_control.u_pclk_reset_sync.u_sync.stage1*"]
 reason = "active returns as STATUS.active through a two-flop synchronizer cleared by the pclk reset"
 
+# drop flag into pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.dropped*"]
+to = ["u_control.u_dropped_sync.stage0*"]
+reason = "dropped changes at most twice in an enabled period and crosses into pclk as STATUS.dropped through a two-flop synchronizer without a reset, so that a pclk reset alone keeps the recorded flag readable"
+
 # table read ports
 [[crossing]]
 scheme = "qualified"
