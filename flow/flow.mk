@@ -109,11 +109,9 @@ $(eval $(call flow_stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_rout
 $(eval $(call flow_stage,12_eco,eco,$(FLOW_DIR)/11_detail_route.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
 $(eval $(call flow_stage,13_finish,finish,$(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/placed.def $(ROUTE_SETTINGS) $(FLOW_SDC)))
 
-# The finishing stage also writes these; an ECO's own stages write them for its layout
-ifeq ($(ECO),)
+# The finishing stage also writes these
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/13_finish.odb
 	@test -s $@ || (echo "flow: $@ is missing; remove $< to redo the stage"; exit 1)
-endif
 
 # Cells' layout merged under the routed DEF
 PYTHON_EXE ?= python3
@@ -130,10 +128,8 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 	  test -s $@ || (tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1)
 
 # The scan order stage also writes the chain list and order
-ifeq ($(ECO),)
 $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_order.txt: $(FLOW_DIR)/8_1_scan_order.odb
 	@test -s $@ || (echo "flow: $@ is missing; remove $< to redo the stage"; exit 1)
-endif
 
 .PHONY: clock_tree scan_order repair global_route route eco final final-picture
 clock_tree: $(FLOW_DIR)/8_clock_tree.odb

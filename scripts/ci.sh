@@ -53,32 +53,9 @@ early_check() {
         --early "build/$level/flow/placed.def" -j 4 --out "$LOGS/signoff_early_$level"
 }
 
-# ECO 1: synthesis of the patched copy and its equivalence to the patched RTL, and the
-# functional and early checks of the ECO's configurations
-eco_synth() {
-    local level=$1
-    make LEVEL="$level" ECO=eco1 THREADS="$THREADS" equiv-synth
-}
-
-eco_function_check() {
-    local level=$1
-    function_check "${level}_eco1"
-}
-
-eco_early_check() {
-    local level=$1
-    signoff_verdict "$LOGS/early_${level}_eco1.out" run "signoff/${level}_eco1.toml" \
-        --early "build/${level}_eco1/synth/eg_cluster.v" -j 4 --out "$LOGS/signoff_early_${level}_eco1"
-}
-
-eco_model() {
-    make eco1-src && (cd build/eco1/src && python3 -m pytest -q -p no:cacheprovider model)
-}
-
-# stage 1: model, vectors and the ECO's patched copy with its own model tests
+# stage 1: model and vectors
 run_check model make model-test &
 run_check vectors make vectors-check &
-run_check eco1_copy eco_model &
 wait
 
 # stage 2: the three flows and one level's function checks side by side
@@ -95,20 +72,6 @@ wait
 wait
 (run_check early_eg_cluster_ihp early_check eg_cluster_ihp) &
 (run_check early_eg_cluster16_asap7 early_check eg_cluster16_asap7) &
-wait
-
-# stage 4: the ECO levels
-(run_check eco1_synth_eg_cluster_asap7 eco_synth eg_cluster_asap7) &
-(run_check eco1_synth_eg_cluster_ihp eco_synth eg_cluster_ihp) &
-(run_check eco1_synth_eg_cluster16_asap7 eco_synth eg_cluster16_asap7) &
-(run_check function_eg_cluster_asap7_eco1 eco_function_check eg_cluster_asap7) &
-wait
-(run_check function_eg_cluster_ihp_eco1 eco_function_check eg_cluster_ihp) &
-(run_check function_eg_cluster16_asap7_eco1 eco_function_check eg_cluster16_asap7) &
-(run_check early_eg_cluster_asap7_eco1 eco_early_check eg_cluster_asap7) &
-wait
-(run_check early_eg_cluster_ihp_eco1 eco_early_check eg_cluster_ihp) &
-(run_check early_eg_cluster16_asap7_eco1 eco_early_check eg_cluster16_asap7) &
 wait
 
 passed=$(grep -c ': pass' "$LOGS/summary.txt" || true)

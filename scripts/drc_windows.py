@@ -46,7 +46,7 @@ def draw_summary(run):
             counts = int(match.group(1)), int(match.group(2))
     if counts is None:
         raise SystemExit("drc_windows: %s does not say how many windows the deck ran on" % run)
-    # An ECO's whole run also reads the frozen check's start, which the deck does not
+    # A run with a frozen check (an ECO's) also reads the frozen start, which the deck does not
     layout = {name: digest for name, digest in report.get("inputs", {}).items()
               if name.endswith((".def", ".gds")) and os.path.basename(name) != "start.def"}
     if not layout:
