@@ -71,6 +71,19 @@ SCAN_OUT_BUFFER_PINS := A:Y
 # hop's two flops share their clock path and need no hold buffer
 SCAN_ORDER         := clock
 
+# spare groups: the kit has no 2:1 multiplexer, so an AND-OR (AO22) stands in, with the group's
+# inverters for the select; the clock buffer is the strength that most of the tree's leaves take
+# (BUFx12, 247 of 578 leaves in the release 1.2 tree); HB1 is the kit's hold-repair cell
+SPARE_CELLS        := inv:2:INVx1_ASAP7_75t_R nand2:2:NAND2x1_ASAP7_75t_R nor2:2:NOR2x1_ASAP7_75t_R \
+                      and2:1:AND2x2_ASAP7_75t_R or2:1:OR2x2_ASAP7_75t_R xor2:1:XOR2x1_ASAP7_75t_R \
+                      aoi22:1:AOI22x1_ASAP7_75t_R oai22:1:OAI22x1_ASAP7_75t_R ao22:1:AO22x1_ASAP7_75t_R \
+                      clkbuf:1:BUFx12_ASAP7_75t_R hold:2:HB1xp67_ASAP7_75t_R flop:2:SDFHx1_ASAP7_75t_R
+SPARE_TIE_LOW      := TIELOx1_ASAP7_75t_R:L
+SPARE_TIE_HIGH     := TIEHIx1_ASAP7_75t_R:H
+SPARE_TIE_FANOUT   := 8
+SPARE_GROUP_ROWS   := 4
+SPARE_MAX_DENSITY  := 0.8
+
 # placement
 PLACE_DENSITY      := 0.66
 GPL_TIMING_DRIVEN  := 1

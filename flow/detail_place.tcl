@@ -13,6 +13,16 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# The spare cells, legalized with the rest, stay where they are from here on
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "Spares: $spares cells fixed"
+
 # Every supply pin on a net
 set floating {}
 foreach inst [$block getInsts] {

@@ -9,6 +9,11 @@ DESIGN               := eg_cluster
 SYNC_STAGE_REGEXP    := (^|\.)stage[01]($$|\$$|\[)
 SLICE_COLUMN_OFFSETS ?=
 SCAN_MAX_FLOPS       := 600
+# spare-cell groups for metal-only fixes: a grid over the core, pclk for the groups nearest the APB
+# registers; each kit names the cells
+SPARE_COLUMNS        := 8
+SPARE_ROWS           := 4
+SPARE_PCLK_GROUPS    := 2
 REPORT_PATHS         := 5
 
 FLOW_VARIABLES := NETLIST SDC_FUNC FLOW_DIR DESIGN PLATFORM_DIR \
@@ -21,7 +26,9 @@ FLOW_VARIABLES := NETLIST SDC_FUNC FLOW_DIR DESIGN PLATFORM_DIR \
   REGISTER_MASTERS CLOCK_GATE_MASTERS SYNC_STAGE_REGEXP SCAN_FLOP_MAP \
   SCAN_IN_PIN SCAN_ENABLE_PIN SCAN_OUT_PIN CLOCK_GATE_TEST_PIN TIE_HIGH_CELL TIE_HIGH_PIN \
   MAX_FANOUT SCAN_MAX_FLOPS SCAN_ORDER SCAN_OUT_BUFFER SCAN_OUT_BUFFER_PINS \
-  PLACE_DENSITY GPL_TIMING_DRIVEN REPORT_PATHS
+  PLACE_DENSITY GPL_TIMING_DRIVEN REPORT_PATHS \
+  SPARE_COLUMNS SPARE_ROWS SPARE_CELLS SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_FANOUT SPARE_GROUP_ROWS \
+  SPARE_MAX_DENSITY SPARE_PCLK_GROUPS
 export THREADS $(FLOW_VARIABLES)
 
 # The flow's settings go into a file of their own, rewritten only when they
@@ -58,7 +65,8 @@ $(eval $(call flow_stage,2_slices,slices,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC)
 $(eval $(call flow_stage,3_grid,grid,$(FLOW_DIR)/2_slices.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,4_scan,scan,$(FLOW_DIR)/3_grid.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,5_global_place,global_place,$(FLOW_DIR)/4_scan.odb $(FLOW_SDC)))
-$(eval $(call flow_stage,6_stitch,stitch,$(FLOW_DIR)/5_global_place.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,5_1_spares,spares,$(FLOW_DIR)/5_global_place.odb $(FLOW_SDC)))
+$(eval $(call flow_stage,6_stitch,stitch,$(FLOW_DIR)/5_1_spares.odb $(FLOW_SDC)))
 $(eval $(call flow_stage,7_detail_place,detail_place,$(FLOW_DIR)/6_stitch.odb $(FLOW_SDC)))
 
 # The detailed placement stage also writes these
@@ -73,15 +81,22 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/placed.def scripts/layout_picture.tcl
 	  $(LAYOUT_VIEWER) -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1; \
 	  test -s $@ || (tail -n 20 $(FLOW_DIR)/picture.log; exit 1)
 
-.PHONY: floorplan place picture check-placed
+.PHONY: floorplan place picture check-placed check-final
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/7_detail_place.odb
 picture: $(FLOW_DIR)/layout.png
 
+# Floorplan, scan and spare-cell targets on the placed layout, and on the final layout against
+# the placed spares' places; SPARES_USED lists the spares that an ECO has taken
+SPARES_USED ?=
+CHECK_PLACED = $(PYTHON) scripts/check_placed.py --settings flow/flow.mk flow/$(KIT).mk \
+  --floorplan-def $(FLOW_DIR)/4_scan.def --lef $(TECH_LEF) $(SC_LEF) $(if $(SPARES_USED),--spares-used $(SPARES_USED))
+
 check-placed: $(FLOW_DIR)/placed.def
-	$(PYTHON) scripts/check_placed.py --settings flow/$(KIT).mk --def $(FLOW_DIR)/placed.def \
-	  --floorplan-def $(FLOW_DIR)/4_scan.def \
-	  --lef $(TECH_LEF) $(SC_LEF)
+	$(CHECK_PLACED) --def $(FLOW_DIR)/placed.def
+
+check-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/placed.def
+	$(CHECK_PLACED) --def $(FLOW_DIR)/final.def --reference-def $(FLOW_DIR)/placed.def
 
 # Options of the layout tool's own for hold repair, set in tools/
 HOLD_REPAIR_OPTIONS ?=
@@ -130,6 +145,14 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 # The scan order stage also writes the chain list and order
 $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_order.txt: $(FLOW_DIR)/8_1_scan_order.odb
 	@test -s $@ || (echo "flow: $@ is missing; remove $< to redo the stage"; exit 1)
+
+# The spare groups on the final layout
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def scripts/cells_picture.py
+	@$(PYTHON_EXE) scripts/cells_picture.py --def $< --lef $(TECH_LEF) $(SC_LEF) --cells $(FLOW_DIR)/spares.txt \
+	  --skip $(FILL_CELLS) $(TAP_CELL_NAME) --out $@
+
+.PHONY: spares-picture
+spares-picture: $(FLOW_DIR)/spares.png
 
 .PHONY: clock_tree scan_order repair global_route route eco final final-picture
 clock_tree: $(FLOW_DIR)/8_clock_tree.odb

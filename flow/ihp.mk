@@ -64,6 +64,20 @@ SCAN_ORDER         := location
 
 # placement; timing-driven placement works here because the scan swap is
 # done on the database before placement, not by the placer's scan commands
+# spare groups: the kit's nearest OR-AND inverting cell is o21ai; the clock buffer is the
+# strength that most of the tree's leaves take (buf_4, 546 of 920 leaves in the release 1.0 tree);
+# the smallest buffer serves for hold repair. The scan flops' reset pin goes on a tie-high cell.
+SPARE_CELLS        := inv:2:sg13g2_inv_1 nand2:2:sg13g2_nand2_1 nor2:2:sg13g2_nor2_1 \
+                      and2:1:sg13g2_and2_1 or2:1:sg13g2_or2_1 xor2:1:sg13g2_xor2_1 \
+                      aoi22:1:sg13g2_a22oi_1 oai21:1:sg13g2_o21ai_1 mux2:1:sg13g2_mux2_1 \
+                      clkbuf:1:sg13g2_buf_4 hold:2:sg13g2_buf_1 flop:2:sg13g2_sdfrbpq_1
+SPARE_TIE_LOW      := sg13g2_tielo:L_LO
+SPARE_TIE_HIGH     := sg13g2_tiehi:L_HI
+# Liberty's fanout limit
+SPARE_TIE_FANOUT   := 8
+SPARE_GROUP_ROWS   := 4
+SPARE_MAX_DENSITY  := 0.8
+
 PLACE_DENSITY      := 0.66
 GPL_TIMING_DRIVEN  := 1
 MAX_FANOUT         := 16

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-load_stage 5_global_place
+load_stage 5_1_spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]

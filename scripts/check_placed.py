@@ -107,6 +107,7 @@ def read_def(path):
             design["components"][parts[1]] = {
                 "master": parts[2],
                 "location": (int(location.group(2)), int(location.group(3))) if location else None,
+                "status": location.group(1) if location else None,
             }
         elif section == "PINS":
             parts = text.split()
@@ -366,25 +367,113 @@ def check_chains(design, macros, settings, failures):
     return summary
 
 
+def check_spares(design, macros, settings, reference, used, failures):
+    """The spare-cell groups: each cell there by name and master, fixed, in its place, inputs tied."""
+    for name in ("SPARE_CELLS", "SPARE_COLUMNS", "SPARE_ROWS", "SPARE_TIE_LOW", "SPARE_TIE_HIGH",
+                 "SPARE_TIE_FANOUT", "SCAN_IN_PIN", "SCAN_ENABLE_PIN", "SCAN_FLOP_MAP"):
+        if name not in settings or "$(" in settings[name]:
+            raise SystemExit("check_placed: %s missing from the settings, or not a plain value" % name)
+    contents = [entry.split(":") for entry in settings["SPARE_CELLS"].split()]
+    tie_low = settings["SPARE_TIE_LOW"].split(":")[0]
+    tie_high = settings["SPARE_TIE_HIGH"].split(":")[0]
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+    twins = {pair.split(":")[1] for pair in settings["SCAN_FLOP_MAP"].split()}
+    free_pins = {"CLK", settings["SCAN_IN_PIN"], settings["SCAN_ENABLE_PIN"]}
+    tie_high_pin = settings.get("TIE_HIGH_PIN", "")
+    netlist = Netlist(design, macros)
+    components = design["components"]
+    spares = {name for name in components if name.startswith("spare_")}
+    unknown = set(used) - spares
+    failures.check(not unknown, "spares: the used list names %d cells that are not spares, such as %s"
+                   % (len(unknown), sorted(unknown)[:3]))
+    expected = set()
+    counts = {"cells": 0, "ties": 0, "flops": 0, "used": 0}
+    for column in range(int(settings["SPARE_COLUMNS"])):
+        for row in range(int(settings["SPARE_ROWS"])):
+            prefix = "spare_%d_%d_" % (column, row)
+            ties = {name for name in spares if name.startswith(prefix + "tielo_") or name.startswith(prefix + "tiehi_")}
+            expected |= ties
+            counts["ties"] += len(ties)
+            failures.check(any(name.startswith(prefix + "tielo_") for name in ties),
+                           "spares: group %d,%d has no tie-low cell" % (column, row))
+            for function, count, master in contents:
+                for index in range(int(count)):
+                    name = "%s%s_%d" % (prefix, function, index)
+                    expected.add(name)
+                    if not failures.check(name in components, "spares: %s is missing" % name):
+                        continue
+                    counts["cells"] += 1
+                    component = components[name]
+                    failures.check(component["master"] == master, "spares: %s is a %s, not a %s"
+                                   % (name, component["master"], master))
+                    if master in twins:
+                        counts["flops"] += 1
+                        clock = netlist.clock_port(name, "CLK")
+                        failures.check(clock in ("clk", "pclk"), "spares: flop %s is clocked by %s" % (name, clock))
+                    elif name not in used:
+                        for pin, data in macros.get(component["master"], {}).get("pins", {}).items():
+                            if data["direction"] == "OUTPUT" and data["use"] == "SIGNAL":
+                                failures.check((name, pin) not in netlist.pin_net,
+                                               "spares: output %s/%s of an unused spare is connected" % (name, pin))
+                    if name in used:
+                        counts["used"] += 1
+                        continue
+                    # Every input but the clock and scan pins on a tie cell of the group
+                    for pin, data in macros.get(component["master"], {}).get("pins", {}).items():
+                        if data["direction"] != "INPUT" or data["use"] not in ("SIGNAL", "CLOCK"):
+                            continue
+                        if master in twins and pin in free_pins:
+                            continue
+                        net = netlist.pin_net.get((name, pin))
+                        driver = netlist.driver.get(net) if net else None
+                        want = tie_high if master in twins and pin == tie_high_pin else tie_low
+                        failures.check(driver is not None and driver[0] in ties and driver[0] != "PIN"
+                                       and components[driver[0]]["master"] == want,
+                                       "spares: input %s/%s is not tied by its group's %s" % (name, pin, want))
+            for tie in ties:
+                net = [n for (inst, _pin), n in netlist.pin_net.items() if inst == tie]
+                loads = len(netlist.loads.get(net[0], [])) if net else 0
+                failures.check(loads <= fanout, "spares: tie cell %s drives %d pins, over %d" % (tie, loads, fanout))
+    extra = spares - expected
+    failures.check(not extra, "spares: %d cells named spare_ outside the groups, such as %s"
+                   % (len(extra), sorted(extra)[:3]))
+    # Fixed, and where the placed layout put them
+    for name in sorted(spares & expected):
+        component = components[name]
+        failures.check(component["status"] == "FIXED", "spares: %s is not fixed" % name)
+        if reference is not None:
+            place = reference["components"].get(name)
+            if failures.check(place is not None, "spares: %s is not in the reference layout" % name):
+                failures.check(place["location"] == component["location"] and place["master"] == component["master"],
+                               "spares: %s moved or changed from %s %s to %s %s" % (
+                                   name, place["master"], place["location"], component["master"],
+                                   component["location"]))
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="make files of settings, later ones first")
     parser.add_argument("--def", dest="placed", required=True)
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reference-def", help="the placed layout, whose spare places a later layout must keep")
+    parser.add_argument("--spares-used", help="spares that an ECO uses, one name a line: the tie rule skips them")
     args = parser.parse_args()
     failures = Failures()
 
     # Settings
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     kit = settings.get("KIT_DEFINE")
     if kit not in TARGETS:
-        raise SystemExit("check_placed: unknown kit %r in %s" % (kit, args.settings))
+        raise SystemExit("check_placed: unknown kit %r in %s" % (kit, " ".join(args.settings)))
     low, high = TARGETS[kit]["layers"]
     for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "CORE_UTILIZATION", "CORE_ASPECT_RATIO",
                  "SCAN_FLOP_MAP", "SCAN_IN_PIN", "SCAN_OUT_PIN"):
         if name not in settings or "$(" in settings[name]:
-            raise SystemExit("check_placed: %s missing from %s, or not a plain value" % (name, args.settings))
+            raise SystemExit("check_placed: %s missing from %s, or not a plain value" % (name, " ".join(args.settings)))
     failures.check(settings["MIN_ROUTING_LAYER"] == low and settings["MAX_ROUTING_LAYER"] == high,
                    "settings: routing layers %s-%s, not %s-%s"
                    % (settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"], low, high))
@@ -411,6 +500,12 @@ def main():
     failures.check(not unplaced, "placement: %d cells unplaced, such as %s" % (len(unplaced), unplaced[:3]))
 
     summary = check_chains(placed, macros, settings, failures)
+    used = set()
+    if args.spares_used:
+        with open(args.spares_used) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    reference = read_def(args.reference_def) if args.reference_def else None
+    spares = check_spares(placed, macros, settings, reference, used, failures)
 
     units = placed["units"]
     x0, y0, x1, y1 = placed["die"]
@@ -419,6 +514,10 @@ def main():
     print("routing layers %s-%s" % (settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]))
     for index, clocks, count in summary:
         print("chain %d: %s, %d flops" % (index, ",".join(clocks), count))
+    print("spares: %d cells (%d flops) and %d tie cells%s%s" % (
+        spares["cells"], spares["flops"], spares["ties"],
+        ", %d listed as used" % spares["used"] if used else "",
+        ", places as in %s" % args.reference_def if reference else ""))
     if failures.items:
         for item in failures.items:
             print("FAIL " + item)

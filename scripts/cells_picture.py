@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of an ECO's cells on the die: every placed cell in grey, the ECO's cells in red."""
+"""Picture of chosen cells on the die, such as an ECO's or the spare groups: every placed cell in grey,
+the chosen ones in red."""
 import argparse
 import fnmatch
 import re
@@ -30,7 +31,7 @@ def components(def_path):
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not units or not die or not section:
-        sys.exit("eco_picture: no UNITS, DIEAREA or COMPONENTS in %s" % def_path)
+        sys.exit("cells_picture: no UNITS, DIEAREA or COMPONENTS in %s" % def_path)
     placed = []
     pattern = re.compile(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
                          re.M)
@@ -44,7 +45,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--cells", required=True, help="the ECO's cell list, one name a line first")
+    parser.add_argument("--cells", required=True, help="the cell list, one name first on each line; # starts a comment")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--skip", nargs="*", default=[], help="masters left out of the picture, such as fill")
@@ -53,11 +54,11 @@ def main():
     sizes = cell_sizes(args.lef)
     die, scale, placed = components(args.def_path)
     with open(args.cells) as handle:
-        eco = {line.split()[0] for line in handle if line.strip()}
+        eco = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
     layout = db.Layout()
     layout.dbu = 1.0 / scale
-    top = layout.create_cell("eco")
+    top = layout.create_cell("cells")
     outline = layout.layer(1, 0)
     released = layout.layer(2, 0)
     added = layout.layer(3, 0)
@@ -67,7 +68,7 @@ def main():
         if any(fnmatch.fnmatch(master, pattern) for pattern in args.skip):
             continue
         if master not in sizes:
-            sys.exit("eco_picture: no LEF size for %s" % master)
+            sys.exit("cells_picture: no LEF size for %s" % master)
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
@@ -79,7 +80,7 @@ def main():
         else:
             top.shapes(released).insert(box)
     if found != len(eco):
-        sys.exit("eco_picture: %d of the %d listed cells are in the layout" % (found, len(eco)))
+        sys.exit("cells_picture: %d of the %d listed cells are in the layout" % (found, len(eco)))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -87,7 +88,7 @@ def main():
     view.set_config("text-visible", "false")
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
-    view.cellview(index).cell_name = "eco"
+    view.cellview(index).cell_name = "cells"
     for layer, (frame, fill, pattern) in {1: ("#000000", "#ffffff", 1), 2: ("#a0a0a0", "#d0d0d0", 0),
                                           3: ("#c00000", "#ff2020", 0)}.items():
         properties = lay.LayerPropertiesNode()
@@ -101,7 +102,7 @@ def main():
     view.zoom_fit()
     height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.out, args.width, height)
-    print("eco_picture: %d ECO cells of %d placed components, fill and taps included, %s" % (found, len(placed), args.out))
+    print("cells_picture: %d chosen cells of %d placed components, fill and taps included, %s" % (found, len(placed), args.out))
 
 
 if __name__ == "__main__":
