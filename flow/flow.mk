@@ -151,8 +151,14 @@ $(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def scripts/cells_picture.py
 	@$(PYTHON_EXE) scripts/cells_picture.py --def $< --lef $(TECH_LEF) $(SC_LEF) --cells $(FLOW_DIR)/spares.txt \
 	  --skip $(FILL_CELLS) $(TAP_CELL_NAME) --out $@
 
-.PHONY: spares-picture
+.PHONY: spares-picture spare-power
 spares-picture: $(FLOW_DIR)/spares.png
+
+# The spare cells' power at the typical corner, the spare flops' clock power among it
+spare-power: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef
+	@LIB_TYP="$(LIB_TYP)" openroad -no_init -threads $(THREADS) -exit flow/spare_power.tcl > $(FLOW_DIR)/spare_power.log 2>&1; \
+	status=$$?; grep '^spare_power:' $(FLOW_DIR)/spare_power.log > $(FLOW_DIR)/spare_power.txt; cat $(FLOW_DIR)/spare_power.txt; \
+	if [ $$status -ne 0 ] || [ ! -s $(FLOW_DIR)/spare_power.txt ]; then tail -n 20 $(FLOW_DIR)/spare_power.log; exit 1; fi
 
 .PHONY: clock_tree scan_order repair global_route route eco final final-picture
 clock_tree: $(FLOW_DIR)/8_clock_tree.odb
