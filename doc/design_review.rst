@@ -43,10 +43,11 @@ each plays the same scenario on both kits:
 +------------------+---------------------------------------------------------+
 | scan             | scan_mode = 1 with short resets of both domains         |
 +------------------+---------------------------------------------------------+
-| dropped          | ECO levels only. A dropped row leaving in the last      |
-|                  | cycle before active falls, a restart after a drop, and  |
-|                  | a pclk reset alone after a drop, with STATUS read in    |
-|                  | the pclk cycles around each                             |
+| dropped          | Every level from revision B, and the ECO levels in      |
+|                  | release 1.3. A dropped row leaving in the last cycle    |
+|                  | before active falls, a restart after a drop, and a pclk |
+|                  | reset alone after a drop, with STATUS read in the pclk  |
+|                  | cycles around each                                      |
 +------------------+---------------------------------------------------------+
 
 Every run starts with both resets low and writes every table entry before it
@@ -200,9 +201,10 @@ Findings of the ECO 1 review
 The ECO section of the plan was reviewed in the same way, against the
 requirements and the released specification and interface, by working cases
 through it. Each finding below came with its failing case, and the fixes are
-part of ECO 1 as the specification gives it (section Dropped maxima in ECO 1).
-The bench case dropped and the ECO sign-off apply to the ECO levels only, and
-their results are in the run record ECO 1.
+part of the drop flag as the specification gives it (section Dropped maxima).
+In release 1.3 the bench case dropped and the ECO sign-off ran on the ECO
+levels, and their results are in the run record ECO 1. From revision B the
+case dropped runs on every level.
 
 +------+----------------------------------+-----------+-------------------------+-------------------------+
 | Item | Failing case                     | Severity  | Fix, or reason for none | Covered by              |
@@ -252,4 +254,76 @@ their results are in the run record ECO 1.
 |      | first stage of the enable        |           | 12, so the clk side     | check through every     |
 |      | synchronizer may feed nothing    |           | still adds 7 flops.     | chain                   |
 |      | but its second.                  |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+
+Findings of the revision B review
+=================================
+
+Revision B builds every level again with the drop flag in the RTL and with 32
+spare-cell groups over the core, so that a later fix can be made in the metal
+and via layers alone. That part of the plan was reviewed in the same way,
+against the requirements and the whole plan, and the flow's constraint check
+was run on a one-flop netlist of each kit in a scratch folder. The four
+faults below were found, all in the spare cells, and none where the drop flag
+meets the rest of the design. At the time of writing none of the covering runs
+has been recorded, and their results are to go in the run record Revision B.
+
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| Item | Failing case                     | Severity  | Fix, or reason for none | Covered by              |
++======+==================================+===========+=========================+=========================+
+| B1   | A spare flop with its clock pin  | serious   | Each spare flop is an   | CI's run of each level  |
+|      | tied is an unclocked register.   |           | ordinary sink of its    | through placement and   |
+|      | The placement stage runs the     |           | clock tree (pclk in the | its early sign-off,     |
+|      | constraint check with unclocked  |           | two groups nearest the  | sign-off's constrained  |
+|      | registers as an error, and on a  |           | APB logic, clk          | check, and the          |
+|      | one-flop netlist of each kit a   |           | elsewhere), with its    | project's scan-shift    |
+|      | scan flop clocked from a tie-low |           | data pin tied and its   | check through every     |
+|      | cell failed it with one          |           | scan pins in a chain of | chain, to be recorded   |
+|      | unclocked register pin. A case   |           | its clock. The spare    | in the run record       |
+|      | value on the pin did not clear   |           | flops therefore add     | Revision B              |
+|      | it. With 64 spare flops per      |           | clock power.            |                         |
+|      | level, placement would fail on   |           |                         |                         |
+|      | all three levels, and so would   |           |                         |                         |
+|      | CI, sign-off's constrained check |           |                         |                         |
+|      | (whole run and early) and the    |           |                         |                         |
+|      | strip timing.                    |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| B2   | A metal-only ECO unties the      | minor     | An ECO keeps a list of  | the floorplan and scan  |
+|      | inputs of the spares that it     |           | the spares that it      | settings check on a     |
+|      | uses, and its level runs the     |           | uses, and the check     | scratch netlist with    |
+|      | same floorplan and scan settings |           | drops the tie rule for  | one spare input untied, |
+|      | check, which would fail on       |           | those cells alone. The  | which must fail, and    |
+|      | exactly those cells.             |           | rules for a missing,    | with that spare listed, |
+|      |                                  |           | resized or moved spare  | which must pass. Not    |
+|      |                                  |           | hold for every spare.   | yet run, to be recorded |
+|      |                                  |           |                         | in the run record       |
+|      |                                  |           |                         | Revision B              |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| B3   | A metal-only fix had nothing to  | moderate  | Every group holds two   | the floorplan and scan  |
+|      | repair hold with. ECO 1's small  |           | hold-repair cells (HB1  | settings check, which   |
+|      | change needed 5 and 7 delay      |           | on ASAP7, the smallest  | counts the hold cells   |
+|      | cells on the ASAP7 levels and 15 |           | buffer on IHP). Hold on | of every group (to be   |
+|      | buffers on eg_cluster_ihp, but a |           | a metal-only path is    | recorded in the run     |
+|      | spare group held no delay cell,  |           | repaired with the       | record Revision B), and |
+|      | and its one buffer is kept for a |           | group's hold cells and  | the hold repair that    |
+|      | clock leaf. A hop of about 34 ps |           | its inverter pair. The  | the first metal-only    |
+|      | clock-to-output against 4 to 15  |           | spare flops are already | ECO records. No         |
+|      | ps of hold, 10 ps of uncertainty |           | in a chain and need no  | metal-only ECO has been |
+|      | and the +10 ps target leaves 0   |           | new scan hop.           | made yet.               |
+|      | to 10 ps for skew.               |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| B4   | The area of the spares was       | minor     | The estimate was        | the run record Revision |
+|      | understated. From the Liberty    |           | corrected and is now    | B, which gives the      |
+|      | areas of the cells that the flow |           | derived from the        | spare area from Liberty |
+|      | allows, a group with its tie     |           | Liberty areas.          | and the placed          |
+|      | cells takes about 2.1 um2 on     |           |                         | utilization before and  |
+|      | ASAP7 and 300 to 310 um2 on IHP  |           |                         | after. Not yet written. |
+|      | (six tie cells at a fanout of    |           |                         |                         |
+|      | 8). The 32 groups add about 70   |           |                         |                         |
+|      | um2, 1.0 % of the core, and      |           |                         |                         |
+|      | about 10,000 um2, 0.9 %, not the |           |                         |                         |
+|      | 50 um2 and 8,000 um2 first       |           |                         |                         |
+|      | estimated. Placed utilization    |           |                         |                         |
+|      | rises by about one point, and no |           |                         |                         |
+|      | limit breaks.                    |           |                         |                         |
 +------+----------------------------------+-----------+-------------------------+-------------------------+

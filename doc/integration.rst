@@ -29,7 +29,8 @@ that ASIC takes eg_cluster16_asap7, whose tower input is the requirements'
 160 bits. The requirements name no strip width for the space-borne ASIC, and
 its one instance takes eg_cluster_ihp. The ports and registers are specified
 in the eg_cluster interface document. These notes list what the chip must
-provide.
+provide. Their layout figures (die sizes, clock arrivals, chain lengths, IR
+drop) are those of the layouts released before revision B.
 
 Halo exchange
 =============
@@ -141,19 +142,18 @@ A table write while CTRL.enable or STATUS.active is 1 ends with pslverr and
 changes nothing, so software should treat pslverr as a failed access. CONFIG
 reads NUM_ETA.
 
-Dropped maxima (ECO levels)
-===========================
+Dropped maxima
+==============
 
-The three ECO levels, eg_cluster16_asap7_eco1, eg_cluster_ihp_eco1 and
-eg_cluster_asap7_eco1, add a flag to their released levels, read as STATUS
-bit 1 (dropped). A product that needs the flag takes the ECO level of the
-level it uses now, eg_cluster16_asap7_eco1 for the trigger ASIC and
-eg_cluster_ihp_eco1 for the space-borne ASIC. The released levels read the bit
-as 0. An ECO level keeps the ports, pins and outline of its released layout,
-but it adds cells, nets and seven clk scan flops, so the chip must time it
-with the views and parasitics of the ECO layout and test it with the ECO
-level's own scan description. The chain lengths in Scan below are those of the
-released levels.
+Every level from revision B has a flag read as STATUS bit 1 (dropped), added
+by ECO 1 in release 1.3. Release 1.3 made it on the released layouts as three
+ECO levels, eg_cluster16_asap7_eco1, eg_cluster_ihp_eco1 and
+eg_cluster_asap7_eco1, and a product that needed the flag took the ECO level
+of its level. From revision B each product takes its level as in the table
+above, and that level has the flag. Revision B rebuilds every layout with the
+flag's seven clk scan flops and two synchronizer flops, so the chip must time
+a level with the views and parasitics of its revision B package and test it
+with that package's scan description.
 
 For monitoring software, STATUS.dropped = 1 means that at least one window row
 had more than four maxima since the block was last enabled, and that the
@@ -163,8 +163,7 @@ clear it, so software that wants the flag for each run of the block stops and
 restarts it, which loses the rows in flight and the rest of the region.
 
 Because STATUS.active and STATUS.dropped pass separate synchronizers, software
-reads the flag as the interface document gives it (section Dropped maxima in
-ECO 1):
+reads the flag as the interface document gives it (section Dropped maxima):
 
 #. To stop the block, clear CTRL.enable, read STATUS until active reads 0,
    read STATUS once more, and take dropped from that last read.
@@ -363,9 +362,9 @@ driver on every input.
 What was checked
 ----------------
 
-Every level and every ECO level is signed off (run records Whole sign-off on
-both levels and ECO 1). On ASAP7 each sign-off run checks 36 of the die's
-windows with the DRC deck; further draws covered all 91 windows of
+In release 1.3 every level and every ECO level was signed off (run records
+Whole sign-off on both levels and ECO 1). On ASAP7 each sign-off run checks 36
+of the die's windows with the DRC deck; further draws covered all 91 windows of
 eg_cluster_asap7 and all 72 of eg_cluster16_asap7 with no marker, and
 on the ECO levels further draws covered all 91 and all 72 windows with no
 marker (run record DRC windows on ASAP7). The views of

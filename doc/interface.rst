@@ -11,10 +11,10 @@ calibration) is given in the eg_cluster specification, sections Function and
 Bins and indices. This document gives everything else that is seen at the ports
 and registers. NUM_ETA is 20 on eg_cluster_asap7 and eg_cluster_ihp and 16 on
 eg_cluster16_asap7. Where a figure depends on it, the value at 20 comes first
-and the value at 16 follows. The ECO levels eg_cluster_asap7_eco1,
-eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1 have the ports and registers
-of their released levels and add STATUS bit 1, and what is marked ECO 1 below
-holds for them only.
+and the value at 16 follows. STATUS bit 1 (dropped) was added by ECO 1 in
+release 1.3 and is part of every level from revision B. Before revision B only
+the ECO levels eg_cluster_asap7_eco1, eg_cluster_ihp_eco1 and
+eg_cluster16_asap7_eco1 had it, and the other levels read the bit as 0.
 
 Cycle t is the period of a clock that ends with its rising edge t. A register
 that samples its inputs in cycle t shows them in cycle t + 1. A value "in cycle
@@ -176,8 +176,8 @@ Candidates
 +---------+----------+---------------------------------------------------+
 
 The maxima of one window row are sorted by c. Slot 0 holds the lowest c, valid
-slots are packed from slot 0, and maxima beyond the fourth are dropped. The
-ECO levels record that in STATUS.dropped (see Dropped maxima in ECO 1 below).
+slots are packed from slot 0, and maxima beyond the fourth are dropped.
+STATUS.dropped records that (see Dropped maxima below).
 A reporting row with no maximum gives cand_valid = 0.
 
 cand_valid is 1 for one cycle per candidate. A cand_data slot holds its last
@@ -222,10 +222,9 @@ Register map
 +------------+----------------+------------+-------------------------------+
 | 0x004      | STATUS         | read-only  | bit 0 active, the pclk copy   |
 |            |                |            | of the clk domain's active.   |
-|            |                |            | Bit 1 dropped (ECO 1), the    |
-|            |                |            | pclk copy of the drop flag,   |
-|            |                |            | which reads 0 on the released |
-|            |                |            | levels.                       |
+|            |                |            | Bit 1 dropped, the pclk copy  |
+|            |                |            | of the drop flag, on every    |
+|            |                |            | level from revision B.        |
 +------------+----------------+------------+-------------------------------+
 | 0x008      | CONFIG         | read-only  | NUM_ETA, 20 or 16             |
 +------------+----------------+------------+-------------------------------+
@@ -282,10 +281,10 @@ shorter than one pclk period. An enable pulse of a single transfer then always
 shows in STATUS.active in the setup phase of the next transfer after the one
 that clears it, so a table write right after such a pulse is refused.
 
-Dropped maxima in ECO 1
-=======================
+Dropped maxima
+==============
 
-On the ECO levels STATUS.dropped tells software that at least one window row
+STATUS.dropped tells software that at least one window row
 has lost a maximum since the block was last enabled. A taken row whose window
 row has more than four maxima sets the clk domain's flag, dropped, which is 1
 from cycle t + 13, the cycle of the row's four candidates. A row with exactly
@@ -314,7 +313,7 @@ therefore takes dropped from the right read:
    takes dropped from the read after that one.
 
 The specification gives the timing with a worked example (section Dropped
-maxima in ECO 1).
+maxima).
 
 Outcomes where requests meet
 ============================
@@ -367,9 +366,7 @@ Outcomes where requests meet
 +-------------------------------------+------------------------------------+
 | more than four maxima in one window | the four with the lowest c leave   |
 | row                                 | in slots 0 to 3 and the rest are   |
-|                                     | dropped. The released levels give  |
-|                                     | no indication, and the ECO levels  |
-|                                     | set STATUS.dropped (ECO 1).        |
+|                                     | dropped. STATUS.dropped is set.    |
 +-------------------------------------+------------------------------------+
 | saturated towers (1023)             | a window that contains one has C = |
 |                                     | 4095 and so t_bin 7. Maxima and    |
@@ -396,12 +393,12 @@ Outcomes where requests meet
 |                                     | (specification, section Resets)    |
 +-------------------------------------+------------------------------------+
 | a drop, then a pclk reset alone     | STATUS.dropped reads 1 from the    |
-| (ECO 1)                             | first access after the reset, with |
+|                                     | first access after the reset, with |
 |                                     | STATUS.active at 0. The flag       |
 |                                     | clears when CTRL.enable is set     |
 |                                     | again.                             |
 +-------------------------------------+------------------------------------+
-| a drop, then a clk reset (ECO 1)    | the flag clears, and               |
+| a drop, then a clk reset            | the flag clears, and               |
 |                                     | STATUS.dropped follows as          |
 |                                     | STATUS.active does                 |
 +-------------------------------------+------------------------------------+

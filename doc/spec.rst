@@ -47,13 +47,11 @@ behind the choice. The 16-tower level is the one whose tower input is 160 bits
 and whose sixteen calibration eta bins fall one to a column. Its layout has
 22,884 placed cells (run record Hold buffers and scan order, ASAP7).
 
-ECO 1 adds a flag for window rows that lose maxima, made on the released
-routed layout of each of the three levels. The ECO levels are named
-eg_cluster_asap7_eco1, eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1, and
-their flag is specified in section Dropped maxima in ECO 1. Elsewhere, text and
-table rows marked ECO 1 hold for the ECO levels only, and the rest holds for
-all levels. The layout figures in this document are those of the released
-layouts.
+STATUS bit 1 (dropped) flags window rows that lose maxima. It was added by
+ECO 1 in release 1.3, on the released routed layouts, and is part of every
+level from revision B, whose RTL carries it (section Dropped maxima). The
+layout figures in this document are those of the layouts released before
+revision B, which have no flag.
 
 The figures below are for NUM_ETA 20 unless a table gives a column for 16.
 
@@ -217,8 +215,7 @@ Selection
 
 The maxima of one window row are sorted by c. Slot 0 holds the lowest c, the
 valid slots are packed from slot 0, and maxima beyond the fourth are dropped.
-The ECO levels record such a row in STATUS.dropped (section Dropped maxima
-in ECO 1).
+Such a row is recorded in STATUS.dropped (section Dropped maxima).
 
 Pipeline
 ========
@@ -278,34 +275,33 @@ a 4x4 square (row r + 2 for window row r) is on tower_data in cycle t.
 |       |                      | E, ring sum,        | per slot, eta and   |
 |       |                      | saturation bit, c,  | energy bins, OR of  |
 |       |                      | phi, calibration    | the dropped columns |
-|       |                      | index, the row's    | (ECO 1)             |
-|       |                      | drop bit (ECO 1)    |                     |
+|       |                      | index, the row's    |                     |
+|       |                      | drop bit            |                     |
 +-------+----------------------+---------------------+---------------------+
 | 9     | calibration          | F per slot, enabled | 64:1 table read     |
 |       |                      | by slot valid and   |                     |
 |       |                      | active, drop bit    |                     |
-|       |                      | (ECO 1)             |                     |
 +-------+----------------------+---------------------+---------------------+
 | 10    | calibration          | E x F + 128 in      | partial products    |
 |       |                      | carry-save form,    | and compression     |
-|       |                      | drop bit (ECO 1)    |                     |
+|       |                      | drop bit            |                     |
 +-------+----------------------+---------------------+---------------------+
-| 11    | calibration          | C, drop bit (ECO 1) | 22-bit add, shift,  |
+| 11    | calibration          | C, drop bit         | 22-bit add, shift,  |
 |       |                      |                     | saturation and      |
 |       |                      |                     | saturation override |
 +-------+----------------------+---------------------+---------------------+
 | 12    | cut                  | threshold per slot, | t_bin of C, 32:1    |
 |       |                      | enabled by slot     | table read          |
 |       |                      | valid and active,   |                     |
-|       |                      | drop bit (ECO 1)    |                     |
+|       |                      | drop bit            |                     |
 +-------+----------------------+---------------------+---------------------+
 | 13    | cut, control         | cand_data (per      | 14-bit compare      |
 |       |                      | slot, enabled by    |                     |
 |       |                      | slot valid and      |                     |
 |       |                      | active),            |                     |
 |       |                      | cand_valid, dropped |                     |
-|       |                      | (ECO 1, in the      |                     |
-|       |                      | control unit)       |                     |
+|       |                      | (in the control     |                     |
+|       |                      | unit)               |                     |
 +-------+----------------------+---------------------+---------------------+
 
 The latency is 13 cycles, against the limit of 14. The row that completes a
@@ -378,9 +374,10 @@ Clocks
 The flop counts are those of the synthesis summary, which gives 6,241 flops
 and 283 clock gates on both kits at NUM_ETA 20, and 5,469 flops and 271 clock
 gates at 16. Each column adds 193 clk flops. Each domain has four
-synchronizer flops, and the rest are on the scan chains (see Scan below). The
-ECO levels add seven clk scan flops and two pclk synchronizer flops (section
-Dropped maxima in ECO 1).
+synchronizer flops, and the rest are on the scan chains (see Scan below).
+These counts are those of the RTL before revision B. The drop flag adds seven
+clk scan flops and two pclk synchronizer flops to them (section Dropped
+maxima).
 
 The two clocks are asynchronous. Setup is timed at ASAP7 SS, 0.63 V, 100 C
 and at IHP slow, 1.08 V, 125 C, and hold at the fast corners. The uncertainty is
@@ -420,11 +417,11 @@ What each reset does
 |            | every pipeline valid, so     | and the tower input          |
 |            | cand_valid is 0 from cycle a | register, which loads every  |
 |            | + 3 and no row is taken, and | cycle, so the halo outputs   |
-|            | dropped (ECO 1)              | keep following tower_data    |
+|            | dropped                      | keep following tower_data    |
 +------------+------------------------------+------------------------------+
 | pclk alone | CTRL.enable, the active      | the tables, and dropped with |
 |            | synchronizer (STATUS.active  | its synchronizer, which has  |
-|            | reads 0) and the APB         | no reset (ECO 1)             |
+|            | reads 0) and the APB         | no reset                     |
 |            | response state, and pready   |                              |
 |            | is 0 while pclk_in_reset is  |                              |
 |            | 1                            |                              |
@@ -549,7 +546,7 @@ Clock-domain crossings
 |                              |      |      | cleared by pclk_in_reset    |
 +------------------------------+------+------+-----------------------------+
 | dropped to STATUS.dropped    | clk  | pclk | eg_sync2 (u_dropped_sync),  |
-| (ECO 1)                      |      |      | no reset                    |
+|                              |      |      | no reset                    |
 +------------------------------+------+------+-----------------------------+
 | CAL outputs to stage 9, THR  | pclk | clk  | qualified by active through |
 | outputs to stage 12          |      |      | the enable synchronizer     |
@@ -576,7 +573,7 @@ ordinary clk path and is timed as one.
 Scan
 ====
 
-Every flop is a mux-D scan flop except the eight synchronizer stages, which
+Every flop is a mux-D scan flop except the ten synchronizer stages, which
 stay plain flops on no chain. A chain therefore never ends on a synchronizer's
 first stage, where the scan output would load a node that may be metastable.
 The flow stitches the chains one clock to a chain, with at most 600 flops in a
@@ -586,10 +583,11 @@ leaf buffer follow each other, since two flops on one leaf share nearly all of
 their clock path and their hop then needs no hold buffer. On IHP the chains
 follow placement alone. The hand-off's scan description lists the registers
 of every chain in shift order. The package derives SCAN_CHAINS from the clk scan flop
-count, 193 NUM_ETA + 1,303, as that count divided by 600 and rounded up, plus
-the two pclk chains. The ECO levels keep the released chains and add their
-seven new clk scan flops to them, and their dropped synchronizer stays off the
-chains (section Dropped maxima in ECO 1, Registers).
+count of the RTL before revision B, 193 NUM_ETA + 1,303, as that count divided
+by 600 and rounded up, plus the two pclk chains. Revision B left the formula as
+it is, because its chain count still holds with the seven clk scan flops of the
+drop flag and the spare flops (run record RTL freeze, section Revision B). The
+table gives the figures from before revision B.
 
 +----------------------+---------------------------+---------------------------+
 | Scan                 | NUM_ETA 20                | NUM_ETA 16                |
@@ -1027,20 +1025,16 @@ The ASAP7 flow reads only the RVT and LVT libraries, so the final netlist has
 no SLVT cells (0 % by the layout-figure check, against the limit of 35 %). The
 IHP kit has no SLVT cells.
 
-Dropped maxima in ECO 1
-=======================
+Dropped maxima
+==============
 
 A window row can hold more than four maxima, and the selector keeps only the
-four with the lowest c (section Selection), so on the released levels the
-others are lost without any indication. The trigger's monitoring needs to know
-when that happens. ECO 1 adds a sticky flag, dropped, which software reads as
-STATUS bit 1. It is made as a functional ECO on the released routed layout of
-each level, and the results are the ECO levels eg_cluster_asap7_eco1,
-eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1. The RTL change is the patch
-eco/eco1.patch, which the build applies to a copy of the RTL, so the released
-RTL stays as it is. The released levels keep the released behaviour, and
-STATUS bit 1 reads 0 there. Everything in this section holds for the ECO
-levels only.
+four with the lowest c (section Selection), so the others are lost. The
+trigger's monitoring needs to know when that happens. A sticky flag, dropped,
+records it, and software reads it as STATUS bit 1. The flag is part of every
+level from revision B. Before that, release 1.3 carried it on the ECO levels
+eg_cluster_asap7_eco1, eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1 (see
+Layout below), and the levels without it read STATUS bit 1 as 0.
 
 Drop bit
 --------
@@ -1067,7 +1061,7 @@ are on the port. It stays 1 until it is cleared, which happens in two ways:
 * at the end of the first cycle in which active is 1 after a cycle in which it
   was 0, so dropped is 0 from the second cycle of an enabled period
 
-The second clear needs last cycle's active, which no released register holds,
+The second clear needs last cycle's active, which no other register holds,
 because the first stage of the enable synchronizer may feed nothing but its
 second stage. The control unit therefore keeps it in a register of its own,
 active_last, beside dropped. No candidate loads at the end of the first cycle
@@ -1156,12 +1150,13 @@ Registers
 +--------------------------+------+-------+---------------------+---------------------------+
 
 The seven clk registers are scan flops, which brings the clk scan flops to
-5,170 at NUM_ETA 20 and 4,398 at 16. Each joins the nearest clk scan chain in
-the layout. Every chain stays within 600 flops, so SCAN_CHAINS stays at 11 and
-10. The two synchronizer stages are plain flops on no chain, as in the
-released design, so no chain ends on a first stage. None of the new registers
-is a row, window or isolation register, so none belongs in a slice column, and
-they sit outside the slice columns beside the selector and the cut lanes.
+5,170 at NUM_ETA 20 and 4,398 at 16. The flow stitches them into the clk
+chains like any other clk flop. Every chain stays within 600 flops, so
+SCAN_CHAINS stays at 11 and 10. The two synchronizer stages are plain flops on
+no chain, like the other synchronizers, so no chain ends on a first stage.
+None of these registers is a row, window or isolation register, so none
+belongs in a slice column, and they sit outside the slice columns beside the
+selector and the cut lanes.
 
 Worked example
 --------------
@@ -1224,17 +1219,22 @@ every case.
 Layout
 ------
 
-The released final layout has no free site, because the finishing step fills
-every one. The ECO therefore starts from each level's released routed database
-before fill, which is also the frozen start that sign-off compares against.
-The script adds the new cells (about 40 to 100) at free sites near their
-drivers and loads, and it moves and removes no released cell. A new flop
-hangs on a clock leaf net with room, which on IHP means one that drives fewer
-than 8 pins, or else on a new leaf buffer. Only new and changed nets are
-rerouted, design repair runs on them, and fill is placed again at the end.
+From revision B the flag's registers and gates are synthesized, placed and
+routed with the rest of each level, and no step of the flow treats them apart.
 
-Each ECO level has a sign-off configuration of its own. It keeps the limits of
-its released level and adds a frozen-design check against the released routed
+The flag was first added by ECO 1 in release 1.3, as a functional ECO on the
+routed layout of each released level. The released final layout had no free
+site, because the finishing step fills every one. The ECO therefore started
+from each level's released routed database before fill, which was also the
+frozen start that sign-off compared against. A script added the new cells
+(about 40 to 100) at free sites near their drivers and loads, and it moved and
+removed no released cell. A new flop hung on a clock leaf net with room, which
+on IHP meant one that drove fewer than 8 pins, or else on a new leaf buffer.
+Only new and changed nets were rerouted, design repair ran on them, and fill
+was placed again at the end.
+
+Each ECO level had a sign-off configuration of its own. It kept the limits of
+its released level and added a frozen-design check against the released routed
 layout before fill (ports, pins, pin order, outline and placement kept), the
 new crossing, and the ECO's own targets: no cell moved or removed, and at most
 100 cells added. The figures of the ECO layouts are in the run record ECO 1.
