@@ -35,14 +35,20 @@ set b [expr {-2.0 * $margin_y * (1.0 + 1.0 / $aspect)}]
 set c [expr {4.0 * $margin_y * $margin_y - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set rows [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
+set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+# A level whose outline is locked keeps its core of ROWS:SITES, whatever the netlist's area
+if {$::env(FLOORPLAN_CORE) ne ""} {
+  puts [format "Floorplan: the netlist would give %d rows of %d sites; the level keeps %s" $rows $sites $::env(FLOORPLAN_CORE)]
+  lassign [split $::env(FLOORPLAN_CORE) :] rows sites
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set margin_x [expr {round(($die_height / $aspect - $core_width) / 2 / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-puts [format "Floorplan: cells %.1f um2, scan growth %.1f um2, core %.2f x %.2f um (%d rows), die %.2f x %.2f um" \
-  $cell_area $scan_growth $core_width $core_height $rows $die_width $die_height]
+puts [format "Floorplan: cells %.1f um2, scan growth %.1f um2, core %.2f x %.2f um (%d rows), die %.2f x %.2f um, utilization %.1f %%" \
+  $cell_area $scan_growth $core_width $core_height $rows $die_width $die_height \
+  [expr {100.0 * ($cell_area + $scan_growth) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
