@@ -19,7 +19,7 @@ CORE_ASPECT_RATIO := 0.5
 CORE_MARGIN       := 1.08
 # the outline that the level's die-area limit locks (rows:sites of the core), as released;
 # without it the core follows the netlist at CORE_UTILIZATION
-FLOORPLAN_CORE    ?= 215:2196
+FLOORPLAN_CORE    := 215:2196
 IO_PLACER_H       := M4
 IO_PLACER_V       := M5
 HALO_PIN_SPAN     := 0.25

@@ -16,7 +16,7 @@ CORE_ASPECT_RATIO := 0.5
 CORE_MARGIN       := 7.56
 # the outline that the level's die-area limit locks (rows:sites of the core), as released;
 # without it the core follows the netlist at CORE_UTILIZATION
-FLOORPLAN_CORE    ?= 190:3024
+FLOORPLAN_CORE    := 190:3024
 IO_PLACER_H       := Metal3
 IO_PLACER_V       := Metal2
 HALO_PIN_SPAN     := 0.25
