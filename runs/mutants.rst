@@ -92,3 +92,231 @@ those draws elsewhere:
 These draws ran in a scratch checkout of the patched copy before the patch was
 committed; the default draw ran again in each ECO level's whole sign-off run
 (run record ECO 1).
+
+Revision B
+==========
+
+From revision B the drop flag is in the RTL of every level, so the ECO 1
+section above describes release 1.3, where only the ECO levels carried it.
+Every level's bench now runs case dropped beside its released cases, eleven
+runs at 20 towers and twelve on eg_cluster16_asap7, with case dropped at a
+pclk period of 3.2 ns on ASAP7. We ran the function checks on each level::
+
+    signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4 \
+      --out build/signoff/vrf_LEVEL
+
+and further draws with ``--only mutants --seed N -j 4`` into
+build/signoff/vrf_LEVEL_bseedN, seeds 1 to 10 on eg_cluster_asap7 and 1 to 6
+on the other two levels.
+
+The first runs showed that the bench still read its vectors from the ECO's
+patched copy under build/eco1/src. They passed only because that old build
+folder was still there with vectors equal to the committed ones. Built in a
+fresh clone, the bench stopped with ``BENCH FAIL cannot open
+build/eco1/src/tests/cases/asap7/dropped.clk.hex`` (case dropped, the one we
+tried), and every case reads the same folder. The bench reads tests/cases
+again (commit 696ee88).
+
+Default draw
+------------
+
+All figures come from the last run on each level, with the vectors of this
+revision (folders build/signoff/vrf_eg_cluster_asap7, vrf_eg_cluster_ihp and
+vrf_eg_cluster16_asap7). Every bench run passed, case dropped among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs passed
+     - bench_region_cycles
+     - bench_latency_cycles
+     - Lines
+     - Branches
+     - All modules
+     - Control logic
+   * - eg_cluster_asap7
+     - 11 of 11
+     - 24
+     - 13
+     - 249 of 249
+     - 41 of 41
+     - 30 of 30 (2 proved equal)
+     - 20 of 20
+   * - eg_cluster_ihp
+     - 11 of 11
+     - 24
+     - 13
+     - 249 of 249
+     - 41 of 41
+     - 30 of 30 (2 proved equal)
+     - 20 of 20
+   * - eg_cluster16_asap7
+     - 12 of 12
+     - 24
+     - 13
+     - 249 of 249
+     - 41 of 41
+     - 30 of 30 (2 proved equal)
+     - 20 of 20
+
+The limits are 24 and 14 cycles. The runs of a level together simulate for
+1.8 s, 1.4 s and 1.3 s (rtl_simulation_s), and case dropped reads STATUS 861,
+828 and 717 times, 207, 202 and 169 of them with the flag set. The runs before
+the test changes below gave the same bench figures and mutant counts on all
+three levels.
+
+Further draws
+-------------
+
+Each cell gives the mutants caught of those drawn over all modules and in
+control logic, and the number of mutants that landed in the drop logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - eg_cluster_asap7
+     - eg_cluster_ihp
+     - eg_cluster16_asap7
+   * - 1
+     - 30 of 30, 18 of 20, 2
+     - 30 of 30, 18 of 20, 2
+     - 30 of 30, 18 of 20, 2
+   * - 2
+     - 30 of 30, 19 of 20, 3
+     - 30 of 30, 19 of 20, 3
+     - 29 of 30, 19 of 20, 3
+   * - 3
+     - 30 of 30, 20 of 20, 2
+     - 30 of 30, 20 of 20, 2
+     - 30 of 30, 20 of 20, 2
+   * - 4
+     - 30 of 30, 20 of 20, 3
+     - 30 of 30, 20 of 20, 3
+     - 30 of 30, 20 of 20, 2
+   * - 5
+     - 29 of 30, 19 of 20, 1
+     - 29 of 30, 19 of 20, 1
+     - 29 of 30, 19 of 20, 1
+   * - 6
+     - 30 of 30, 20 of 20, 1
+     - 30 of 30, 20 of 20, 1
+     - 30 of 30, 20 of 20, 1
+   * - 7
+     - 30 of 30, 20 of 20, 2
+     -
+     -
+   * - 8
+     - 30 of 30, 20 of 20, 2
+     -
+     -
+   * - 9
+     - 30 of 30, 19 of 20, 1
+     -
+     -
+   * - 10
+     - 30 of 30, 20 of 20, 1
+     -
+     -
+
+With the default draw's one, 19 mutants landed in the drop logic on
+eg_cluster_asap7, 13 on eg_cluster_ihp and 12 on eg_cluster16_asap7, all in
+the "all modules" draw. They fell on these places, and all were caught except
+``column_dropped[3]`` stuck at 0 (seed 3), which was proved equal again:
+
+- rtl/eg_control.sv:59 and 60, active_last inverted, stuck at 0, and its
+  clk reset term stuck at 1
+- rtl/eg_control.sv:65, the value of the clk reset clear stuck at 0
+- rtl/eg_control.sv:67 and 68, ``!active_last`` inverted or stuck at 1, and
+  the value of the restart clear stuck at 0 or inverted
+- rtl/eg_sync2.sv:17, u_dropped_sync.stage1 inverted
+- rtl/eg_selector.sv:122, bit 3 of the lower count stuck at 1 or inverted,
+  ``s7_flag[16]`` inverted and ``column_dropped[3]`` stuck at 0
+- rtl/eg_calib.sv:53 and 54, s9_drop stuck at 1 and active inverted in it
+- rtl/eg_cut.sv:72, s12_drop inverted
+
+No draw reached the STATUS read in eg_apb or the terms of s8_drop, so we
+applied those and the other drop-logic changes by hand, below.
+
+Survivors of the draws
+----------------------
+
+The same seeds on the first vectors of this revision (folders
+build/signoff/vrf_LEVEL_aseedN) left three new survivors.
+Two of them can be shown and got a better test, and the last draws (the
+folders above) catch both:
+
+- rtl/eg_selector.sv:150, bit 1 of column 11's ring stuck at 0 in slot 0
+  (seed 7, eg_cluster_asap7). The ring reaches an output only through the
+  isolation bit, so a stuck ring bit of one slot and column shows only when
+  that slot takes that column with a ring next to its threshold. Counted with
+  the model over every case (a slot that reaches stage 12 counts as seen),
+  the first vectors showed 1376 of the 1904 stuck
+  ring bits of the slot selection at 20 towers. Case datapath now ends with a
+  pass of its own tables (CAL at 1.0, THR at 4094 for C of 1024 and more and 0
+  below), in which every slot in every column it can take gets a ring of 0,
+  4095, 4096 to 8190 and 8192 to 12286. All 1904 (both kits) and 1456 (16
+  towers) now show. Seed 7 catches the mutant in case datapath, and the same
+  change made by hand fails case datapath on all three levels.
+- rtl/eg_apb.sv:40, penable stuck at 1 in ``access`` (seed 9,
+  eg_cluster_asap7). With it a write setup phase followed by another setup
+  phase writes, although no access phase came. Case apb now sends a CAL write setup phase followed by the setup
+  phase of a read of the same entry. Seed 9 catches the mutant there, and by
+  hand it fails case apb on all three levels.
+- rtl/eg_row_pipeline.sv:81, running stuck at 1 in ``s2_valid`` (seed 9). It
+  is of the kind of rtl/eg_row_pipeline.sv:58. In the first cycle with
+  running low the row store shifts once more, but s3_valid still clears, the
+  row counter has gone to no region, and four fresh rows refill the store
+  before a new region can report. Applied to a scratch copy of the RTL, it
+  passed every run on all three levels.
+
+The others are the kinds listed earlier: rtl/eg_row_pipeline.sv:58 (seeds 1
+and 5 on every level, and seed 2 at 16 towers), the ``s4_valid`` qualifier at
+rtl/eg_window_sum.sv:33 (seeds 1 and 2) and rtl/eg_local_max.sv:43 (seed 5).
+
+Drop logic changed by hand
+--------------------------
+
+We applied 23 changes to the drop logic in scratch copies of the RTL outside
+the repository, and ran every case of each level on them, built as the bench
+builds them. These 13 failed on all three levels, most of them in case
+dropped:
+
+- the clk reset clear, the restart clear or the active term of the set removed
+  from dropped, and the drop bit a clk stage early (stage 10 skipped)
+- the synchronizer cleared by the pclk reset, or one stage long
+- s8_drop without s7_valid, column_dropped from the lower count's bit 2 or
+  without the flag, and column_dropped stuck at 0 at c = 8 and at the last
+  column
+- STATUS bit 1 from status_active, and status_dropped on bit 1 of every read
+  (the last survived on eg_cluster16_asap7 until case dropped read CTRL with the
+  flag set, which it now does after each pclk reset)
+
+The other ten passed every run on every level, and no input can show them:
+
+- the active term or the clk reset term of the drop bit at stages 8 to 12
+  (nine changes). Once active falls it stays low for at least two clk cycles,
+  because CTRL.enable stays low for a pclk period, at least two clk periods,
+  and a clk reset clears both stages of the enable synchronizer. A bit that a
+  stage lets through in the first such cycle is cut by the next stage's
+  active term, and at stage 12 by the active term of the set. A clk reset
+  clears active at its first edge, so a bit let through in the first reset
+  cycle meets active low the cycle after.
+- active_last without its clk reset term. It differs only in the first reset
+  cycle, while the reset clears dropped, and active is 0 for at least two
+  cycles after that, so active_last is 0 again before active can rise.
+
+The vectors were regenerated with tests/gen_cases.py, and make vectors-check
+and make model-test (104 tests) pass.
+
+Slot energies
+-------------
+
+The same count with the model for the energy bits of the slot selection shows
+1631 of 1632 stuck bits on ASAP7 at 20 towers, 1632 of 1632 on IHP and 1248
+of 1248 at 16. The one not shown, bit 0 of slot 3's energy at c = 8 stuck at
+0 on ASAP7, needs an odd energy there, which the random energies of the ring
+pass did not give. The pass has a fifth target for the energies (a ring of at
+most 4094 at 1024 to 2047), so that the packed slots also see bit 10 set. No
+draw has put a mutant on the missing bit.
