@@ -131,7 +131,8 @@ handoff: $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(FLOW_DIR)/final.gds 
 
 # Read check of the package in a scratch copy, where sign-off's sdc.tcl is out
 # of reach: make KIT=K handoff-check, after make KIT=K handoff. The stand-alone
-# constraints must time as the project's own within these limits.
+# constraints must time as the project's own within these limits, and carry
+# the project's reset exceptions. The abstract must agree with the GDS.
 HANDOFF_TOLERANCE_NS_asap7 := 0.001
 HANDOFF_TOLERANCE_NS_ihp   := 0.005
 
@@ -141,7 +142,15 @@ handoff-check:
 	  --modes $(HANDOFF_MODES) --project-sdc func=$(SDC_FUNC) shift=$(SDC_SHIFT) \
 	  --pin-layers $(IO_PLACER_H) $(IO_PLACER_V) --tolerance-ns $(HANDOFF_TOLERANCE_NS_$(KIT)) \
 	  --signoff-tcl $(SIGNOFF_SDC_TCL) --hide $(patsubst %/,%,$(dir $(SIGNOFF_SDC_TCL))) \
+	  --python-exe $(PYTHON_EXE) --klayout-tech $(KLAYOUT_TECH) \
 	  --openroad "$(OPENROAD)" --sta "$(STA)" --flow flow --scripts scripts
+
+# The abstract against the package's GDS: outline, pin names, pin layers and shapes, with the
+# layer map of the kit's KLayout technology. handoff-check runs it on its scratch copy too.
+.PHONY: handoff-lef-gds
+handoff-lef-gds:
+	@$(PYTHON_EXE) scripts/handoff_lef_gds.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --gds $(HANDOFF_DIR)/$(DESIGN).gds \
+	  --netlist $(HANDOFF_DIR)/$(DESIGN).v --cell $(DESIGN) --tech $(KLAYOUT_TECH)
 
 # Views against sign-off's port slacks at the same corner:
 # make KIT=K handoff-compare [SIGNOFF_RUN=folder of a sign-off run of this layout]

@@ -138,4 +138,208 @@ Not checked
 ===========
 
 The views in a chip netlist at the top, and the GDS against the LEF, were not
-checked. handoff-compare needs a sign-off run of the same layout.
+checked. handoff-compare needs a sign-off run of the same layout. Revision B
+below adds the GDS against the LEF.
+
+Revision B
+==========
+
+The packages of the three levels were rebuilt from the layouts of commit
+5c6fce2 with ``make LEVEL=X handoff`` and read back with ``make LEVEL=X
+handoff-check``. Both passed on every level (290 s, 218 s and 275 s to build,
+523 s, 399 s and 488 s to check, on eg_cluster_asap7, eg_cluster_ihp and
+eg_cluster16_asap7). The check now also reads back the reset exceptions and
+compares the abstract with the GDS. handoff-compare was not run, because no
+sign-off run of these layouts exists yet.
+
+Reset exceptions
+----------------
+
+The project's constraints bound rst_n and presetn by one period of their own
+clock to the register data pins, clock latency ignored, and take both out of
+hold. We looked for these four exceptions in every constraint file of the
+package. None lacked them, so no constraint file was changed:
+
+- the views' constraints read the project's shared file, so the view sessions
+  have all four. Their timing report (``flow/views/slow.log``) times the rst_n
+  bound as a path group of its own.
+- the stand-alone files per mode and corner inline the shared file, so each
+  holds the four lines with their reasons.
+- this record named neither reset before.
+
+The Liberty views are another matter. The view writer warns that it leaves out
+exceptions with -to (``flow/views/slow.log``), and the two max delays have one.
+By hand, on eg_cluster_asap7 at the slow corner, we wrote the view again three
+more times. The first restated both bounds from the port alone, with the -to
+forms removed. The second took rst_n's bound to 500 ps without
+-ignore_clock_latency. The third put a setup false path on rst_n. The first
+two left rst_n's arc unchanged (first entry -195.07 ps), and the third removed
+it. So the writer keeps false paths and drops every max delay. Each view holds
+a reset as a plain setup arc of its synchronizer's first stage against its
+clock, with the block's clock tree in it, and the hold false paths show as the
+missing hold arc. Liberty has no way to carry the one-period bound, which the
+chip must therefore set itself, as the integration notes say.
+
+That arc reads far more optimistic than the block's own bound from its pin.
+Read in plain OpenSTA on the package's netlist, SPEF and
+``eg_cluster_func_slow.sdc`` at the slow corner, with no port driver and the
+reset's input delay at 0 from an ideal clock edge, the bound needs the wire and
+buffer to the first stage plus its setup time. The view's arc has the stage's
+clock arrival taken off that. A chip that puts the one-period bound, clock
+latency ignored, on the instance's reset pin therefore passes by about the
+difference below. Most of it is the block's clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, slow corner
+     - rst_n: bound needs / view arc
+     - presetn: bound needs / view arc
+   * - eg_cluster_asap7
+     - 40.0 / -195.1 ps
+     - 48.5 / -117.7 ps
+   * - eg_cluster_ihp
+     - 0.370 / -0.626 ns
+     - 0.837 / 0.068 ns
+   * - eg_cluster16_asap7
+     - 40.2 / -137.9 ps
+     - 41.7 / -134.5 ps
+
+make handoff-check now reads each of the six stand-alone files, and the
+project's constraints of both modes, in plain OpenSTA (the package's hidden
+from sign-off's folder, as in the timing comparison). It writes them out again
+with write_sdc, and requires for each reset a max delay of one period of its
+clock with -ignore_clock_latency and a hold false path, equal to the
+project's. In functional mode each reset must end only at register data pins
+under its max delay and have no hold path. Each view must hold one setup arc
+against the reset's clock and no hold arc. On every level, mode and corner the
+exceptions equalled the project's. In functional mode each reset ended only at
+the first stage of its own synchronizer. The ASAP7 check printed for example::
+
+   resets: eg_cluster_func_slow.sdc rst_n: set_false_path -hold; set_max_delay -ignore_clock_latency to 18922 targets 1000
+   resets: eg_cluster_func_slow.sdc rst_n ends at u_control.u_clk_reset_sync.u_sync.stage0$_DFF_P_/D (clk), max delay slack 0.1511 ns
+   resets: eg_cluster_shift_slow.sdc presetn: set_false_path -hold; set_max_delay -ignore_clock_latency to 18922 targets 10000
+   resets: eg_cluster_slow.lib rst_n: setup_rising to clk, first entry -195.07
+
+On a copy of the eg_cluster_asap7 package whose ``eg_cluster_func_slow.sdc``
+lost the rst_n hold false path (manifest digest renewed), scripts/handoff_check.py
+with the arguments of make handoff-check failed with four problems::
+
+   handoff-check: FAIL eg_cluster_func_slow.sdc lacks the max delay or the hold false path of rst_n
+   handoff-check: FAIL the reset exceptions of rst_n in eg_cluster_func_slow.sdc differ from the project's
+   handoff-check: FAIL eg_cluster_func_slow.sdc: rst_n has 1 hold paths despite its false path
+   handoff-check: FAIL func slow clk hold differs by -0.0842 ns
+
+The worst setup and hold per clock of the package's files still equalled the
+project's within 0.00005 ns on every level, mode and corner.
+
+Abstract against GDS
+--------------------
+
+``make LEVEL=X handoff-lef-gds`` runs scripts/handoff_lef_gds.py under
+$(PYTHON_EXE) on the package's LEF, GDS and netlist. handoff-check runs it too,
+on its scratch copy. The layer map is the one that wrote the GDS, the LEF/DEF
+map of the kit's KLayout technology (``KLAYOUT_TECH``). On ASAP7 that is the
+technology's own layer map. On IHP it is the stream map file that the
+technology names, which puts pins on datatype 2 and their labels on 25. The
+merged IHP GDS has nothing on datatype 16. The check compares:
+
+- the outline: the die area as the map streams it must be one box of the LEF
+  SIZE at the origin, and the top cell's bounding box over all layers must
+  equal it.
+- the pin names: every LEF pin must have a label of its name on the label
+  datatype of its layer, lying on one of its rectangles. Every label in the
+  top cell must be a LEF pin on that pin's layer.
+- the pin layers and shapes: each LEF rectangle must be covered by shapes of
+  its layer's pin datatype, and every pin shape must touch a LEF rectangle of
+  its layer.
+- the drawn metal: a pin shape with no drawn metal under it passes only for a
+  port that the netlist leaves unconnected.
+
+A missing file, a LEF statement that it does not read, and a map line that it
+cannot parse stop it with a failure. Coordinates off the GDS grid fail too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Outline
+     - Pins
+     - Drawing
+     - Labels
+   * - ASAP7
+     - 235/0 (DIEAREA)
+     - M4 40/251, M5 50/251, M9 90/251
+     - 40/0, 50/0, 90/0
+     - 40/2, 50/2, 90/2
+   * - IHP
+     - 189/4 (DIEAREA)
+     - Metal2 10/2, Metal3 30/2, TopMetal1 126/2
+     - 10/0, 30/0, 126/0
+     - 10/25, 30/25, 126/25
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - LEF pins and labels
+     - Pin rectangles
+     - Pins without drawn metal
+   * - eg_cluster_asap7
+     - 120.42 x 60.21
+     - 487, 487
+     - 80 M4, 405 M5, 29 M9
+     - 30, all unconnected (halo_lo_in[0:9], pwdata[12:31])
+   * - eg_cluster_ihp
+     - 1466.88 x 733.32
+     - 487, 487
+     - 405 Metal2, 80 Metal3, 39 TopMetal1
+     - none
+   * - eg_cluster16_asap7
+     - 113.40 x 56.70
+     - 445, 445
+     - 80 M4, 363 M5, 27 M9
+     - 30, all unconnected (halo_lo_in[0:9], pwdata[12:31])
+
+Every level passed. On IHP the map streams each pin onto the drawing datatype
+as well, so the drawn-metal test holds there even for the unconnected ports
+and says nothing. It takes 3 to 6 s a level.
+
+It failed as it should on these inputs, each run by hand as
+``$PYTHON_EXE scripts/handoff_lef_gds.py --lef BAD --gds PACKAGE/eg_cluster.gds
+--netlist PACKAGE/eg_cluster.v --cell eg_cluster --tech KLAYOUT_TECH`` on
+copies of the packages' files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - eg_cluster_asap7 LEF, cand_data[0] moved 1.008 um along the edge
+     - 4 problems: the rectangle is not covered by pin shapes on 50/251, one
+       GDS pin shape touches no LEF pin, and the label lies outside the pin
+   * - eg_cluster_asap7 LEF, cand_data[0] renamed cand_data_0
+     - 2 problems: the GDS labels cand_data[0], which the LEF lacks, and
+       cand_data_0 has no label
+   * - eg_cluster_asap7 LEF, SIZE 120.42 BY 60.48
+     - 2 problems: the outline on 235/0 and the top cell's bounding box are
+       not the LEF outline
+   * - eg_cluster_asap7 LEF with a MUSTJOIN line in a pin
+     - stops: ``unparsed line ...:16: MUSTJOIN cand_data[1] ;``
+   * - eg_cluster_asap7 package, GDS name that does not exist
+     - stops: ``no GDS ...eg_cluster_missing.gds``
+   * - eg_cluster_ihp LEF, presetn moved 0.48 um
+     - 4 problems, as for ASAP7, on 10/2
+   * - eg_cluster_ihp, a copy of the technology whose map has a line
+       ``Metal2 LEFPIN 10``
+     - stops: ``unparsed line .../sg13g2.map:49``
+
+Not checked in revision B
+-------------------------
+
+handoff-compare was not run, so the views of these layouts were not timed
+against sign-off's port slacks. The views were not tried in a chip netlist.
+Whether a chip that places the macro by its LEF gets the GDS in the same place
+is outside this check, which compares the package's two files only. The
+drawn-metal test proves nothing on IHP, as said above.

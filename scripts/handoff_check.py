@@ -10,6 +10,82 @@ import subprocess
 import sys
 
 
+RESET_CLOCKS = [("rst_n", "clk"), ("presetn", "pclk")]
+TIMING_EXCEPTIONS = ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path")
+
+
+def tcl_words(command):
+    """Words of one Tcl command, a bracketed or braced group counting as one word."""
+    words, word, depth = [], "", 0
+    for char in command:
+        if char in "[{":
+            depth += 1
+        elif char in "]}":
+            depth -= 1
+        if char.isspace() and depth == 0:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += char
+    if word:
+        words.append(word)
+    return words
+
+
+def read_exceptions(path, ports):
+    """Exceptions of a written SDC that start at the given ports: (port, command, flags, (pins, digest), value)."""
+    text = open(path).read().replace("\\\n", " ")
+    found = []
+    for line in text.splitlines():
+        words = tcl_words(line)
+        if not words or words[0] not in TIMING_EXCEPTIONS:
+            continue
+        flags, options, value, index = [], {}, None, 1
+        while index < len(words):
+            word = words[index]
+            if word in ("-from", "-to", "-through") and index + 1 < len(words):
+                options.setdefault(word, []).append(words[index + 1])
+                index += 2
+                continue
+            if word.startswith("-"):
+                flags.append(word)
+            else:
+                try:
+                    value = float(word)
+                except ValueError:
+                    sys.exit("handoff-check: unparsed word %s in %s: %s" % (word, path, line[:200]))
+            index += 1
+        starts = re.findall(r"get_ports \{?([^\s}\]]+)", " ".join(options.get("-from", [])))
+        targets = " ".join(options.get("-to", []) + options.get("-through", []))
+        signature = (len(re.findall(r"get_(?:pins|cells|ports)", targets)),
+                     hashlib.sha256(targets.encode()).hexdigest()[:12]) if targets else ()
+        for port in ports:
+            if port in starts:
+                found.append((port, words[0], tuple(sorted(flags)), signature, value))
+    return found
+
+
+def liberty_arcs(text, pin):
+    """(related pin, timing type, first constraint entry) of every timing group of an input pin."""
+    start = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(pin), text)
+    if not start:
+        return None
+    depth, index = 1, start.end()
+    while depth and index < len(text):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        index += 1
+    body = text[start.end():index]
+    arcs = []
+    for group in re.split(r"\btiming\s*\(\s*\)\s*\{", body)[1:]:
+        related = re.search(r'related_pin\s*:\s*"?(\w+)"?', group)
+        kind = re.search(r"timing_type\s*:\s*(\w+)", group)
+        first = re.search(r'values\s*\(\s*"\s*([^,"]+)', group)
+        arcs.append((related.group(1) if related else "?", kind.group(1) if kind else "combinational",
+                     first.group(1).strip() if first else "?"))
+    return arcs
+
+
 class Check:
     def __init__(self, args):
         self.args = args
@@ -141,6 +217,103 @@ class Check:
             self.fail("%d warnings while the package's netlist, SPEF and %s constraints were read" % (len(warnings), mode))
         return worst
 
+    def lef_gds(self, scratch):
+        command = [self.args.python_exe, os.path.join(self.args.scripts, "handoff_lef_gds.py"),
+                   "--lef", os.path.join(scratch, self.args.cell + ".lef"), "--gds", os.path.join(scratch, self.args.cell + ".gds"),
+                   "--netlist", os.path.join(scratch, self.args.cell + ".v"), "--cell", self.args.cell,
+                   "--tech", self.args.klayout_tech]
+        result = subprocess.run(command, capture_output=True, text=True)
+        self.say((result.stdout + result.stderr).rstrip())
+        if result.returncode:
+            self.fail("the abstract does not agree with the GDS")
+
+    # Reset exceptions of every package file against the project's, and the views' reset arcs
+    def resets(self, scratch):
+        project = {}
+        for mode in self.args.modes:
+            corner, libs = self.args.libs[0]
+            project[mode] = self.reset_session(scratch, mode, corner, libs, project=True)
+        for mode in self.args.modes:
+            for corner, libs in self.args.libs:
+                name = "%s_%s_%s.sdc" % (self.args.cell, mode, corner)
+                package = self.reset_session(scratch, mode, corner, libs, project=False)
+                if package is None or project[mode] is None:
+                    continue
+                exceptions, periods, ends = package
+                for port, clock in RESET_CLOCKS:
+                    found = sorted(item for item in exceptions if item[0] == port)
+                    expected = sorted(item for item in project[mode][0] if item[0] == port)
+                    shown = "; ".join(self.exception_text(item) for item in found) or "none"
+                    self.say("resets: %s %s: %s" % (name, port, shown))
+                    kinds = {(item[1], item[2]) for item in found}
+                    if ("set_max_delay", ("-ignore_clock_latency",)) not in kinds or ("set_false_path", ("-hold",)) not in kinds:
+                        self.fail("%s lacks the max delay or the hold false path of %s" % (name, port))
+                    for item in found:
+                        if item[1] == "set_max_delay" and abs(item[4] - periods.get(clock, -1.0)) > 1e-6:
+                            self.fail("%s bounds %s by %s, not by one %s period (%s)" % (
+                                name, port, item[4], clock, periods.get(clock)))
+                    if found != expected:
+                        self.fail("the reset exceptions of %s in %s differ from the project's" % (port, name))
+                    if mode == "func":
+                        self.reset_ends(name, port, ends.get(port, []))
+        for corner, _ in self.args.libs:
+            self.reset_arcs(os.path.join(scratch, "%s_%s.lib" % (self.args.cell, corner)))
+
+    def reset_session(self, scratch, mode, corner, libs, project):
+        where = "project" if project else "package"
+        log = os.path.join(scratch, "..", "resets_%s_%s_%s.log" % (where, mode, corner))
+        written = os.path.join(scratch, "..", "resets_%s_%s_%s.sdc" % (where, mode, corner))
+        environment = {"RESETS_LIBS": libs, "RESETS_NETLIST": os.path.join(scratch, self.args.cell + ".v"),
+                       "RESETS_TOP": self.args.cell, "RESETS_SPEF": os.path.join(scratch, "%s_%s.spef" % (self.args.cell, corner)),
+                       "RESETS_PROJECT": "1" if project else "0", "RESETS_WRITTEN": written,
+                       "RESETS_SDC": self.args.project_sdc[mode] if project else "%s_%s_%s.sdc" % (self.args.cell, mode, corner)}
+        status, text = self.run(shlex.split(self.args.sta) + [os.path.join(self.args.scripts, "handoff_resets.tcl")],
+                                log, environment, cwd=None if project else scratch, hidden=not project)
+        if status or "resets: paths presetn min" not in text or not os.path.exists(written):
+            self.fail("the %s constraints of %s at %s were not read for their reset exceptions (%s)" % (where, mode, corner, log))
+            return None
+        periods = {name: float(value) for name, value in re.findall(r"^resets: clock (\S+) period (\S+)$", text, re.M)}
+        ends = {}
+        for line in text.splitlines():
+            if line.startswith("resets: end "):
+                fields = line.split()
+                ends.setdefault(fields[2], []).append(
+                    (fields[4], fields[3], fields[6] == "1", fields[8] == "1", fields[10], float(fields[12]), float(fields[14])))
+        return read_exceptions(written, [port for port, _ in RESET_CLOCKS]), periods, ends
+
+    def exception_text(self, item):
+        port, command, flags, targets, value = item
+        text = " ".join((command,) + flags)
+        if targets:
+            text += " to %d targets" % targets[0]
+        return text + (" %g" % value if value is not None else "")
+
+    def reset_ends(self, name, port, ends):
+        late = [end for end in ends if end[1] == "max"]
+        early = [end for end in ends if end[1] == "min"]
+        for pin, _, data_pin, path_delay, clock, required, arrival in late:
+            self.say("resets: %s %s ends at %s (%s), max delay slack %.4f ns" % (
+                name, port, pin, clock, required - arrival))
+            if not data_pin or not path_delay:
+                self.fail("%s: %s reaches %s, which is not a register data pin under its max delay" % (name, port, pin))
+        if not late:
+            self.fail("%s: no path from %s is timed in functional mode" % (name, port))
+        if early:
+            self.fail("%s: %s has %d hold paths despite its false path" % (name, port, len(early)))
+
+    def reset_arcs(self, path):
+        text = open(path).read() if os.path.exists(path) else ""
+        for port, clock in RESET_CLOCKS:
+            arcs = liberty_arcs(text, port)
+            if arcs is None:
+                self.fail("%s has no pin %s" % (os.path.basename(path), port))
+                continue
+            shown = ", ".join("%s to %s, first entry %s" % (kind, related, first) for related, kind, first in arcs)
+            self.say("resets: %s %s: %s" % (os.path.basename(path), port, shown or "no arcs"))
+            if [(related, kind) for related, kind, _ in arcs] != [(clock, "setup_rising")]:
+                self.fail("%s: %s should have exactly one setup arc against %s and no hold arc" % (
+                    os.path.basename(path), port, clock))
+
     def equal(self, scratch):
         for mode in self.args.modes:
             for corner, libs in self.args.libs:
@@ -174,12 +347,15 @@ def main():
     parser.add_argument("--hide", default="", help="folder made empty in the package's sessions")
     parser.add_argument("--openroad", required=True)
     parser.add_argument("--sta", required=True)
+    parser.add_argument("--python-exe", required=True, help="Python with the klayout module")
+    parser.add_argument("--klayout-tech", required=True, help="the kit's KLayout technology, whose map wrote the GDS")
     parser.add_argument("--flow", required=True, help="folder of the Tcl scripts")
     parser.add_argument("--scripts", required=True, help="folder of the Python scripts")
     args = parser.parse_args()
     args.project_sdc = dict(item.split("=", 1) for item in args.project_sdc)
     args.flow, args.scripts = os.path.abspath(args.flow), os.path.abspath(args.scripts)
     args.tech_lef = os.path.abspath(args.tech_lef)
+    args.klayout_tech = os.path.abspath(args.klayout_tech)
 
     check = Check(args)
     if not os.path.isdir(args.package):
@@ -194,6 +370,8 @@ def main():
     check.sdc_text(scratch)
     check.load(scratch)
     check.pins(scratch)
+    check.lef_gds(scratch)
+    check.resets(scratch)
     check.equal(scratch)
 
     check.say("handoff-check: %s" % ("FAIL, %d problems" % len(check.failed) if check.failed else "pass"))
