@@ -195,17 +195,54 @@ order from scan_in to scan_out.
 +-----------------+--------+--------+---------------------+-------------------+
 | Chains          | Clock  | Length | scan_out on ASAP7   | scan_out on IHP   |
 +=================+========+========+=====================+===================+
-| 0 to 7          | clk    | 574    | true                | true              |
+| 0 to 7          | clk    | 582    | true                | true              |
 +-----------------+--------+--------+---------------------+-------------------+
-| 8               | clk    | 571    | inverted            | true              |
+| 8               | clk    | 574    | true                | true              |
 +-----------------+--------+--------+---------------------+-------------------+
-| 9 and 10        | pclk   | 535    | inverted            | true              |
+| 9 and 10        | pclk   | 537    | inverted            | true              |
 +-----------------+--------+--------+---------------------+-------------------+
 
-On eg_cluster16_asap7, chains 0 to 6 have 549 flops and come out inverted,
-chain 7 has 548 and comes out true, and chains 8 and 9 (pclk) have 535 and
-come out inverted. ASAP7's scan flops have only an inverted output, so a
-chain of odd length comes out inverted.
+On eg_cluster16_asap7, chains 0 to 6 have 558 flops and chain 7 has 552, all
+on clk and coming out true, and chains 8 and 9 (pclk) have 537 and come out
+inverted. ASAP7's scan flops have only an inverted output, so a chain of odd
+length comes out inverted. These are the lengths from revision B on, with the
+drop flag's flops and the spare flops in the chains; the package's scan
+description is the reference for each level.
+
+Spare cells
+===========
+
+From revision B every level carries 32 spare-cell groups for fixes in metal
+and vias alone, on an 8 x 4 grid over the core (run record Revision B). The
+lower two rows of groups stand on their grid points; the upper two stand in
+the gaps between the slice columns nearest their grid points. Each group
+holds two inverters, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an AOI22,
+an OAI22 (o21ai on IHP, the kit's nearest), a 2:1 multiplexer (AO22 on ASAP7,
+which has no multiplexer cell), a clock buffer of the tree's leaf strength
+(BUFx12, sg13g2_buf_4), two hold-repair cells (HB1xp67, sg13g2_buf_1) and two
+scan flops of the level's kind, with five tie cells. The cells are named
+spare_COLUMN_ROW_FUNCTION_INDEX, with COLUMN 0 to 7 from the left and ROW 0 to
+3 from the bottom; the tie cells are spare_COLUMN_ROW_tielo_N and _tiehi_N.
+The block's LEF shows no pin for any of them, and its timing views are not
+changed by them.
+
+Every spare gate input is on one of its group's tie cells (eight pins a tie
+cell at most), and every output is open. The gates are do-not-touch in the
+block's database. The spare flops are clocked like any other flop (the two
+groups nearest the APB logic on pclk, the rest on clk), their data pins are
+tied, and they sit in the scan chains, so the chip's tester shifts through
+them; their value in functional use is 0 after the first clock.
+
+A later fix in metal alone uses them by rewiring only: it moves a spare's
+inputs from the tie net to the signals it needs, connects the output, and
+reroutes the changed nets, with every cell, its place and the fill as they
+are. A spare flop is already clocked and chained, so only its data pin and
+output are rewired. Hold on a new path is repaired with the group's hold cells
+and, where those are used up, its inverter pair. The ECO keeps a list of the
+spares that it takes; the project's floorplan and scan check then skips the
+tie rule for those cells and still holds every spare to its name, master and
+place. The chip's own checks should except cells named spare_ from the
+unconnected-output and constant-input rules.
 
 Supply
 ======
@@ -373,4 +410,7 @@ of eight instances, flat and as views (run record Strip of eight, timed flat):
 inside every instance flat timing equals the block alone, and on the halo arcs
 the views come within 0.9 ps of flat. That run assumes ideal chip wires and a chip tree balanced to the
 blocks' mean register arrival. The views of the 20-wide levels were not tried
-in a chip netlist, and no check compares the GDS with the LEF.
+in a chip netlist. make handoff-check compares each package's LEF with its
+GDS (outline, pin names, pin layers and shapes) and reads back the reset
+exceptions of its constraint files (run record Hand-off views per corner,
+section Revision B).

@@ -387,6 +387,39 @@ placed cells without taps and fill, area is the cell area.
      - +0.014 (fast)
      - not reported (incremental route)
      - 0
+   * - revision-b (release 1.4 closing)
+     - a503a2d
+     - eg_cluster_asap7
+     - revision B to GDS, SIGNOFF PASS (--record)
+     - 26,447
+     - 4,409
+     - +0.063
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0 (89 of 91 windows)
+   * - revision-b (release 1.4 closing)
+     - a503a2d
+     - eg_cluster_ihp
+     - revision B to GDS, SIGNOFF PASS (--record)
+     - 32,269
+     - 671,118
+     - +0.596
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0
+   * - revision-b (release 1.4 closing)
+     - a503a2d
+     - eg_cluster16_asap7
+     - revision B to GDS, SIGNOFF PASS (--record)
+     - 23,262
+     - 3,871
+     - +0.035
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0 (72 of 72 windows)
 
 Records
 =======
@@ -417,6 +450,9 @@ Records
   alone and against the views.
 - eg16-level.rst: the 16-tower level, from the RTL change and the first
   placement to sign-off, the DRC windows and the hand-off package.
+- revision-b.rst: revision B (release 1.4): the drop flag in the RTL, the
+  spare-cell groups (stage, cells, places, area, power, check, pictures) and
+  closure of all three levels against their releases.
 - eco1.rst: ECO 1 (STATUS.dropped) on the three released layouts: the patch,
   how the cells were derived, cells, nets, clock leaves, chains, the new paths'
   timing, sign-off and power of the ECO levels.

@@ -144,3 +144,19 @@ On eg_cluster16_asap7_eco1 the checkout's whole run and seeds 1 to 16, 18 and
    drc_windows: every window checked, no markers
 
 The closing run's own draws on the same GDS bytes passed with 0 markers too.
+
+Revision B (release 1.4)
+========================
+
+On the revision B GDS (final.gds ba42d4069d47bfcd on eg_cluster_asap7 and
+63ec630ddebe8a3b on eg_cluster16_asap7, the same bytes in the checkout and in
+the closing clone of a503a2d), the closing run's own draw (default, in the
+clone) and the checkout's further draws (``make LEVEL=... drc-draws`` with the
+seeds below, at THREADS=3) all passed with 0 markers.
+
+- eg_cluster16_asap7: the run's draw and seeds 1 to 6, 18 and 24 checked all
+  72 windows; ``drc_windows: every window checked, no markers``.
+- eg_cluster_asap7: the run's draw and seeds 1 to 6, 25 and 27 checked 89 of
+  the 91 windows; 1,6 and 11,6 (top row) were not yet drawn when this was
+  written. Further seeds (22 and 7 to 20) were still running; the windows stay
+  open until a draw checks them.

@@ -114,3 +114,18 @@ setup slack in the flow. Bringing the gated registers in line would take a
 change to the clock gates of the design, not a tree setting. The spread stays
 listed as open in the README, with this cause. Sign-off did not run on any of
 the tried trees.
+
+Revision B
+==========
+
+eg_cluster_ihp was laid out again for revision B (run record Revision B), with
+the same tree settings. The project's layout-figure check on the final wires
+(``make LEVEL=eg_cluster_ihp CHECK_STAGE=final layout-figures``, checkout at
+a503a2d) reads a clk spread of 176.1 ps at the slow corner (1,120 to 1,296 ps
+of insertion over 5,234 registers, the 64 spare flops among them) and a pclk
+spread of 116.2 ps, against the 175 ps and 150 ps target of release 1.0. The
+cause is the one above: the gated registers arrive about 60 ps after the free
+ones through the sg13g2_slgcp_1 stage, and no tree setting tried moved that
+offset. Revision B changes no clock gate, so the spread stays open with this
+cause; sign-off's clocks check passed (closing run, run record Sign-off,
+section Release 1.4).

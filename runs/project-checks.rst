@@ -79,6 +79,21 @@ row until STATUS.active reads 1. With the order that the integration notes ask
 for (rst_n no earlier than presetn) the second bad input above passed, because
 the cleared enable already held the valids at 0, so the check keeps this order.
 
+Spare cells
+===========
+
+From revision B the floorplan and scan settings check (scripts/check_placed.py;
+``make check-placed`` on the placed layout, ``make check-final`` on the final
+one against the placed places) also holds the 32 spare groups of each level.
+It was run on copies of eg_cluster16_asap7's final DEF at a503a2d with one
+fault each: a spare removed (spare_3_1_nand2_0: "is missing", exit 1), moved
+one site (spare_3_1_xor2_0: "moved or changed", exit 1), resized
+(spare_3_1_and2_0 made an AND2x4: "is a AND2x4_ASAP7_75t_R, not a
+AND2x2_ASAP7_75t_R", exit 1) and with one input taken off its tie net
+(spare_3_1_inv_0/A: "is not tied by its group's TIELOx1_ASAP7_75t_R", exit 1);
+the last copy passed (exit 0) with spare_3_1_inv_0 in the SPARES_USED list.
+The record Revision B gives the table.
+
 Known limits
 ============
 

@@ -1,19 +1,19 @@
 name,figure,value
 eg_cluster16_asap7,bench_latency_cycles,13
 eg_cluster16_asap7,bench_region_cycles,24
-eg_cluster16_asap7,cell_area_um2,3826.8
+eg_cluster16_asap7,cell_area_um2,3871.43
 eg_cluster16_asap7,core_area_um2,6084.7
 eg_cluster16_asap7,die_area_um2,6429.78
-eg_cluster16_asap7,excepted_endpoints,364
+eg_cluster16_asap7,excepted_endpoints,368
 eg_cluster16_asap7,exceptions,13
-eg_cluster16_asap7,hold_slack_ns,0.014092
+eg_cluster16_asap7,hold_slack_ns,0.013919
 eg_cluster16_asap7,max_delays_ns,16
 eg_cluster16_asap7,period_ns,1
-eg_cluster16_asap7,power_mw,7.3111
-eg_cluster16_asap7,setup_slack_ns,0.038708
-eg_cluster16_asap7,synth_cells,20072
-eg_cluster16_asap7,timed_endpoints,28423
-eg_cluster16_asap7,wire_length_um,142036
+eg_cluster16_asap7,power_mw,7.01873
+eg_cluster16_asap7,setup_slack_ns,0.034856
+eg_cluster16_asap7,synth_cells,19987
+eg_cluster16_asap7,timed_endpoints,28654
+eg_cluster16_asap7,wire_length_um,137443
 eg_cluster16_asap7_eco1,bench_latency_cycles,13
 eg_cluster16_asap7_eco1,bench_region_cycles,24
 eg_cluster16_asap7_eco1,cell_area_um2,3834.63
@@ -31,19 +31,19 @@ eg_cluster16_asap7_eco1,timed_endpoints,28462
 eg_cluster16_asap7_eco1,wire_length_um,142394
 eg_cluster_asap7,bench_latency_cycles,13
 eg_cluster_asap7,bench_region_cycles,24
-eg_cluster_asap7,cell_area_um2,4298.99
+eg_cluster_asap7,cell_area_um2,4409.24
 eg_cluster_asap7,core_area_um2,6883.8
 eg_cluster_asap7,die_area_um2,7250.49
-eg_cluster_asap7,excepted_endpoints,364
+eg_cluster_asap7,excepted_endpoints,368
 eg_cluster_asap7,exceptions,13
-eg_cluster_asap7,hold_slack_ns,0.013735
+eg_cluster_asap7,hold_slack_ns,0.014031
 eg_cluster_asap7,max_delays_ns,16
 eg_cluster_asap7,period_ns,1
-eg_cluster_asap7,power_mw,8.54223
-eg_cluster_asap7,setup_slack_ns,0.068938
-eg_cluster_asap7,synth_cells,22397
-eg_cluster_asap7,timed_endpoints,32329
-eg_cluster_asap7,wire_length_um,157081
+eg_cluster_asap7,power_mw,9.02151
+eg_cluster_asap7,setup_slack_ns,0.062806
+eg_cluster_asap7,synth_cells,22599
+eg_cluster_asap7,timed_endpoints,32560
+eg_cluster_asap7,wire_length_um,157007
 eg_cluster_asap7_eco1,bench_latency_cycles,13
 eg_cluster_asap7_eco1,bench_region_cycles,24
 eg_cluster_asap7_eco1,cell_area_um2,4307.06
@@ -61,19 +61,19 @@ eg_cluster_asap7_eco1,timed_endpoints,32368
 eg_cluster_asap7_eco1,wire_length_um,157563
 eg_cluster_ihp,bench_latency_cycles,13
 eg_cluster_ihp,bench_region_cycles,24
-eg_cluster_ihp,cell_area_um2,659068
+eg_cluster_ihp,cell_area_um2,671118
 eg_cluster_ihp,core_area_um2,1.04248e+06
 eg_cluster_ihp,die_area_um2,1.07569e+06
-eg_cluster_ihp,excepted_endpoints,364
+eg_cluster_ihp,excepted_endpoints,368
 eg_cluster_ihp,exceptions,13
-eg_cluster_ihp,hold_slack_ns,0.041692
+eg_cluster_ihp,hold_slack_ns,0.045689
 eg_cluster_ihp,max_delays_ns,66
 eg_cluster_ihp,period_ns,6
-eg_cluster_ihp,power_mw,48.3004
-eg_cluster_ihp,setup_slack_ns,0.448215
-eg_cluster_ihp,synth_cells,26602
-eg_cluster_ihp,timed_endpoints,32329
-eg_cluster_ihp,wire_length_um,2.03218e+06
+eg_cluster_ihp,power_mw,48.9316
+eg_cluster_ihp,setup_slack_ns,0.596302
+eg_cluster_ihp,synth_cells,26476
+eg_cluster_ihp,timed_endpoints,32560
+eg_cluster_ihp,wire_length_um,1.97604e+06
 eg_cluster_ihp_eco1,bench_latency_cycles,13
 eg_cluster_ihp_eco1,bench_region_cycles,24
 eg_cluster_ihp_eco1,cell_area_um2,660257

@@ -2,6 +2,42 @@
 Whole sign-off on both levels
 =============================
 
+Release 1.4 closing run
+=======================
+
+The closing run of release 1.4 (revision B) is
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+a503a2d, laid out beside a copy of the locked limits. It rebuilt the three
+levels from the committed files, ran the project's checks on each final
+layout (scan shift, four-state reset, slice report, layout figures and the
+floorplan, scan and spare-cell check) and the sign-off command, one level at a
+time, in one invocation, and exited 0 after 3,734 s (62 minutes)::
+
+   SIGNOFF PASS eg_cluster_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The lock and goal checks were judged (lock 2 of 2, goals 3 of 3 on each level,
+the die areas 7,250.49, 1,075,692 and 6,429.78 um2 within their locks). The
+record check was not judged in this run, because ``--record`` writes the
+levels' rows of runs/signoff.csv; the checkout took those rows over, and
+``signoff run --release`` on each level in the same clone judged everything,
+the record among it (below). The final GDS of each level has the same SHA-256
+in the clone as in the checkout (run record Revision B), so the checkout's DRC
+draws count for it.
+
+An earlier closing run at a503a2d stopped with SIGNOFF ERROR on
+eg_cluster_asap7 ("holds files that signoff did not write"): a sign-off
+process of a stopped run at 60c5f75 was still writing into the clone. Before
+that, a run at 696ee88 was stopped when its layouts came out over the locked
+die areas (run record Revision B, section The fold).
+
+The commits after a503a2d change tests (73d2c3f: vectors and generator),
+hand-off checks (82a0ee0) and records only. On 73d2c3f the checkout ran
+``signoff run ... --only lock,design,bench,coverage,mutants,gatesim -j 3`` on
+each level against the same layouts: SIGNOFF PARTIAL with all 6 of those
+checks passing on all three levels.
+
 Release 1.3 closing run
 =======================
 

@@ -8,45 +8,47 @@ isolation bit. Calibration and threshold tables sit behind an APB slave on a clo
 One SystemVerilog RTL is hardened as a flat, logic-only block at three levels: 20 towers on ASAP7
 at 1.0 GHz (eg_cluster_asap7) and on IHP SG13G2 at 6.0 ns (eg_cluster_ihp), and 16 towers on
 ASAP7 at 1.0 GHz (eg_cluster16_asap7), eight of which make the strips of the Level-1 trigger ASIC
-(doc/integration.rst says which level serves which product). ECO 1 adds a flag for window rows
-that lose maxima, STATUS bit 1, to each level as a functional ECO on its released layout; the
-results are the levels eg_cluster_asap7_eco1, eg_cluster_ihp_eco1 and eg_cluster16_asap7_eco1.
+(doc/integration.rst says which level serves which product). From revision B (release 1.4) every
+level reports window rows that lose maxima as STATUS bit 1 (dropped), first added by ECO 1 in
+release 1.3, and carries 32 spare-cell groups for fixes in metal alone (runs/revision-b.rst).
 
 ![ASAP7 routed layout](runs/eg_cluster_asap7_final.png)
 
 ## Targets and results
 
-Figures are sign-off's or the project's checks' on the final layouts of the closing sign-off run,
-`make signoff` from a clean clone of the release commit (runs/signoff.rst), unless the row names
-another run; records in `runs/`. The ASAP7 levels are those of release 1.2
-(runs/hold-recovery.rst); eg_cluster_ihp is that of release 1.0 (commit f5062cc), rebuilt to the
-same netlists and layouts.
+Figures are sign-off's or the project's checks' on the revision B layouts (release 1.4) in the
+closing run, `make signoff` from a clean clone of the release commit (runs/signoff.rst, section
+Release 1.4), unless the row names another run; the release figures in brackets are release 1.2's
+for the ASAP7 levels and release 1.0's for eg_cluster_ihp (runs/revision-b.rst compares them).
 
 | Target | eg_cluster_asap7 | eg_cluster_ihp | eg_cluster16_asap7 | Run |
 |---|---|---|---|---|
-| main clock, setup at the slow corner (1.0 GHz SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +68.9 ps | +0.448 ns | +38.7 ps | signoff |
+| main clock, setup at the slow corner (1.0 GHz SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +62.8 ps (+68.9) | +0.596 ns (+0.448) | +34.9 ps (+38.7) | signoff |
 | APB clock (200 MHz; 50 MHz), both modes and corners | met | met | met | signoff |
-| hold at the fast corner, both modes (project's target +10 ps on ASAP7) | +13.7 ps | +0.042 ns | +14.1 ps | signoff |
-| shift mode (100 MHz; 25 MHz), setup and hold | +3.44 ns, +13.7 ps | +14.71 ns, +0.042 ns | +3.02 ns, +14.1 ps | signoff |
+| hold at every corner, both modes (project's target +10 ps on ASAP7) | +14.0 ps (+13.7) | +0.046 ns (+0.042) | +13.9 ps (+14.1) | signoff |
+| shift mode (100 MHz; 25 MHz), setup at the slow corner | +3.38 ns | +13.75 ns | +3.42 ns | signoff |
 | port budgets, drivers, loads, uncertainty, 5 % derates | met | met | met | signoff (sdc, constrained) |
-| latency, at most 14 cycles | 13 | 13 | 13 | bench workload run |
-| cycles per region, at most 24 | 24 | 24 | 24 | bench workload run |
-| placed cells (planned about 25,300 and 31,500, first estimates 46,000 and 33,000; 16-tower ceiling 45,000) | 25,290 | 31,569 | 22,884 | signoff, first-synthesis |
-| hold buffers (release 1.1: 2,754 and 2,715 on ASAP7) | 639 | 232 | 622 | hold-recovery |
-| workload power at the typical corner | 8.54 mW | 48.3 mW | 7.31 mW | signoff |
-| utilization 58 % at the floorplan, 2:1 outline | 58.0 % after the scan swap, 62.8 % final | 58.0 %, 63.2 % final | 58.0 %, 63.3 % final | placement, eg16-level, signoff |
+| latency, at most 14 cycles; cycles per region, at most 24 | 13; 24 | 13; 24 | 13; 24 | bench workload run |
+| placed cells (release) | 26,447 (25,290) | 32,269 (31,569) | 23,262 (22,884) | signoff |
+| spare cells and tie cells, 32 groups; their Liberty area | 544 + 160; 80.2 um2 | 544 + 160; 9,695 um2 | 544 + 160; 80.2 um2 | revision-b (check-final) |
+| hold buffers (release) | 737 (639) | 238 (232) | +13.9 ps (+14.1)BUF | revision-b |
+| workload power at the typical corner (release); the spare flops' clock power | 9.02 mW (8.54); 0.10 mW | 48.93 mW (48.30); 0.52 mW | 7.02 mW (7.31); 0.10 mW | signoff; spare-power |
+| utilization 58 % at the floorplan, 2:1 outline locked | 58.2 % after the scan swap, 64.4 % final (62.8) | 58.0 %, 64.4 % (63.2) | 58.0 %, 64.0 % (63.3) | floorplan, signoff |
 | outline (die area locked: at most 7,251, 1,075,700 and 6,430 um2) | 120.42 x 60.21 um, 7,250 um2 | 1466.88 x 733.32 um, 1,075,692 um2 | 113.40 x 56.70 um, 6,429.78 um2 | signoff (goals) |
-| SLVT at most 35 % of cells | 0 % (RVT and LVT only) | no SLVT in the kit | 0 % | signoff |
-| static IR drop, 3 % and 2 % per rail | 0.78 % | 0.35 % | 0.62 % | signoff |
-| bit slices | 3,428 registers, none outside its slice | the same | 2,784 registers, none outside | signoff (slice report) |
-| DRC and LVS | 0 markers on all 91 windows (the run's 36 and 22 further draws), LVS clean | 0 markers, LVS clean | 0 markers on 71 of 72 windows (the run's 36 and 21 further draws; window 0,0 never drawn, open), LVS clean | signoff, drc-windows |
-| scan chains of at most 600 flops, shift through every chain | 11 chains, at most 574 flops, all shift | the same | 10 chains, at most 549 flops, all shift | signoff |
-| no control output unknown after reset, with the block running | pass, 11 candidates | pass, 11 candidates | pass, 11 candidates | signoff (four-state check) |
+| wire length (release) | 157,007 um (157,081) | 1,976,035 um (2,032,180) | 137,443 um (142,036) | signoff |
+| SLVT at most 35 % of cells | 0 % (RVT and LVT only) | no SLVT in the kit | 0 % | project checks |
+| static IR drop, 3 % and 2 % per rail | 0.69 % | 0.39 % | 0.58 % | signoff |
+| bit slices | 3,428 registers, none outside its slice | the same | 2,784 registers, none outside | project checks (slice report) |
+| DRC and LVS | 0 markers on 89 of 91 windows (the run's draw and 8 further draws so far; 1,6 and 11,6 not yet drawn, open), LVS clean | 0 markers, LVS clean | 0 markers on all 72 windows (the run's draw and 8 further draws), LVS clean | signoff, drc-windows |
+| scan chains of at most 600 flops, shift through every chain | 11 chains, at most 582 flops (574), all shift | the same (574) | 10 chains, at most 558 (549), all shift | project checks |
+| no control output unknown after reset, with the block running and STATUS read | pass, 11 candidates | pass | pass | project checks (four-state) |
+| floorplan, scan and spare-cell check on the final layout | pass | pass | pass | project checks (check-final) |
 | mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | 100 %, 100 % | signoff |
-| hand-off views against sign-off's port slacks; stand-alone constraints against the project's | within 1.4 ps; 0.0 ps | within 11 ps; 0.0 ps | within 1.5 ps; 0.0 ps | handoff-compare, handoff-check (release 1.2 checkout; IHP closing clone of 1.1) |
-| strip of eight timed flat: inside each instance against alone; halo arcs, views against flat | | | 0.0 ps; within 0.9 ps | strip-timing (release 1.2 package) |
+| hand-off package: views against sign-off; LEF against GDS | not compared (handoff-compare not run on revision B); LEF against GDS pass, 487 pins | not compared; LEF against GDS pass, 487 pins | not compared; LEF against GDS pass, 445 pins | handoff-compare, handoff-check |
+| strip of eight timed flat: inside each instance against alone; halo arcs, views against flat | | | not run on the revision B package (release 1.3: 0.01 ps; within 0.85 ps) | strip-timing |
 
-The ECO 1 levels, each on its released level's layout (runs/eco1.rst). Figures are sign-off's or
+The ECO 1 levels of release 1.3, each on its released level's layout (runs/eco1.rst); they left
+main with revision B, and the release 1.3 commit a27fa8e builds them. Figures are sign-off's or
 the project's checks' in the closing run of release 1.3, unless the row names another run.
 
 | Target | eg_cluster_asap7_eco1 | eg_cluster_ihp_eco1 | eg_cluster16_asap7_eco1 | Run |
@@ -72,6 +74,78 @@ the project's checks' in the closing run of release 1.3, unless the row names an
 ASAP7 maps the RTL to fewer cells than IHP because its library has full adders and AND-OR cells of
 up to eight inputs, each of which takes the place of several of IHP's smaller gates
 (runs/first-synthesis.rst).
+
+## Release 1.4
+
+Release 1.4 is revision B of all three levels: ECO 1's dropped-maximum flag (STATUS bit 1) moves
+from its patch into the RTL, model, bench and vector generator of every level, and 32 spare-cell
+groups stand on each level for later fixes in metal alone (runs/revision-b.rst). Level names,
+limits, outlines, pins, floorplan, clocking, modes and targets stay. The release commit is a503a2d.
+`make signoff THREADS=4 SIGNOFF_FLAGS=--record` from a clean clone of a503a2d beside a copy of the
+locked limits passed all three levels in one invocation in 62 minutes (SIGNOFF PASS with the lock
+and goal checks judged and the project's checks passing); it wrote the levels' rows of
+runs/signoff.csv, which the checkout took over, and `signoff run --release` on each level in that
+clone then judged the record against them (runs/signoff.rst, section Release 1.4). The commits
+after a503a2d hold tests, hand-off checks and records; their bench, coverage, mutants and
+gate-level checks passed on all three levels (below).
+
+Closed for this release:
+
+- ECO 1 in the source (98cda41, one commit of its own); the patch, the ECO configurations and
+  design descriptions, the ECO stages and their make paths left main (90fe3b7), and the release
+  1.3 commit a27fa8e still builds them. The specification, interface and integration notes give
+  STATUS.dropped for every level, naming ECO 1 once as its origin; the RTL freeze record gives the
+  change and its reason; the design review record has rows B1 to B4.
+- Bench on every level, case dropped among its runs: bench_region_cycles 24, bench_latency_cycles
+  13, coverage 100 % of lines and branches, mutants 30 of 30 and 20 of 20 in the default draw;
+  further draws (seeds 1 to 10 and 1 to 6) put 19, 13 and 12 mutants into the drop logic, all
+  caught or proved equal; three reachable survivors elsewhere got better tests (runs/mutants.rst).
+- Spare cells: stage 5_1_spares puts 32 groups of 17 cells and 5 tie cells on an 8 x 4 grid
+  after global placement, moved into the gaps between slice regions in the slice band; they are
+  legalized, then fixed. Spare flops are clocked sinks (pclk in the two groups nearest the APB
+  registers) and sit in the chains (at most 582 flops). Area from Liberty 80.2 um2 on ASAP7 and
+  9,695 um2 on IHP; the spare flops' clock power 0.10, 0.52 and 0.10 mW. The floorplan and scan
+  check counts the spares after placement and on the final layout and was seen to fail on a
+  removed, moved, resized and untied spare, and to pass with the untied spare listed as used.
+- SIGNOFF PASS on all three levels in the closing run, with setup, hold of at least +13.9 ps at
+  every corner in both modes on ASAP7 and +0.046 ns on IHP, SLVT 0 %, IR drop, LVS, slice
+  report, scan shift through every chain, the four-state check and the floorplan, scan and spare
+  check passing (table above). DRC: eg_cluster_ihp whole die and all 72 windows of
+  eg_cluster16_asap7 with 0 markers.
+- The locked outlines hold: the floorplan keeps each level's released core (FLOORPLAN_CORE).
+- Hand-off: the package's LEF is checked against its GDS (outline, pin names, layers and shapes),
+  seen to fail on a moved pin, a renamed pin and a changed size; the package's stand-alone
+  constraints carry the rst_n and presetn bounds and hold false paths, read back by
+  handoff-check, which passed on all three levels (runs/handoff-views.rst).
+- The 16-tower DRC row: window 0,0 of the release 1.2 layout closed in release 1.3, and all 72
+  windows of the revision B layout are clean.
+- CI keeps its scope, the spare cells now in the placed-design check: 11 passed, 0 failed in about
+  5 minutes on a clean clone of a503a2d.
+
+Open, each listed with its cause:
+
+- DRC on eg_cluster_asap7: 0 markers on 89 of its 91 windows; windows 1,6 and 11,6 were not yet
+  drawn on the revision B GDS when this was written (runs/drc-windows.rst).
+- The hand-off views were not compared with the revision B sign-off runs (handoff-compare not
+  run), and the strip of eight was not timed again on the revision B 16-tower package.
+- The Liberty views hold each reset as an ordinary setup arc against its clock: the view writer
+  drops every max delay, so the chip must restate the reset bounds (runs/handoff-views.rst).
+- Setup fell 6.1 ps on eg_cluster_asap7 and 3.8 ps on eg_cluster16_asap7; ASAP7 hold buffers rose
+  from 639 to 737 (only 12 next to a spare flop), and its clock network power by 0.39 mW, more
+  than the spare flops' 0.10 mW. The paths were read (isolation squares in the slice band) but
+  the causes were not traced to a fix.
+- The IHP clk spread is 176 ps against the tree's 150 ps target, with the cause recorded in
+  release 1.1 (gated registers about 60 ps behind the free ones); revision B changes no clock
+  gate (runs/ihp-clock-tree.rst).
+- No metal-only ECO has used the spares yet, so repairing hold with a group's cells is untried.
+- Carried: ungated isolation sums and selector, the strip's assumptions, the scan shift check's
+  blindness to swaps inside a chain (the finishing stage's order check covers it), the four-state
+  check's one enable and one region, mutant survivors that no input can show (now also ten
+  redundant qualifiers of the drop bit, argued, not proved), one slot-energy bit at 20 towers on
+  ASAP7 that no vector shows, the ASAP7 read-rule reads of case dropped, SCAN_CHAINS from a
+  count, the model's default of 16 towers, and the chip's clock ratio and reset order.
+
+Nothing stands in signoff/pending.
 
 ## Release 1.3
 
@@ -314,7 +388,6 @@ package.
 | `model/` | bit- and cycle-exact Python reference model and its tests |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | testbench (a vector player) and the generator of its vectors in `tests/cases/` |
-| `eco/` | ECO 1's patch of the RTL, model, testbench and vector generator, which make applies to a copy |
 | `constraints/` | SDC by clock and interface, per kit and mode; the strip's in `constraints/strip/` |
 | `flow/` | one Tcl script per layout stage, driven by make, with the kit settings in `flow/asap7.mk` and `flow/ihp.mk` and the 16-tower level's in `flow/eg_cluster16_asap7.mk`; hand-off and strip timing |
 | `signoff/` | sign-off configuration per level and the locked limits |
@@ -333,23 +406,21 @@ It runs the model's tests, regenerates the test vectors and compares them with t
 runs the sign-off command's lock, design, bench, coverage and mutants checks on all three levels,
 takes each level through detailed placement with the placed-design check
 (`scripts/check_placed.py`), proves the placed netlist equal to the RTL and runs the early
-sign-off on each placed layout. For ECO 1 it builds the patched copy and runs its model tests,
-synthesizes the patched RTL for each level and proves the netlist equal to it, and runs the lock,
-design, bench, coverage, mutants and early checks of the three ECO configurations. It ends with a
+sign-off on each placed layout; the placed-design check also holds the spare cells. It ends with a
 line `ci: N passed, N failed`.
 
-`make signoff` rebuilds the three levels and then their ECO 1 levels from the committed files
-to GDS, runs the project's checks (`make LEVEL=... CHECK_STAGE=final checks`: scan shift,
-four-state reset, slice report, layout figures, and on the ECO levels the floorplan and scan
-settings check) and the sign-off command, one configuration at a time; it reproduces every figure
-above but the DRC windows beyond the run's own draw. `ECO=eco1` with any target works on a
-level's ECO: `make LEVEL=... ECO=eco1 final` builds it under `build/LEVEL_eco1/` from the released
-layout, and `eco1-paths` and `eco1-picture` report its new paths and draw its cells.
+`make signoff` rebuilds the three levels from the committed files to GDS, runs the project's
+checks (`make LEVEL=... CHECK_STAGE=final checks check-final`: scan shift, four-state reset,
+slice report, layout figures, and the floorplan, scan and spare-cell check on the final layout)
+and the sign-off command, one level at a time; it reproduces every figure above but the DRC
+windows beyond the run's own draw. The release 1.3 commit (a27fa8e) builds the ECO 1 levels
+with `make LEVEL=... ECO=eco1 final`.
 
 Other targets take `LEVEL=eg_cluster_asap7`, `eg_cluster_ihp` or `eg_cluster16_asap7`
 (`KIT=asap7` or `KIT=ihp` still names the 20-wide level of a kit): `make synth`, `make place`,
 `make final`, `make picture`, `make check-placed`, `make equiv-placed`, `make signoff-function`,
-`make signoff-early`, `make power-sources`, and `make scan-hops`, which times and classes every
+`make signoff-early`, `make power-sources`, `make check-final`, `make spares-picture`,
+`make spare-power` (the spare cells' power at the typical corner), and `make scan-hops`, which times and classes every
 scan hop before hold repair (runs/hold-recovery.rst). Every stage saves a database under `build/LEVEL/`
 and reruns only when the content of its inputs changes. `make handoff` collects what chip
 integration needs under `build/LEVEL/handoff/`: the GDS, the abstract LEF, Liberty views and SPEF
