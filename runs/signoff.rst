@@ -32,6 +32,15 @@ process of a stopped run at 60c5f75 was still writing into the clone. Before
 that, a run at 696ee88 was stopped when its layouts came out over the locked
 die areas (run record Revision B, section The fold).
 
+``signoff run signoff/LEVEL.toml --release -j 8`` in the clone, after the
+closing run, with the rows that it had written::
+
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (433 s)
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (381 s)
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults   (484 s)
+
+Nothing was open, and the record check passed on each level.
+
 The commits after a503a2d change tests (73d2c3f: vectors and generator),
 hand-off checks (82a0ee0) and records only. On 73d2c3f the checkout ran
 ``signoff run ... --only lock,design,bench,coverage,mutants,gatesim -j 3`` on

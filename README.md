@@ -85,7 +85,8 @@ limits, outlines, pins, floorplan, clocking, modes and targets stay. The release
 locked limits passed all three levels in one invocation in 62 minutes (SIGNOFF PASS with the lock
 and goal checks judged and the project's checks passing); it wrote the levels' rows of
 runs/signoff.csv, which the checkout took over, and `signoff run --release` on each level in that
-clone then judged the record against them (runs/signoff.rst, section Release 1.4). The commits
+clone then gave SIGNOFF PASS with nothing open, the record judged against those rows (28, 29 and
+28 checks passed; runs/signoff.rst, section Release 1.4). The commits
 after a503a2d hold tests, hand-off checks and records; their bench, coverage, mutants and
 gate-level checks passed on all three levels (below).
 
@@ -120,7 +121,7 @@ Closed for this release:
 - The 16-tower DRC row: window 0,0 of the release 1.2 layout closed in release 1.3, and all 72
   windows of the revision B layout are clean.
 - CI keeps its scope, the spare cells now in the placed-design check: 11 passed, 0 failed in about
-  5 minutes on a clean clone of a503a2d.
+  5 minutes on clean clones of a503a2d and of the records commit 504f27d.
 
 Open, each listed with its cause:
 
