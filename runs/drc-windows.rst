@@ -156,7 +156,7 @@ seeds below, at THREADS=3) all passed with 0 markers.
 
 - eg_cluster16_asap7: the run's draw and seeds 1 to 6, 18 and 24 checked all
   72 windows; ``drc_windows: every window checked, no markers``.
-- eg_cluster_asap7: the run's draw and seeds 1 to 6, 25 and 27 checked 89 of
-  the 91 windows; 1,6 and 11,6 (top row) were not yet drawn when this was
-  written. Further seeds (22 and 7 to 20) were still running; the windows stay
-  open until a draw checks them.
+- eg_cluster_asap7: the run's draw and seeds 1 to 9, 22, 25 and 27 checked 89
+  of the 91 windows; 1,6 and 11,6 (top row) were drawn by none of them. Seeds
+  10 to 20 had not run when this was written; the two windows stay open until
+  a draw checks them.

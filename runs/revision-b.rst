@@ -335,3 +335,9 @@ Not run
 
 - No metal-only ECO has used the spares yet, so B3's hold repair with the
   group's cells is untested.
+- handoff-compare (views against the sign-off runs) was not run on revision B.
+  The packages were built and read back (handoff-check), and the strip of
+  eight was timed on the 16-tower package (runs/strip-timing.rst, section
+  Revision B).
+- DRC on eg_cluster_asap7: windows 1,6 and 11,6 not yet drawn on the revision
+  B GDS (runs/drc-windows.rst).

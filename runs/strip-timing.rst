@@ -221,3 +221,14 @@ the views come within 0.85 ps of flat (slow func, out setup +0.85, out hold
 +14.09 ps flat, is a released scan hop inside u_strip0, not a path of the ECO.
 No difference exceeded the limits of 1.0 ps inside a block and 5.0 ps on a
 halo arc.
+
+Revision B
+==========
+
+``make LEVEL=eg_cluster16_asap7 THREADS=4 strip-timing`` on the revision B
+package (checkout at 504f27d, layout final.gds 63ec630ddebe8a3b, the closing
+clone's bytes) at slow and fast in both modes: inside every instance flat
+equals alone to 0.00 ps (slow func setup +34.86 ps, hold +41.53 ps); halo arcs,
+views against flat, within 0.89 ps; worst hold of the whole strip flat
+13.92 ps, views 15.48 ps; no difference over the limits (1.0 ps inside a block,
+5.0 ps on a halo arc). Flat timing took about 200 s a corner and mode.

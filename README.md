@@ -39,13 +39,13 @@ for the ASAP7 levels and release 1.0's for eg_cluster_ihp (runs/revision-b.rst c
 | SLVT at most 35 % of cells | 0 % (RVT and LVT only) | no SLVT in the kit | 0 % | project checks |
 | static IR drop, 3 % and 2 % per rail | 0.69 % | 0.39 % | 0.58 % | signoff |
 | bit slices | 3,428 registers, none outside its slice | the same | 2,784 registers, none outside | project checks (slice report) |
-| DRC and LVS | 0 markers on 89 of 91 windows (the run's draw and 8 further draws so far; 1,6 and 11,6 not yet drawn, open), LVS clean | 0 markers, LVS clean | 0 markers on all 72 windows (the run's draw and 8 further draws), LVS clean | signoff, drc-windows |
+| DRC and LVS | 0 markers on 89 of 91 windows (the run's draw and 12 further draws; 1,6 and 11,6 not yet drawn, open), LVS clean | 0 markers, LVS clean | 0 markers on all 72 windows (the run's draw and 8 further draws), LVS clean | signoff, drc-windows |
 | scan chains of at most 600 flops, shift through every chain | 11 chains, at most 582 flops (574), all shift | the same (574) | 10 chains, at most 558 (549), all shift | project checks |
 | no control output unknown after reset, with the block running and STATUS read | pass, 11 candidates | pass | pass | project checks (four-state) |
 | floorplan, scan and spare-cell check on the final layout | pass | pass | pass | project checks (check-final) |
 | mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | 100 %, 100 % | signoff |
 | hand-off package: views against sign-off; LEF against GDS | not compared (handoff-compare not run on revision B); LEF against GDS pass, 487 pins | not compared; LEF against GDS pass, 487 pins | not compared; LEF against GDS pass, 445 pins | handoff-compare, handoff-check |
-| strip of eight timed flat: inside each instance against alone; halo arcs, views against flat | | | not run on the revision B package (release 1.3: 0.01 ps; within 0.85 ps) | strip-timing |
+| strip of eight timed flat: inside each instance against alone; halo arcs, views against flat | | | 0.00 ps; within 0.89 ps | strip-timing (revision B package, checkout) |
 
 The ECO 1 levels of release 1.3, each on its released level's layout (runs/eco1.rst); they left
 main with revision B, and the release 1.3 commit a27fa8e builds them. Figures are sign-off's or
@@ -114,6 +114,8 @@ Closed for this release:
   check passing (table above). DRC: eg_cluster_ihp whole die and all 72 windows of
   eg_cluster16_asap7 with 0 markers.
 - The locked outlines hold: the floorplan keeps each level's released core (FLOORPLAN_CORE).
+- The strip of eight timed again on the revision B 16-tower package: inside each instance flat
+  equals alone (0.00 ps), halo arcs views against flat within 0.89 ps (runs/strip-timing.rst).
 - Hand-off: the package's LEF is checked against its GDS (outline, pin names, layers and shapes),
   seen to fail on a moved pin, a renamed pin and a changed size; the package's stand-alone
   constraints carry the rst_n and presetn bounds and hold false paths, read back by
@@ -128,7 +130,7 @@ Open, each listed with its cause:
 - DRC on eg_cluster_asap7: 0 markers on 89 of its 91 windows; windows 1,6 and 11,6 were not yet
   drawn on the revision B GDS when this was written (runs/drc-windows.rst).
 - The hand-off views were not compared with the revision B sign-off runs (handoff-compare not
-  run), and the strip of eight was not timed again on the revision B 16-tower package.
+  run).
 - The Liberty views hold each reset as an ordinary setup arc against its clock: the view writer
   drops every max delay, so the chip must restate the reset bounds (runs/handoff-views.rst).
 - Setup fell 6.1 ps on eg_cluster_asap7 and 3.8 ps on eg_cluster16_asap7; ASAP7 hold buffers rose
