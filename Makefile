@@ -21,7 +21,27 @@ STAMP     := $(PYTHON) scripts/hash_stamp.py
 
 RTL_FILES := rtl/eg_cluster_pkg.sv $(filter-out rtl/eg_cluster_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# ECO=eco2 builds a level's ECO: the RTL, model and bench come from the patched copy, and the
+# results go to a folder of their own
+ECOS      := eco2
+ECO       ?=
+ifeq ($(ECO),)
 BUILD     := build/$(LEVEL)
+else
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error unknown ECO $(ECO); the ECOs are $(ECOS))
+endif
+BUILD     := build/$(LEVEL)_$(ECO)
+ECO_SRC   := build/$(ECO)/src
+# the ECO's own finishing stage, whose database the hand-off views read
+FINAL_STAGE := 16_$(ECO)_finish
+RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+# The spare check reads the revision B floorplan and placed spares, and the spares the ECO took
+RELEASED_FLOW        := build/$(LEVEL)/flow
+FLOORPLAN_DEF        := $(RELEASED_FLOW)/4_scan.def
+SPARES_REFERENCE_DEF := $(RELEASED_FLOW)/placed.def
+SPARES_USED          := $(BUILD)/flow/$(ECO)_spares.txt
+endif
 
 include flow/$(KIT).mk
 # a derivative level's own settings, after its kit's
@@ -32,6 +52,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/strip.mk
 include flow/hops.mk
+include flow/eco2.mk
 
 .PHONY: FORCE
 FORCE:
@@ -62,7 +83,7 @@ equiv-placed: place
 
 # Sign-off runs, each in a folder of its own
 
-SIGNOFF_NAME   := $(LEVEL)
+SIGNOFF_NAME   := $(LEVEL)$(if $(ECO),_$(ECO))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 .PHONY: signoff-function signoff-early
@@ -70,11 +91,19 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/$(SIGNOFF_NAME).function
 
+# An ECO level has no placement of its own before the ECO, so its early run reads the
+# synthesized netlist of the patched RTL
+ifeq ($(ECO),)
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j $(THREADS) \
 	  --out build/signoff/$(SIGNOFF_NAME).early
+else
+signoff-early: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) -j $(THREADS) \
+	  --out build/signoff/$(SIGNOFF_NAME).early
+endif
 
-# Whole sign-off: every level from the committed files to GDS, the project's
+# Whole sign-off: every level and every ECO from the committed files to GDS, the project's
 # checks and the sign-off command, one at a time. It runs every step and fails at the end if
 # one failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 
@@ -84,12 +113,18 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(MAKE) LEVEL=$$level KIT=$${level##*_} THREADS=$(THREADS) signoff-level || status=1; \
 	done; \
+	for eco in $(ECOS); do \
+	  for level in $(LEVELS); do \
+	    $(MAKE) LEVEL=$$level KIT=$${level##*_} ECO=$$eco THREADS=$(THREADS) signoff-level || status=1; \
+	  done; \
+	done; \
 	exit $$status
 
+# An ECO keeps its level's power grid, and so the level's supply feed points
 signoff-level:
 	@status=0; \
-	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) final final-picture power-sources || status=1; \
-	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) CHECK_STAGE=final checks check-final || status=1; \
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) final final-picture $(if $(ECO),,power-sources) || status=1; \
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) CHECK_STAGE=final checks check-final || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	exit $$status
 

@@ -29,7 +29,37 @@ def die_size(def_path):
     return (x1 - x0) / scale, (y1 - y0) / scale
 
 
-def draw_summary(run):
+def net_windows(def_path, names, pitch_x, pitch_y):
+    """Windows that the named nets' routing crosses, each segment's box taken whole."""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise SystemExit("drc_windows: no NETS in %s" % def_path)
+    cells = set()
+    wired = set()
+    for entry in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.M | re.S):
+        if entry.group(1) not in names:
+            continue
+        for piece in re.split(r"\+ ROUTED|\bNEW\b", entry.group(2))[1:]:
+            previous = None
+            for point in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", piece):
+                x = previous[0] if point.group(1) == "*" else int(point.group(1))
+                y = previous[1] if point.group(2) == "*" else int(point.group(2))
+                start = previous if previous is not None else (x, y)
+                for column in range(int(min(start[0], x) / units // pitch_x), int(max(start[0], x) / units // pitch_x) + 1):
+                    for row in range(int(min(start[1], y) / units // pitch_y), int(max(start[1], y) / units // pitch_y) + 1):
+                        cells.add((column, row))
+                wired.add(entry.group(1))
+                previous = (x, y)
+    missing = sorted(set(names) - wired)
+    if missing:
+        raise SystemExit("drc_windows: no wiring in %s for %s" % (def_path, " ".join(missing)))
+    return cells
+
+
+def draw_summary(run, start):
     """The drawn and total window counts and the layout that the run read."""
     report_path = os.path.join(run, "report.json")
     if not os.path.isfile(report_path):
@@ -48,7 +78,7 @@ def draw_summary(run):
         raise SystemExit("drc_windows: %s does not say how many windows the deck ran on" % run)
     # A run with a frozen check (an ECO's) also reads the frozen start, which the deck does not
     layout = {name: digest for name, digest in report.get("inputs", {}).items()
-              if name.endswith((".def", ".gds")) and os.path.basename(name) != "start.def"}
+              if name.endswith((".def", ".gds")) and os.path.basename(name) != "start.def" and name != start}
     if not layout:
         raise SystemExit("drc_windows: %s names no layout among its inputs" % run)
     return drc["status"], drc.get("figures", {}).get("drc_violations", {}).get("value"), counts, layout
@@ -79,6 +109,9 @@ def clip_window(path, pitch_x, pitch_y):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for the die size")
+    parser.add_argument("--start", default="", help="the frozen start DEF of an ECO, which the deck does not read")
+    parser.add_argument("--nets", help="net list, the name last on each line: only the windows that their wiring "
+                                       "crosses must be checked")
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER of a sign-off run with its drc folder")
     args = parser.parse_args()
 
@@ -96,7 +129,7 @@ def main():
         label, _, run = item.partition("=")
         if not run:
             raise SystemExit("drc_windows: give LABEL=FOLDER, not %s" % item)
-        status, markers, (drawn, total), layout = draw_summary(run)
+        status, markers, (drawn, total), layout = draw_summary(run, args.start)
         if total != columns * rows:
             raise SystemExit("drc_windows: %s counts %d windows, the grid %d" % (run, total, columns * rows))
         if layouts is None:
@@ -117,19 +150,31 @@ def main():
                  " ".join("%d,%d" % cell for cell in sorted(windows))))
 
     missing = sorted((column, row) for column in range(columns) for row in range(rows))
-    missing = [cell for cell in missing if cell not in union]
+    if args.nets:
+        with open(args.nets) as handle:
+            names = {line.split()[-1] for line in handle if line.strip() and not line.startswith("#")}
+        if not names:
+            raise SystemExit("drc_windows: %s lists no net" % args.nets)
+        crossed = net_windows(args.def_path, names, pitch_x, pitch_y)
+        print("windows that the %d listed nets cross: %s" % (len(names), " ".join("%d,%d" % cell for cell in sorted(crossed))))
+        print("of those, checked: %s" % " ".join("%d,%d" % cell for cell in sorted(crossed & union)))
+        unchecked = [cell for cell in missing if cell not in union and cell not in crossed]
+        print("other windows never checked: %s" % (" ".join("%d,%d" % cell for cell in unchecked) if unchecked else "none"))
+        missing = sorted(crossed - union)
+    else:
+        missing = [cell for cell in missing if cell not in union]
     for name, digest in sorted(layouts.items()):
         print("layout %s %s" % (name, digest[:16]))
-    print("windows as column,row from the lower left; never checked: %s"
-          % (" ".join("%d,%d" % cell for cell in missing) if missing else "none"))
+    print("windows as column,row from the lower left; %snever checked: %s"
+          % ("crossed and " if args.nets else "", " ".join("%d,%d" % cell for cell in missing) if missing else "none"))
     for item in failures:
         print("FAIL " + item)
     if missing:
-        print("drc_windows: %d of %d windows never checked" % (len(missing), columns * rows))
+        print("drc_windows: %d %swindows never checked" % (len(missing), "crossed " if args.nets else "of %d " % (columns * rows)))
         return 1
     if failures:
         return 1
-    print("drc_windows: every window checked, no markers")
+    print("drc_windows: every %swindow checked, no markers" % ("crossed " if args.nets else ""))
     return 0
 
 
