@@ -343,3 +343,124 @@ against sign-off's port slacks. The views were not tried in a chip netlist.
 Whether a chip that places the macro by its LEF gets the GDS in the same place
 is outside this check, which compares the package's two files only. The
 drawn-metal test proves nothing on IHP, as said above.
+
+Release 1.5: revision B comparison and the ECO LEF check
+========================================================
+
+Views against sign-off
+----------------------
+
+The revision B packages were compared with the sign-off runs of the release
+1.4 closing run, whose layouts are the same files. Before each run we checked
+that build/X/flow/final.gds and final.def have the SHA-256 that the closing
+run's report.json lists for them (final.gds beginning ba42d4069d47bfcd,
+6ddf4e787fe7f166 and 63ec630ddebe8a3b). The command was, per level::
+
+   make LEVEL=X THREADS=4 handoff-compare SIGNOFF_RUN=<the release 1.4 closing run's build/signoff/X>
+
+Make extracted the parasitics and wrote the three views again first, because
+the checked-out scripts and constraints were newer than the views. The new
+Liberty and LEF files equalled the package's byte for byte, and the SPEF files
+differed only in their ``*DATE`` line, so the figures below hold for the
+packages. Each run took 127 to 162 s.
+
+The table gives the largest difference (view minus sign-off) over every
+tower_data, halo and cand_data port at each corner. IHP's figures are in ps
+from scripts/handoff_compare.py run again with ``--unit ps`` on the same
+sessions, since make prints them in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+     - Result
+   * - eg_cluster_asap7
+     - -1.9 ps (cand_data[79])
+     - -1.7 ps (cand_data[22])
+     - -1.5 ps (halo_hi_out[19])
+     - 5 ps
+     - pass
+   * - eg_cluster_ihp
+     - -12.0 ps (halo_hi_out[5])
+     - -9.7 ps (cand_data[58])
+     - -8.5 ps (cand_data[39])
+     - 30 ps
+     - pass
+   * - eg_cluster16_asap7
+     - -1.2 ps (cand_data[80])
+     - -0.7 ps (halo_hi_out[17])
+     - -0.6 ps (cand_data[88])
+     - 5 ps
+     - pass
+
+At every corner the largest difference is on a clock-to-output setup arc, where
+the view reads slightly less slack than sign-off. The ASAP7 check printed::
+
+   | cand_data clock to output, setup | cand_data[34] | slow | 273.1 | 271.4 | -1.7 |
+   | cand_data fastest clock to output, hold | cand_data[37] | fast | 59.7 | 60.6 | 1.0 |
+     cand_data clock to output, setup, slow: 92 ports, -1.9 on cand_data[79]
+   compare: pass, limit 5.0 ps
+
+ECO abstract against revision B
+-------------------------------
+
+An ECO is metal-only and moves no pin, so its package must carry the LEF of
+its level's revision B package. With ``ECO`` set, make handoff-check passes
+``--reference-lef build/X/handoff/eg_cluster.lef`` to scripts/handoff_check.py,
+which compares the package's LEF with it line for line and fails on any
+difference. It prints the number of differing lines, the pins or obstruction
+layers that hold them and the first differing lines of both files. A missing
+or empty reference fails. The one line left out is the writer's first line, a
+comment with its version and build. For a revision B level (``ECO`` empty)
+the option is not given.
+
+We tried it on copies of the eg_cluster_asap7 revision B package in a scratch
+folder. The two make runs set ``BUILD`` to that folder, so that the package
+read was the copy and the reference the real revision B LEF::
+
+   make LEVEL=eg_cluster_asap7 ECO=eco2 BUILD=<scratch copy> THREADS=4 handoff-check
+
+The other cases called the comparison of scripts/handoff_check.py
+(``lef_differences``, and ``Check.reference_lef`` for the missing file)
+directly from Python.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - Copy whose cand_data[0] rectangle moved 0.001 um (one manufacturing
+       grid step) in x, manifest digest renewed, through make
+     - fails with 2 problems: the LEF difference and the abstract against
+       the GDS (464 s to 467 s a run)
+   * - Unchanged copy, through make
+     - passes
+   * - Reference that does not exist
+     - fails: ``no LEF ...``
+   * - Empty reference
+     - fails: ``the LEF ... is empty``
+   * - Unchanged copy
+     - equal
+   * - Copy whose first line names another writer version
+     - equal
+
+The run on the moved pin printed::
+
+   lef:   reference line 18: RECT  37.632 0 37.656 0.084 ;
+   lef:   package   line 18: RECT  37.633 0 37.657 0.084 ;
+   handoff-check: FAIL .../package/eg_cluster.lef differs from build/eg_cluster_asap7/handoff/eg_cluster.lef in 1 line (PIN cand_data[0])
+   handoff-check: FAIL the abstract does not agree with the GDS
+   handoff-check: FAIL, 2 problems
+
+Not checked
+-----------
+
+No ECO 2 package exists yet, so the LEF check has not run on a real ECO. The
+abstract lists the metal as obstructions (OBS on M1 to M9 in the
+ASAP7 file), so new wires of an ECO may change those lines, and the check
+will then fail on them. handoff-compare was run on eg_cluster_asap7,
+eg_cluster_ihp and eg_cluster16_asap7 only.

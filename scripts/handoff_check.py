@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Read check of a hand-off package in a scratch copy that sees only the package and the kit."""
 import argparse
+import difflib
 import hashlib
 import os
 import re
@@ -86,6 +87,58 @@ def liberty_arcs(text, pin):
     return arcs
 
 
+# The writer's first line is a comment with its version and build. It is left out, because a
+# newer build of the writer changes it alone, and it is the only line that is.
+WRITER_LINE = re.compile(r"#\s*generated-by:")
+
+
+def abstract_lines(path):
+    """(line number, text, statement) of every line of a LEF but the writer's first line."""
+    numbered, statement, obstruction = [], "header", False
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if number == 1 and WRITER_LINE.match(line):
+            continue
+        words = line.split()
+        if words[:1] in (["MACRO"], ["PIN"]):
+            statement = " ".join(words[:2])
+        elif words == ["OBS"]:
+            statement, obstruction = "OBS", True
+        elif obstruction and words[:1] == ["LAYER"]:
+            statement = "OBS " + " ".join(words[1:2])
+        elif words[:1] == ["END"] and words[1:2] == ["LIBRARY"]:
+            statement = "END LIBRARY"
+        numbered.append((number, line, statement))
+    return numbered
+
+
+def lef_differences(path, reference, shown=5):
+    """The package's LEF against the reference LEF: lines to print, none when they are equal."""
+    for name in (reference, path):
+        if not os.path.isfile(name):
+            return ["no LEF %s" % name]
+        if os.path.getsize(name) == 0:
+            return ["the LEF %s is empty" % name]
+    theirs, mine = abstract_lines(reference), abstract_lines(path)
+    matcher = difflib.SequenceMatcher(None, [line for _, line, _ in theirs], [line for _, line, _ in mine],
+                                      autojunk=False)
+    changes = [item[1:] for item in matcher.get_opcodes() if item[0] != "equal"]
+    if not changes:
+        return []
+    count, statements = 0, []
+    for start, end, other_start, other_end in changes:
+        count += max(end - start, other_end - other_start)
+        where = theirs[start][2] if start < len(theirs) else mine[other_start][2]
+        if where not in statements:
+            statements.append(where)
+    named = ", ".join(statements[:8]) + (" and %d more" % (len(statements) - 8) if len(statements) > 8 else "")
+    report = ["%s differs from %s in %d line%s (%s)" % (
+        path, reference, count, "" if count == 1 else "s", named)]
+    for start, end, other_start, other_end in changes[:shown]:
+        report += ["  reference line %d: %s" % (number, line.strip()) for number, line, _ in theirs[start:end][:3]]
+        report += ["  package   line %d: %s" % (number, line.strip()) for number, line, _ in mine[other_start:other_end][:3]]
+    return report
+
+
 class Check:
     def __init__(self, args):
         self.args = args
@@ -139,6 +192,15 @@ class Check:
         self.say("manifest: %d files, SHA-256 checked; %s" % (len(present), release[0] if release else "no release line"))
         if not release:
             self.fail("the manifest names no release commit")
+
+    # A metal-only ECO keeps every pin, so its abstract must be the revision's own
+    def reference_lef(self, scratch):
+        differences = lef_differences(os.path.join(scratch, self.args.cell + ".lef"), self.args.reference_lef)
+        for line in differences[1:]:
+            self.say("lef: " + line)
+        if differences:
+            return self.fail(differences[0])
+        self.say("lef: %s.lef equals %s" % (self.args.cell, self.args.reference_lef))
 
     def hidden_signoff(self):
         if not self.args.hide:
@@ -351,6 +413,7 @@ def main():
     parser.add_argument("--klayout-tech", required=True, help="the kit's KLayout technology, whose map wrote the GDS")
     parser.add_argument("--flow", required=True, help="folder of the Tcl scripts")
     parser.add_argument("--scripts", required=True, help="folder of the Python scripts")
+    parser.add_argument("--reference-lef", help="LEF that the package's must equal, line for line")
     args = parser.parse_args()
     args.project_sdc = dict(item.split("=", 1) for item in args.project_sdc)
     args.flow, args.scripts = os.path.abspath(args.flow), os.path.abspath(args.scripts)
@@ -366,6 +429,8 @@ def main():
     check.say("handoff-check: %s copied to %s" % (args.package, scratch))
 
     check.manifest(scratch)
+    if args.reference_lef is not None:
+        check.reference_lef(scratch)
     check.hidden_signoff()
     check.sdc_text(scratch)
     check.load(scratch)
