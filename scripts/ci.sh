@@ -53,9 +53,21 @@ early_check() {
         --early "build/$level/flow/placed.def" -j 4 --out "$LOGS/signoff_early_$level"
 }
 
-# stage 1: model and vectors
+# ECO 2: the patched copy's model tests, and the function checks of the ECO configurations on
+# the patched RTL and bench
+eco_model() {
+    make eco2-src && make eco2-model-test
+}
+
+eco_function_check() {
+    local level=$1
+    function_check "${level}_eco2"
+}
+
+# stage 1: model and vectors, and the ECO's patched copy with its own model tests
 run_check model make model-test &
 run_check vectors make vectors-check &
+run_check eco2_copy eco_model &
 wait
 
 # stage 2: the three flows and one level's function checks side by side
@@ -72,6 +84,12 @@ wait
 wait
 (run_check early_eg_cluster_ihp early_check eg_cluster_ihp) &
 (run_check early_eg_cluster16_asap7 early_check eg_cluster16_asap7) &
+(run_check function_eg_cluster_asap7_eco2 eco_function_check eg_cluster_asap7) &
+wait
+
+# stage 4: the other ECO levels' function checks
+(run_check function_eg_cluster_ihp_eco2 eco_function_check eg_cluster_ihp) &
+(run_check function_eg_cluster16_asap7_eco2 eco_function_check eg_cluster16_asap7) &
 wait
 
 passed=$(grep -c ': pass' "$LOGS/summary.txt" || true)
