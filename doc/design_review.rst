@@ -49,6 +49,12 @@ each plays the same scenario on both kits:
 |                  | reset alone after a drop, with STATUS read in the pclk  |
 |                  | cycles around each                                      |
 +------------------+---------------------------------------------------------+
+| cutoff           | ECO 2 levels only. THR entries 2047, 2048 and 4095 with |
+|                  | ring sums above and below each, in every slot and every |
+|                  | eta region, and in t_bin 7 with saturated windows. The  |
+|                  | 16-tower ECO level plays it after column_edges in one   |
+|                  | run, column_edges_cutoff                                |
++------------------+---------------------------------------------------------+
 
 Every run starts with both resets low and writes every table entry before it
 enables the block. The full contents are in the document Testbench vectors,
@@ -326,4 +332,70 @@ has been recorded, and their results are to go in the run record Revision B.
 |      | estimated. Placed utilization    |           |                         |                         |
 |      | rises by about one point, and no |           |                         |                         |
 |      | limit breaks.                    |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+
+Findings of the ECO 2 review
+============================
+
+ECO 2 gives bit 11 of a THR entry the meaning "no cut" on three new ECO
+levels (specification, section Cut-off entries in ECO 2) and is made in the
+metal and via layers alone, with the spare cells of revision B. That part of
+the plan was reviewed against the requirements, the whole plan, the revision B
+specification and interface, the cut unit's RTL and the run record Revision
+B, and each finding below came with its failing case. The items keep the
+numbers of that review, so item T1 here is not row T1 of the first table. The
+bench case cutoff and the ECO 2 sign-off run on the ECO 2 levels only. Their
+results are in the run record ECO 2.
+
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| Item | Failing case                     | Severity  | Fix, or reason for none | Covered by              |
++======+==================================+===========+=========================+=========================+
+| T1   | On eg_cluster_asap7 and          | serious   | The ECO stage reads     | the bench case cutoff   |
+|      | eg_cluster16_asap7 the scan flop |           | each net's polarity     | on the ECO netlist of   |
+|      | has only a QN output, so the bit |           | from the netlist. On    | each level, sign-off's  |
+|      | 11 register gives NOT T11, and   |           | ASAP7 each slot gets    | equiv and rtl checks on |
+|      | the planned OR of the comparator |           | one inversion: an       | each ECO 2 level, and   |
+|      | and that register gave (ring <=  |           | inverter on QN ahead of | the ECO stage's own     |
+|      | T) OR NOT T11. With THR[10] =    |           | the group's OR2, a      | equivalence proof of    |
+|      | 100 and a ring of 500 the        |           | NAND2 of QN and the     | the patched netlist     |
+|      | candidate read isolated,         |           | inverted comparator     | before routing          |
+|      | wrongly, as did every candidate  |           | output, or an inverter  |                         |
+|      | whose entry is below 2048, and   |           | on that QN that the     |                         |
+|      | with THR[10] = 2048 and a ring   |           | netlist already has.    |                         |
+|      | of 3000 it read not isolated.    |           | Each slot takes its     |                         |
+|      |                                  |           | spares from a group of  |                         |
+|      |                                  |           | its own where the grid  |                         |
+|      |                                  |           | allows, so every group  |                         |
+|      |                                  |           | keeps an inverter and   |                         |
+|      |                                  |           | its hold cells. The     |                         |
+|      |                                  |           | patched netlist is      |                         |
+|      |                                  |           | proved equal to the     |                         |
+|      |                                  |           | patched RTL before      |                         |
+|      |                                  |           | routing.                |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| T2   | The router's ECO mode also moves | moderate  | Every other net's       | the nets_rerouted goal  |
+|      | neighbouring wires and clock     |           | wiring is held as       | of each ECO 2 sign-off  |
+|      | trunks. ECO 1 had 170, 197 and   |           | special wiring while    | configuration, equal to |
+|      | 138 nets rerouted for 135, 150   |           | the changed nets are    | the listed count, and   |
+|      | and 127 of its own (run record   |           | routed, and the new     | hold at every corner    |
+|      | ECO 1). The frozen check keeps   |           | wiring is then joined   | and in both modes in    |
+|      | the clock tree's cells, places   |           | to the database. The    | the ECO 2 sign-off      |
+|      | and sinks but not its wires, so  |           | number of nets rerouted |                         |
+|      | a moved trunk would pass it,     |           | in sign-off must equal  |                         |
+|      | while hold on the ASAP7 levels   |           | the listed count.       |                         |
+|      | (+14.0 and +13.9 ps against the  |           |                         |                         |
+|      | +10 ps target, run record        |           |                         |                         |
+|      | Revision B) would shift on paths |           |                         |                         |
+|      | that a metal-only ECO cannot     |           |                         |                         |
+|      | repair.                          |           |                         |                         |
++------+----------------------------------+-----------+-------------------------+-------------------------+
+| T3   | Every spare gate and tie cell is | minor     | The ECO stage clears    | the ECO stage on each   |
+|      | do-not-touch in the revision B   |           | do-not-touch on the     | level, which clears     |
+|      | database, and the database       |           | used spares alone,      | do-not-touch on the     |
+|      | refuses with an error to         |           | reconnects them and     | used spares and sets it |
+|      | disconnect a pin of such an      |           | sets it again.          | again, and the          |
+|      | instance, so the ECO could not   |           |                         | floorplan and scan      |
+|      | reconnect a spare.               |           |                         | settings check with the |
+|      |                                  |           |                         | ECO's list of used      |
+|      |                                  |           |                         | spares                  |
 +------+----------------------------------+-----------+-------------------------+-------------------------+

@@ -241,8 +241,57 @@ output are rewired. Hold on a new path is repaired with the group's hold cells
 and, where those are used up, its inverter pair. The ECO keeps a list of the
 spares that it takes; the project's floorplan and scan check then skips the
 tie rule for those cells and still holds every spare to its name, master and
-place. The chip's own checks should except cells named spare_ from the
+place. The chip's own checks should except cells named ``spare_*`` from the
 unconnected-output and constant-input rules.
+
+Cut-off entries (ECO 2)
+=======================
+
+ECO 2 in release 1.5 lets software turn the isolation cut off for a
+threshold bin. It is made on the revision B layout of every level, and the
+results are three ECO levels, each signed off under its own name:
+
++--------------------+-------------------------+
+| Level              | ECO 2 level             |
++====================+=========================+
+| eg_cluster16_asap7 | eg_cluster16_asap7_eco2 |
++--------------------+-------------------------+
+| eg_cluster_ihp     | eg_cluster_ihp_eco2     |
++--------------------+-------------------------+
+| eg_cluster_asap7   | eg_cluster_asap7_eco2   |
++--------------------+-------------------------+
+
+A product that needs the cut-off takes the ECO 2 level of its level. On the
+ECO 2 levels a THR entry with bit 11 set marks every candidate of its bin
+isolated, whatever its ring sum. An entry below 2048 behaves as on revision
+B, so a table whose entries are all below 2048 gives the same candidates on
+both. A table written for revision B with a larger entry, such as 4095 for
+the loosest cut, turns the cut off in that bin.
+
+To switch the cut off for a bin, software writes any value from 2048 to 4095
+into its entry. 0x800 is enough, since bits [10:0] then play no part. The top
+energy bin (t_bin 7), where saturated windows land, is THR[7], THR[15],
+THR[23] and THR[31] for the four eta regions, at offsets 0x21C, 0x23C, 0x25C
+and 0x27C. The write rule is unchanged, and a read returns the 12-bit entry
+as written. The interface document gives the rule with an example (section
+Register map), and the specification gives the reasons (section Cut-off
+entries in ECO 2).
+
+No register tells an ECO 2 level from its revision B level, and CONFIG reads
+the same. On revision B an entry of 2048 or more is only a high threshold
+(1024 GeV or more), which still cuts a candidate with a larger ring, so
+software must know from the chip which level it drives.
+
+ECO 2 changes the metal and via layers alone. It rewires spare cells of
+revision B near the cut lanes, adds, moves, removes and resizes no cell,
+and routes only the changed nets again, with every other wire held. The
+outline, the pins and their layers stay as they are, and the hand-off LEF of
+each ECO 2 level is equal to that of its revision B level, so the chip's
+floorplan and its wiring to the block need no change. Only metal and via
+masks differ from revision B, and the release records list which layers. The
+netlist, the parasitics and the timing views do change, so the chip must time
+an ECO 2 level with the views and parasitics of its ECO 2 package and test it
+with that package's scan description.
 
 Supply
 ======

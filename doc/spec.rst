@@ -53,6 +53,12 @@ level from revision B, whose RTL carries it (section Dropped maxima). The
 layout figures in this document are those of the layouts released before
 revision B, which have no flag.
 
+ECO 2 in release 1.5 lets a threshold entry turn the isolation cut off. It is
+made in the metal and via layers alone on the revision B layout of each level,
+and the results are the ECO levels eg_cluster_asap7_eco2, eg_cluster_ihp_eco2
+and eg_cluster16_asap7_eco2 (section Cut-off entries in ECO 2). Outside that
+section, what this document gives for revision B holds for them too.
+
 The figures below are for NUM_ETA 20 unless a table gives a column for 16.
 
 Function
@@ -100,8 +106,9 @@ Every word is unsigned and bit-exact against the reference model
 +-----------------------+---------+----------------------------------------+
 
 E is the raw window sum W(r, k) of the candidate. A candidate is isolated when
-its ring sum is at most the threshold. The candidate word that packs C, c, the
-phi index and the isolation bit is given in the interface document.
+its ring sum is at most the threshold. The ECO 2 levels add one case to this
+rule (section Cut-off entries in ECO 2). The candidate word that packs C, c,
+the phi index and the isolation bit is given in the interface document.
 
 The window and ring sums are unit-weight two-dimensional FIR sums. Their word
 growth is the base-2 logarithm of the number of taps, rounded up (FIR Filter
@@ -209,6 +216,62 @@ eta region covers four columns:
 +------------+---+---+---+---+---+---+---+---+---+---+----+----+----+----+----+----+
 
 A saturated window has C = 4095, so it uses t_bin 7 whatever its E and F.
+
+Cut-off entries in ECO 2
+------------------------
+
+On the ECO 2 levels bit 11 of a threshold entry turns the isolation cut off
+for its bin. With T the 12-bit entry that stage 12 captured for the slot, the
+isolation bit is::
+
+    isolated = T[11] | (ring <= T)
+
+An entry below 2048 therefore works exactly as before, and an entry from 2048
+to 4095 marks every candidate of its bin isolated, whatever its ring sum. The
+revision B levels keep the plain rule of section Formats.
+
+The plain rule cannot switch the cut off. A ring sum is 14 bits and reaches
+12 x 1023 = 12,276 when all twelve ring towers are saturated, while an entry
+is 12 bits, so even 4095 (2047.5 GeV) fails a candidate with a larger ring.
+The trigger needs the cut off in the top bin, t_bin 7, which takes every C of
+1024 and more, saturated windows (C = 4095) among them. The towers around a
+saturated window are often saturated too, so these candidates would be cut
+however the table was set. An entry of 2048 is a threshold of 1024 GeV, and
+thresholds that high have no physics use, so bit 11 is free to carry the
+switch. The bits [10:0] of such an entry play no part in the cut.
+
+For example, with THR[10] = 2048 a candidate of threshold index 10 with a ring
+of 3000 is isolated, where the plain rule gives 0. With THR[10] = 100 a ring
+of 500 gives 0 on every level. These are the cases on either side of the
+switch:
+
++-------------+----------+--------------------+-------------------+
+| Entry       | Ring sum | isolated,          | isolated,         |
+|             |          | revision B         | ECO 2             |
++=============+==========+====================+===================+
+| 100         | 500      | 0                  | 0                 |
++-------------+----------+--------------------+-------------------+
+| 2047        | 2047     | 1                  | 1                 |
++-------------+----------+--------------------+-------------------+
+| 2047        | 2048     | 0                  | 0                 |
++-------------+----------+--------------------+-------------------+
+| 2048        | 3000     | 0                  | 1                 |
++-------------+----------+--------------------+-------------------+
+| 4095        | 4096     | 0                  | 1                 |
++-------------+----------+--------------------+-------------------+
+| 4095        | 12,276   | 0                  | 1                 |
++-------------+----------+--------------------+-------------------+
+
+Nothing else changes. No register is added, and the tables, their write rule,
+their read-back (an entry reads back as written, bit 11 included), the
+latency, the candidate word and every reset are those of revision B. In the
+cut unit only the value that stage 13 loads into each slot's isolation bit
+differs. The RTL change is held as a patch that the build applies to a copy,
+so the RTL stays at revision B. Each ECO 2 level is made from the final
+revision B layout of its level, fill included, by rewiring spare cells alone.
+No cell is added, moved, removed or resized, and only the changed nets are
+routed again. The integration
+notes give what that means for the chip (section Cut-off entries in ECO 2).
 
 Selection
 ---------
