@@ -106,7 +106,8 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/references_%.txt scripts/handoff_sdc.py
 
 # Hand-off to the top: layout, abstract, views and parasitics per corner,
 # netlist, stand-alone constraints per mode, scan chains, slice report and
-# the manifest
+# the manifest. The abstract reserves the signal-routing layers whole, so that
+# a metal-only ECO hands off the same abstract as the layout it changes.
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_SDC_FILES := $(foreach case,$(HANDOFF_CASES),$(VIEW_DIR)/$(DESIGN)_$(case).sdc)
 HANDOFF_CHECKS    := $(BUILD)/checks/final
@@ -121,6 +122,8 @@ handoff: $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(FLOW_DIR)/final.gds 
 	@cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	@cp $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)
+	@$(PYTHON) scripts/lef_reserve.py --lef $(VIEW_DIR)/$(DESIGN).lef --tech-lef $(TECH_LEF) --top $(MAX_ROUTING_LAYER) \
+	  --out $(HANDOFF_DIR)/$(DESIGN).lef
 	@cp $(HANDOFF_CHECKS)/slice_report.txt $(HANDOFF_DIR)
 	@$(PYTHON) scripts/handoff_scan.py --chains $(FLOW_DIR)/scan_chains.txt --order $(FLOW_DIR)/scan_order.txt --shift $(HANDOFF_CHECKS)/scan_shift.txt \
 	  --netlist $(FLOW_DIR)/final.v --out $(HANDOFF_DIR)/$(DESIGN)_scan.txt \

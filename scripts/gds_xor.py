@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Per-layer XOR of two GDS files of one cell: the layers whose shapes differ, and whether any of
-them is a base layer (one that the technology LEF holds as no routing or cut layer)."""
+them is a base layer (one that the technology LEF holds as no routing layer or cut above one)."""
 import argparse
 import os
 import re
@@ -13,15 +13,16 @@ from handoff_lef_gds import read_technology  # noqa: E402
 
 
 def wiring_layers(tech_lef):
-    """Names of the routing and cut layers of a technology LEF."""
+    """Names of the routing layers of a technology LEF and of the cut layers above the first of them;
+    a contact below the first metal belongs to the cells' base layers."""
     if not os.path.isfile(tech_lef):
         sys.exit("gds_xor: no technology LEF %s" % tech_lef)
     with open(tech_lef) as handle:
         text = handle.read()
     names = set()
     for match in re.finditer(r"^\s*LAYER (\S+)\s*$(.*?)^\s*END \1", text, re.M | re.S):
-        kind = re.search(r"^\s*TYPE (\w+)", match.group(2), re.M)
-        if kind and kind.group(1) in ("ROUTING", "CUT"):
+        kind = re.search(r"^\s*TYPE\s+(\w+)", match.group(2), re.M)
+        if kind and (kind.group(1) == "ROUTING" or (kind.group(1) == "CUT" and names)):
             names.add(match.group(1))
     if not names:
         sys.exit("gds_xor: %s has no routing or cut layer" % tech_lef)
