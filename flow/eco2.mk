@@ -87,6 +87,10 @@ $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_order.txt: $(FLOW_DIR)/%: $(RELEASE
 
 final: $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_order.txt
 
+# The layout starts from revision B and never reads the patched RTL's synthesis, but sign-off
+# compares the ECO netlist with it (files.synth), so the final target builds it
+final: $(SYNTH_NETLIST)
+
 .PHONY: eco2-edit eco2-proof eco2-route
 eco2-edit: $(FLOW_DIR)/14_eco2_edit.odb
 eco2-proof: $(FLOW_DIR)/eco2_proof.done
