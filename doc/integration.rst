@@ -282,6 +282,12 @@ the same. On revision B an entry of 2048 or more is only a high threshold
 (1024 GeV or more), which still cuts a candidate with a larger ring, so
 software must know from the chip which level it drives.
 
+From release 1.5 the abstract obstructs every signal-routing layer of the
+block whole (M1 to M7 on ASAP7, Metal1 to Metal5 on IHP), where it used to
+trace the block's wires on them, so a metal-only change leaves it as it was.
+The chip can route over the block only on the supply layers, between the
+straps.
+
 ECO 2 changes the metal and via layers alone. It rewires spare cells of
 revision B near the cut lanes, adds, moves, removes and resizes no cell,
 and routes only the changed nets again, with every other wire held. The
@@ -335,8 +341,9 @@ level).
 | eg_cluster.gds          | the merged layout, standard cells included        |
 +-------------------------+---------------------------------------------------+
 | eg_cluster.lef          | the abstract: size, signal pins with their        |
-|                         | layers, the top straps as VDD and VSS pins, and   |
-|                         | routing obstructions                              |
+|                         | layers, the top straps as VDD and VSS pins, every |
+|                         | signal-routing layer obstructed whole, and the    |
+|                         | supply layers' metal as obstructions              |
 +-------------------------+---------------------------------------------------+
 | eg_cluster_slow.lib,    | timing views at the slow, typical and fast        |
 | _typical.lib, _fast.lib | corners                                           |

@@ -160,3 +160,30 @@ seeds below, at THREADS=3) all passed with 0 markers.
   of the 91 windows; 1,6 and 11,6 (top row) were drawn by none of them. Seeds
   10 to 20 had not run when this was written; the two windows stay open until
   a draw checks them.
+
+  Seeds 10, 13 and 16, drawn later on the same GDS bytes, checked 11,6 (seed
+  10) and 1,6; with them the run's draw and seeds 1 to 10, 13, 16, 22, 25 and
+  27 cover all 91 windows with 0 markers
+  (``drc_windows: every window checked, no markers``).
+
+ECO 2 (release 1.5)
+===================
+
+A metal-only ECO changes the layout only where its nets run, so on the ASAP7
+ECO levels every window that a changed net's wiring crosses must be drawn.
+``drc_windows.py --nets build/LEVEL_eco2/flow/eco2_nets.txt`` lists those
+windows from the final DEF (each wire segment's box, taken whole) and fails
+while one of them is unchecked; ``--start`` leaves the frozen start, revision
+B's final.def, out of the layouts that the draws must share. The draws ran in
+the checkout on the ECO GDS, which the closing clone rebuilt with the same
+bytes, with ``make LEVEL=... ECO=eco2 THREADS=3 drc-draws``; every draw passed
+with 0 markers.
+
+- eg_cluster_asap7_eco2 (final.gds ddc43124d689370c): the changed nets cross
+  windows 3,0 3,1 3,2 4,0 4,1 4,2 5,0 5,1 5,2. The checkout's whole sign-off
+  run (try1) and seeds 2 to 7 checked all nine. Seed 1 had read a layout of
+  the checkout that the finishing stage rewrote while it ran, and is left out.
+- eg_cluster16_asap7_eco2 (final.gds a17e5f184d2c1a83): the changed nets
+  cross 2,0 3,0 3,1 3,2 4,1 5,0 5,1, which seeds 1 to 4 checked.
+
+eg_cluster_ihp_eco2 is checked on the whole die by each run.

@@ -456,11 +456,28 @@ The run on the moved pin printed::
    handoff-check: FAIL the abstract does not agree with the GDS
    handoff-check: FAIL, 2 problems
 
-Not checked
------------
+The ECO 2 packages and the reserved abstract
+--------------------------------------------
 
-No ECO 2 package exists yet, so the LEF check has not run on a real ECO. The
-abstract lists the metal as obstructions (OBS on M1 to M9 in the
-ASAP7 file), so new wires of an ECO may change those lines, and the check
-will then fail on them. handoff-compare was run on eg_cluster_asap7,
-eg_cluster_ihp and eg_cluster16_asap7 only.
+The abstract traced the routed metal as obstructions on M1 to M9 (Metal1 to
+TopMetal2 on IHP). The first eg_cluster_asap7 ECO 2 package differed from
+revision B's in those lines alone (134 lines of diff on M2 to M7, where the 16
+changed nets run) and, before the finishing stage made the supply pins again
+in their revision B order, in the place of the VDD and VSS pins. A metal-only
+ECO changes exactly that metal, so its traced abstract can never equal the
+one it started from. From release 1.5 the package's abstract reserves each
+signal-routing layer whole (M1 to M7 on ASAP7, Metal1 to Metal5 on IHP; one
+rectangle over the macro each, scripts/lef_reserve.py in make handoff), and
+keeps the pins, the size and the supply layers' traced shapes as written. A
+top can then route over the block only on the supply layers, between the
+straps; on the signal layers the block's own wiring leaves no usable track in
+any case. The revision B packages were rebuilt with it.
+
+With that, ``make LEVEL=... ECO=eco2 handoff handoff-check`` passed on all
+three ECO levels in the checkout, each abstract equal to its level's revision
+B abstract line for line (``lef: eg_cluster.lef equals
+build/LEVEL/handoff/eg_cluster.lef``), and the LEF against the GDS passed
+(487, 487 and 445 pins). ``make LEVEL=... handoff-check`` passed again on the
+three rebuilt revision B packages. The check failed on the ECO abstract with
+the reserved M7 rectangle one grid step shorter (``differs ... in 1 line (OBS
+M7)``).

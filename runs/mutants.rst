@@ -320,3 +320,38 @@ of 1248 at 16. The one not shown, bit 0 of slot 3's energy at c = 8 stuck at
 pass did not give. The pass has a fifth target for the energies (a ring of at
 most 4094 at 1024 to 2047), so that the packed slots also see bit 10 set. No
 draw has put a mutant on the missing bit.
+
+ECO 2 (release 1.5)
+===================
+
+On the ECO 2 configurations, with the patched RTL and vectors, the default
+draw caught 30 of 30 and 20 of 20 mutants on each level (2 proved equal and
+drawn again on each), and coverage stayed at 100 % of lines and branches
+(``signoff run signoff/LEVEL_eco2.toml --only lock,design,bench,coverage,mutants``).
+The default draw puts no mutant on the changed line (rtl/eg_cut.sv, the
+stage 13 isolation bit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutants on the changed line
+     - Outcome
+   * - seed 2, each level
+     - u_cut.g_slot[2].s12_ring[3] inverted at the compare
+     - caught on all three levels
+   * - seeds 1 to 6 on the cut unit alone (scratch configurations that keep
+       every other module), each level
+     - 10 per level: the compare stuck at 0 and 1 and inverted, the OR's
+       output stuck at 0 and 1, ring and threshold bits inverted
+     - all 30 caught, each by case cutoff alone
+
+Two mutants away from the line survived the first ECO vectors, because the
+datapath case's ring phase used an entry of 4094, whose bit 11 now turns the
+cut off: bit 1 of s7_ring stuck at 0 in the selector (seed 7) and ring[10] of
+column 7 stuck at 0 in the isolation sums (seed 17). Revision B catches both.
+The patch moves that phase to an entry of 2046, and both are caught. The other
+survivors of these draws lie off the line, and on the seeds that were run on
+revision B too (cut-unit seeds 1 to 6 on eg_cluster_asap7 and
+eg_cluster16_asap7, seeds 2 and 17) they are the same mutants there; they
+got no new test.

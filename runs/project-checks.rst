@@ -94,6 +94,50 @@ AND2x2_ASAP7_75t_R", exit 1) and with one input taken off its tie net
 the last copy passed (exit 0) with spare_3_1_inv_0 in the SPARES_USED list.
 The record Revision B gives the table.
 
+ECO 2 checks
+============
+
+Release 1.5 adds the project's own checks of the metal-only ECO. Each was run
+once on a bad input in the checkout, on copies of eg_cluster_asap7's ECO 2
+files unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - answer
+   * - spare check with the used-spare list (check-final)
+     - the ECO layout checked without the list
+     - "output spare_3_1_or2_0/Y of an unused spare is connected" and the
+       untied inputs of the four used OR2s, 12 failures, exit 1; with the list
+       it passes
+   * - the edit's proof before routing (eco2-proof)
+     - slot 0's OR2 fed from the bit 11 register's QN instead of its inverter
+     - no proof (INCONCLUSIVE, exit 2), which stops the route stage
+   * - scripts/def_splice.py
+     - a net list naming a net that the edited DEF lacks; a routed DEF in
+       which eco2_isolated_0 has another pin
+     - "net no_such_net is not in ...eco2_edit.def" and "net eco2_isolated_0
+       has other pins in the two files", exit 1 each
+   * - scripts/drc_windows.py --nets
+     - a net list naming a net without wiring
+     - "no wiring in ...final.def for no_such_net", exit 1
+   * - scripts/gds_xor.py
+     - eg_cluster16_asap7's ECO GDS with one box added on GATE (7/0)
+     - "base layers with differences: 7/0 GATE", exit 1
+   * - scripts/lef_reserve.py
+     - an unknown top layer (M12); an abstract without SIZE; a POLYGON line in
+       the obstructions
+     - "M12 is no routing layer", "no SIZE", "unparsed line 13590 in the OBS
+       section", exit 1 each
+   * - handoff-check's abstract against revision B's
+     - the ECO abstract with the reserved M7 rectangle one grid step shorter
+       (earlier, with the traced abstract: a pin moved one grid step; a
+       missing and an empty reference)
+     - "differs ... in 1 line (OBS M7)"; the earlier cases failed too
+       (runs/handoff-views.rst)
+
 Known limits
 ============
 

@@ -232,3 +232,17 @@ equals alone to 0.00 ps (slow func setup +34.86 ps, hold +41.53 ps); halo arcs,
 views against flat, within 0.89 ps; worst hold of the whole strip flat
 13.92 ps, views 15.48 ps; no difference over the limits (1.0 ps inside a block,
 5.0 ps on a halo arc). Flat timing took about 200 s a corner and mode.
+
+ECO 2 (release 1.5)
+===================
+
+``make LEVEL=eg_cluster16_asap7 ECO=eco2 THREADS=4 strip-timing`` on the
+checkout's eg_cluster16_asap7_eco2 package (final.gds a17e5f184d2c1a83, the
+closing clone's bytes) at slow and fast in both modes: inside every instance
+flat equals alone to 0.00 ps (slow func setup +34.85 ps, hold +41.86 ps); halo
+arcs, views against flat, within 0.90 ps; worst hold of the whole strip flat
+13.92 ps, views 15.48 ps, as on revision B; no difference over the limits
+(1.0 ps inside a block, 5.0 ps on a halo arc). Flat timing took 177 to 207 s a
+corner and mode. The package was made before its abstract reserved the
+signal-routing layers; the strip reads netlists, parasitics and views, not the
+abstract.
