@@ -420,6 +420,39 @@ placed cells without taps and fill, area is the cell area.
      - +0.014 (fast)
      - 0
      - 0 (72 of 72 windows)
+   * - eco2 (release 1.5 closing)
+     - 6820be3
+     - eg_cluster_asap7_eco2
+     - metal-only ECO on revision B, SIGNOFF PASS (--record)
+     - 26,447
+     - 4,409
+     - +0.063
+     - 0
+     - +0.014 (fast)
+     - not reported (16 nets routed alone)
+     - 0 (9 crossed windows)
+   * - eco2 (release 1.5 closing)
+     - 6820be3
+     - eg_cluster_ihp_eco2
+     - metal-only ECO on revision B, SIGNOFF PASS (--record)
+     - 32,269
+     - 671,118
+     - +0.596
+     - 0
+     - +0.046 (fast)
+     - not reported (16 nets routed alone)
+     - 0
+   * - eco2 (release 1.5 closing)
+     - 6820be3
+     - eg_cluster16_asap7_eco2
+     - metal-only ECO on revision B, SIGNOFF PASS (--record)
+     - 23,262
+     - 3,871
+     - +0.035
+     - 0
+     - +0.014 (fast)
+     - not reported (16 nets routed alone)
+     - 0 (7 crossed windows)
 
 Records
 =======
@@ -456,3 +489,7 @@ Records
 - eco1.rst: ECO 1 (STATUS.dropped) on the three released layouts: the patch,
   how the cells were derived, cells, nets, clock leaves, chains, the new paths'
   timing, sign-off and power of the ECO levels.
+- eco2.rst: ECO 2 (the cut-off entry) as a metal-only ECO on the three
+  revision B layouts: the patch and case cutoff, the spares used, the changed
+  nets routed alone, the new paths' timing, the masks that change, sign-off
+  against revision B and the hand-off packages.

@@ -481,3 +481,9 @@ build/LEVEL/handoff/eg_cluster.lef``), and the LEF against the GDS passed
 three rebuilt revision B packages. The check failed on the ECO abstract with
 the reserved M7 rectangle one grid step shorter (``differs ... in 1 line (OBS
 M7)``).
+
+``make LEVEL=... ECO=eco2 handoff-compare SIGNOFF_RUN=...`` against the
+release 1.5 closing run's ECO sign-off folders (the same layout bytes as the
+checkout's): the views within 1.9 ps (eg_cluster_asap7_eco2, limit 5 ps),
+12 ps (eg_cluster_ihp_eco2, limit 30 ps) and 1.2 ps (eg_cluster16_asap7_eco2,
+limit 5 ps) of sign-off's port slacks at every corner; all pass.

@@ -29,6 +29,21 @@ eg_cluster16_asap7_eco1,setup_slack_ns,0.038708
 eg_cluster16_asap7_eco1,synth_cells,19987
 eg_cluster16_asap7_eco1,timed_endpoints,28462
 eg_cluster16_asap7_eco1,wire_length_um,142394
+eg_cluster16_asap7_eco2,bench_latency_cycles,13
+eg_cluster16_asap7_eco2,bench_region_cycles,24
+eg_cluster16_asap7_eco2,cell_area_um2,3871.43
+eg_cluster16_asap7_eco2,core_area_um2,6084.7
+eg_cluster16_asap7_eco2,die_area_um2,6429.78
+eg_cluster16_asap7_eco2,excepted_endpoints,368
+eg_cluster16_asap7_eco2,exceptions,13
+eg_cluster16_asap7_eco2,hold_slack_ns,0.013919
+eg_cluster16_asap7_eco2,max_delays_ns,16
+eg_cluster16_asap7_eco2,period_ns,1
+eg_cluster16_asap7_eco2,power_mw,7.01908
+eg_cluster16_asap7_eco2,setup_slack_ns,0.034855
+eg_cluster16_asap7_eco2,synth_cells,19962
+eg_cluster16_asap7_eco2,timed_endpoints,28654
+eg_cluster16_asap7_eco2,wire_length_um,137564
 eg_cluster_asap7,bench_latency_cycles,13
 eg_cluster_asap7,bench_region_cycles,24
 eg_cluster_asap7,cell_area_um2,4409.24
@@ -59,6 +74,21 @@ eg_cluster_asap7_eco1,setup_slack_ns,0.068949
 eg_cluster_asap7_eco1,synth_cells,22599
 eg_cluster_asap7_eco1,timed_endpoints,32368
 eg_cluster_asap7_eco1,wire_length_um,157563
+eg_cluster_asap7_eco2,bench_latency_cycles,13
+eg_cluster_asap7_eco2,bench_region_cycles,24
+eg_cluster_asap7_eco2,cell_area_um2,4409.24
+eg_cluster_asap7_eco2,core_area_um2,6883.8
+eg_cluster_asap7_eco2,die_area_um2,7250.49
+eg_cluster_asap7_eco2,excepted_endpoints,368
+eg_cluster_asap7_eco2,exceptions,13
+eg_cluster_asap7_eco2,hold_slack_ns,0.014056
+eg_cluster_asap7_eco2,max_delays_ns,16
+eg_cluster_asap7_eco2,period_ns,1
+eg_cluster_asap7_eco2,power_mw,9.02196
+eg_cluster_asap7_eco2,setup_slack_ns,0.062742
+eg_cluster_asap7_eco2,synth_cells,22664
+eg_cluster_asap7_eco2,timed_endpoints,32560
+eg_cluster_asap7_eco2,wire_length_um,157158
 eg_cluster_ihp,bench_latency_cycles,13
 eg_cluster_ihp,bench_region_cycles,24
 eg_cluster_ihp,cell_area_um2,671118
@@ -89,3 +119,18 @@ eg_cluster_ihp_eco1,setup_slack_ns,0.426827
 eg_cluster_ihp_eco1,synth_cells,26476
 eg_cluster_ihp_eco1,timed_endpoints,32368
 eg_cluster_ihp_eco1,wire_length_um,2.0366e+06
+eg_cluster_ihp_eco2,bench_latency_cycles,13
+eg_cluster_ihp_eco2,bench_region_cycles,24
+eg_cluster_ihp_eco2,cell_area_um2,671118
+eg_cluster_ihp_eco2,core_area_um2,1.04248e+06
+eg_cluster_ihp_eco2,die_area_um2,1.07569e+06
+eg_cluster_ihp_eco2,excepted_endpoints,368
+eg_cluster_ihp_eco2,exceptions,13
+eg_cluster_ihp_eco2,hold_slack_ns,0.045747
+eg_cluster_ihp_eco2,max_delays_ns,66
+eg_cluster_ihp_eco2,period_ns,6
+eg_cluster_ihp_eco2,power_mw,48.9334
+eg_cluster_ihp_eco2,setup_slack_ns,0.596167
+eg_cluster_ihp_eco2,synth_cells,26568
+eg_cluster_ihp_eco2,timed_endpoints,32560
+eg_cluster_ihp_eco2,wire_length_um,1.97767e+06
