@@ -2,6 +2,58 @@
 Whole sign-off on both levels
 =============================
 
+Release 1.5 closing run
+=======================
+
+The closing run of release 1.5 was ``make signoff THREADS=4
+SIGNOFF_FLAGS=--record`` in a fresh clone of 955baef, laid out beside a copy
+of the locked limits; make signoff now builds the three revision B levels and
+then the three ECO 2 levels, each with the project's checks and the sign-off
+command. The revision B half passed in 55 minutes (20:01 to 20:56)::
+
+   SIGNOFF PASS eg_cluster_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its final GDS were byte-identical to release 1.4's (ba42d4069d47bfcd,
+6ddf4e787fe7f166, 63ec630ddebe8a3b). The first ECO level then failed::
+
+   SIGNOFF FAIL eg_cluster_asap7_eco2 (not signed off): 25 passed; failed: gatesim, size, equiv; not applicable: macros, antenna, rebuilt, levels, faults, record
+   error run: files.synth: there is no file build/eg_cluster_asap7_eco2/synth/eg_cluster.v
+
+The ECO layout starts from the revision B database and never reads the
+patched RTL's synthesis, so no rule built it; the checkout had it from earlier
+runs, and CI's function checks do not read it. The run was stopped during
+eg_cluster_ihp_eco2, which would have failed the same way. 6820be3 makes an
+ECO level's final target build that netlist. In the same clone, brought to
+6820be3, the ECO part of make signoff (``make LEVEL=... ECO=eco2 THREADS=4
+SIGNOFF_FLAGS=--record signoff-level`` for the three levels, as the target runs
+it) passed::
+
+   SIGNOFF PASS eg_cluster_asap7_eco2: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_ihp_eco2: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_asap7_eco2: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+in 3,358 s (56 minutes, 21:13 to 22:09). The ECO GDS came out byte-identical to the
+checkout's (ddc43124d689370c, 12752cc7b7de4421, a17e5f184d2c1a83).
+
+The lock, frozen and goal checks were judged in these runs; the record check
+was not, because --record wrote the six configurations' rows of
+runs/signoff.csv, which the checkout took over. ``signoff run
+signoff/NAME.toml --release -j 12`` in the clone then judged everything, the
+record among it::
+
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (331 s)
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (317 s)
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults   (382 s)
+   SIGNOFF PASS eg_cluster_asap7_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults   (381 s)
+   SIGNOFF PASS eg_cluster16_asap7_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults   (332 s)
+   SIGNOFF PASS eg_cluster_ihp_eco2: 30 passed; not applicable: macros, rebuilt, levels, faults   (443 s)
+
+Nothing was open, and the record check passed on every configuration. Wall
+time: 55 minutes for the revision B half of make signoff, 56 for its ECO part,
+and 36 for the six release runs.
+
 Release 1.4 closing run
 =======================
 

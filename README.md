@@ -11,6 +11,9 @@ ASAP7 at 1.0 GHz (eg_cluster16_asap7), eight of which make the strips of the Lev
 (doc/integration.rst says which level serves which product). From revision B (release 1.4) every
 level reports window rows that lose maxima as STATUS bit 1 (dropped), first added by ECO 1 in
 release 1.3, and carries 32 spare-cell groups for fixes in metal alone (runs/revision-b.rst).
+ECO 2 (release 1.5) lets a threshold entry with bit 11 set turn the isolation cut off, made in
+metal and vias alone on the spare cells of each revision B layout: eg_cluster_asap7_eco2,
+eg_cluster_ihp_eco2 and eg_cluster16_asap7_eco2 (runs/eco2.rst).
 
 ![ASAP7 routed layout](runs/eg_cluster_asap7_final.png)
 
@@ -31,7 +34,7 @@ for the ASAP7 levels and release 1.0's for eg_cluster_ihp (runs/revision-b.rst c
 | latency, at most 14 cycles; cycles per region, at most 24 | 13; 24 | 13; 24 | 13; 24 | bench workload run |
 | placed cells (release) | 26,447 (25,290) | 32,269 (31,569) | 23,262 (22,884) | signoff |
 | spare cells and tie cells, 32 groups; their Liberty area | 544 + 160; 80.2 um2 | 544 + 160; 9,695 um2 | 544 + 160; 80.2 um2 | revision-b (check-final) |
-| hold buffers (release) | 737 (639) | 238 (232) | +13.9 ps (+14.1)BUF | revision-b |
+| hold buffers (release) | 737 (639) | 238 (232) | 549 (622) | revision-b |
 | workload power at the typical corner (release); the spare flops' clock power | 9.02 mW (8.54); 0.10 mW | 48.93 mW (48.30); 0.52 mW | 7.02 mW (7.31); 0.10 mW | signoff; spare-power |
 | utilization 58 % at the floorplan, 2:1 outline locked | 58.2 % after the scan swap, 64.4 % final (62.8) | 58.0 %, 64.4 % (63.2) | 58.0 %, 64.0 % (63.3) | floorplan, signoff |
 | outline (die area locked: at most 7,251, 1,075,700 and 6,430 um2) | 120.42 x 60.21 um, 7,250 um2 | 1466.88 x 733.32 um, 1,075,692 um2 | 113.40 x 56.70 um, 6,429.78 um2 | signoff (goals) |
@@ -39,13 +42,43 @@ for the ASAP7 levels and release 1.0's for eg_cluster_ihp (runs/revision-b.rst c
 | SLVT at most 35 % of cells | 0 % (RVT and LVT only) | no SLVT in the kit | 0 % | project checks |
 | static IR drop, 3 % and 2 % per rail | 0.69 % | 0.39 % | 0.58 % | signoff |
 | bit slices | 3,428 registers, none outside its slice | the same | 2,784 registers, none outside | project checks (slice report) |
-| DRC and LVS | 0 markers on 89 of 91 windows (the run's draw and 12 further draws; 1,6 and 11,6 not yet drawn, open), LVS clean | 0 markers, LVS clean | 0 markers on all 72 windows (the run's draw and 8 further draws), LVS clean | signoff, drc-windows |
+| DRC and LVS | 0 markers on all 91 windows (the run's draw and 15 further draws; 1,6 and 11,6 drawn in release 1.5), LVS clean | 0 markers, LVS clean | 0 markers on all 72 windows (the run's draw and 8 further draws), LVS clean | signoff, drc-windows |
 | scan chains of at most 600 flops, shift through every chain | 11 chains, at most 582 flops (574), all shift | the same (574) | 10 chains, at most 558 (549), all shift | project checks |
 | no control output unknown after reset, with the block running and STATUS read | pass, 11 candidates | pass | pass | project checks (four-state) |
 | floorplan, scan and spare-cell check on the final layout | pass | pass | pass | project checks (check-final) |
 | mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | 100 %, 100 % | signoff |
-| hand-off package: views against sign-off; LEF against GDS | not compared (handoff-compare not run on revision B); LEF against GDS pass, 487 pins | not compared; LEF against GDS pass, 487 pins | not compared; LEF against GDS pass, 445 pins | handoff-compare, handoff-check |
+| hand-off package: views against sign-off (release 1.5); LEF against GDS | within 1.9 ps; pass, 487 pins | within 12.0 ps; pass, 487 pins | within 1.2 ps; pass, 445 pins | handoff-compare (checkout, against the release 1.4 closing run), handoff-check |
 | strip of eight timed flat: inside each instance against alone; halo arcs, views against flat | | | 0.00 ps; within 0.89 ps | strip-timing (revision B package, checkout) |
+
+The ECO 2 levels of release 1.5, each on its level's revision B layout, fill included
+(runs/eco2.rst). Figures are sign-off's or the project's checks' in the closing run of release 1.5
+(runs/signoff.rst, section Release 1.5), unless the row names another run; revision B's in
+brackets, from the same run.
+
+| Target | eg_cluster_asap7_eco2 | eg_cluster_ihp_eco2 | eg_cluster16_asap7_eco2 | Run |
+|---|---|---|---|---|
+| main clock, setup at the slow corner (revision B) | +62.7 ps (+62.8) | +0.596 ns (+0.596 ns) | +34.9 ps (+34.9 ps) | signoff |
+| APB clock, both modes and corners | met | met | met | signoff |
+| hold at every corner, both modes (+10 ps on ASAP7) (revision B) | +14.1 ps (+14.0) | +0.046 ns (+0.046 ns) | +13.9 ps (+13.9 ps) | signoff |
+| new paths: setup at the slow corner; hold, worst corner and mode | +319.6 ps; +45.4 ps | +1.400 ns; +0.243 ns | +288.5 ps; +32.2 ps | eco2-paths (checkout) |
+| hold repair of new paths with a group's hold cells or inverter pair | none needed | none needed | none needed | eco2-paths (checkout) |
+| cells added, removed, moved, resized (goals 0) | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | signoff (goals) |
+| nets rerouted, goal equal to the changed nets | 16 of 16 | 16 of 16 | 16 of 16 | signoff (goals) |
+| ports, pins, pin order, outline, clock tree and base layers of revision B | kept | kept | kept | signoff (frozen) |
+| spares used: one OR2 of its own group per slot; T11 from | 4 OR2, existing inverters on QN | 4 OR2, Q | 4 OR2, existing inverters on QN | eco2 edit stage |
+| equivalence of the edited netlist to the patched RTL before routing; of the ECO layout | proved; proved | proved; proved | proved; proved | eco2-proof (checkout); signoff (equiv, rtl) |
+| case cutoff on the revision B RTL; on the patched RTL and the ECO netlist | fails (bit 22); passes | fails; passes | fails; passes (as column_edges_cutoff) | bench (scratch); signoff (bench, gatesim) |
+| latency, at most 14 cycles; cycles per region, at most 24 | 13; 24 | 13; 24 | 13; 24 | bench workload run |
+| mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | 100 %, 100 % | signoff |
+| workload power at the typical corner (revision B) | 9.02 mW (9.02) | 48.93 mW (48.93) | 7.02 mW (7.02) | signoff |
+| wire length (revision B) | 157,158 um (157,007) | 1,977,668 um (1,976,035) | 137,564 um (137,443) | signoff |
+| static IR drop, 3 % and 2 % per rail | 0.69 % | 0.39 % | 0.58 % | signoff |
+| masks changed (per-layer XOR with revision B); base layers | M2 to M7, V1 to V6; none | Metal1 to Metal5, Via1 to Via4; none | M2 to M6, V1 to V5; none | gds-xor (checkout) |
+| DRC and LVS | 0 markers on all 9 windows that the changed nets cross (the checkout's run and 6 draws), LVS clean | 0 markers on the whole die, LVS clean | 0 markers on all 7 crossed windows (4 draws), LVS clean | signoff, drc-windows (checkout) |
+| scan chains, shift through every chain; four-state check with STATUS read; slice report; SLVT | 11 chains, all shift; pass, 11 candidates; pass; 0 % | 11, all shift; pass; pass; no SLVT in the kit | 10, all shift; pass; pass; 0 % | project checks |
+| spare check with the used-spare list | pass | pass | pass | project checks (check-final) |
+| hand-off LEF equal to revision B's; LEF against GDS; views against sign-off | equal; pass; within 1.9 ps | equal; pass; within 12 ps | equal; pass; within 1.2 ps | handoff-check, handoff-compare (checkout, against the closing run) |
+| strip of eight timed flat: inside each instance; halo arcs | | | 0.00 ps; within 0.90 ps | strip-timing (checkout package) |
 
 The ECO 1 levels of release 1.3, each on its released level's layout (runs/eco1.rst); they left
 main with revision B, and the release 1.3 commit a27fa8e builds them. Figures are sign-off's or
@@ -74,6 +107,81 @@ the project's checks' in the closing run of release 1.3, unless the row names an
 ASAP7 maps the RTL to fewer cells than IHP because its library has full adders and AND-OR cells of
 up to eight inputs, each of which takes the place of several of IHP's smaller gates
 (runs/first-synthesis.rst).
+
+## Release 1.5
+
+Release 1.5 is ECO 2 on all three levels: bit 11 of a THR entry turns the isolation cut off for
+its bin, so that the isolation bit of a slot is T11 OR (ring <= T) (doc/spec.rst, section Cut-off
+entries in ECO 2). It is made in metal and vias alone on the revision B layouts, fill included,
+from spare cells: no cell added, moved, removed or resized, and only the 16 changed nets of each
+level routed again (runs/eco2.rst). The revision B RTL, model, bench and scripts stay as they are,
+so make builds revision B unchanged; the ECO's source change is eco/eco2.patch, applied to a copy
+(make eco2-src). The release commit is 6820be3.
+
+The closing run was `make signoff THREADS=4 SIGNOFF_FLAGS=--record` from a clean clone of 955baef
+beside a copy of the lock. It passed the three revision B levels, whose GDS came out byte for byte
+as in release 1.4, and failed the three ECO levels on a missing file: no make rule built the
+patched RTL's synthesis, which sign-off's equivalence check reads and the ECO layout never needs
+(the checkout had it from earlier runs). 6820be3 adds that rule. The ECO part of make signoff (make
+LEVEL=... ECO=eco2 SIGNOFF_FLAGS=--record signoff-level, as the target runs it) in the same clone
+brought to 6820be3 then passed all three ECO levels, and `signoff run --release` in that clone
+passed all six (runs/signoff.rst, section Release 1.5). Wall time: 55 minutes for the revision B levels, 56 for the ECO part and 36 for the six
+release runs, which gave 28, 28, 29, 29, 29 and 30 checks passed with nothing open.
+
+Closed for this release:
+
+- Lock: the three NAME_eco2 limits files copied in and committed on their own (143db9a);
+  `signoff lock` passes; nothing stands in signoff/pending.
+- Source: the RTL line, the model line, the bench's vector path, model tests and case cutoff in
+  one patch (e20eb96). Case cutoff (entries 2047, 2048, 4095 and 100 against rings above and below
+  them, every slot and eta region, t_bin 7 with saturated windows) fails on the revision B RTL on
+  every level, bit 22 alone differing, and passes on the patched RTL and on each ECO netlist in
+  gate-level simulation. The datapath case's ring phase moved off an entry of 4094, whose bit 11
+  now turns the cut off, after two mutants survived it. The 16-tower ECO level plays column_edges
+  and cutoff in one run, since sign-off allows twelve runs.
+- Bench on each ECO level: every case passes, bench_region_cycles 24, bench_latency_cycles 13,
+  coverage 100 % of lines and branches, mutants 30 of 30 and 20 of 20 in the default draw; seed 2
+  and six draws on the cut unit put 11 mutants on the changed line per level, all caught.
+- Documents: the rule once in doc/spec.rst and doc/interface.rst with the worked example, software's
+  view in doc/integration.rst, review rows T1 to T3 in doc/design_review.rst.
+- The metal-only stage (flow/eco2_edit.tcl, eco2_route.tcl, eco2_finish.tcl): registers, comparator
+  nets and T11 found by query, output polarity read from Liberty (ASAP7's QN gives NOT T11, and an
+  inverter already on each QN gives T11), one OR2 from the nearest free group per slot,
+  do-not-touch cleared and set again, the used spares listed for the spare check, the edited
+  netlist proved equal to the patched RTL before routing. The changed nets are routed in a scratch
+  session with every other net, clock nets included, held as special wiring, and joined to the
+  edited layout; the final DEF differs from revision B's in those 16 nets alone, and sign-off's
+  nets_rerouted is 16, its goal. Every new path meets hold by at least 22 ps beyond the target, so
+  no hold repair was needed. Pictures: runs/LEVEL_eco2_cells.png.
+- Sign-off of the three ECO levels with the frozen table against revision B (ports, pins, pin order,
+  outline, clock tree, base layers kept) and goals of 0 cells added, removed, moved and resized;
+  DRC on every crossed window (ASAP7) and the whole IHP die, LVS clean; the masks that change are
+  metal and via layers only.
+- Hand-off: packages for the ECO levels built, read back and compared; the abstract now reserves the
+  signal-routing layers whole, so each ECO abstract equals its revision B abstract line for line,
+  which handoff-check now requires; handoff-compare ran on the revision B packages too (within 1.9,
+  12.0 and 1.2 ps against the release 1.4 closing run); the strip of eight on the 16-tower ECO
+  package matches as on revision B.
+- Revision B's DRC windows 1,6 and 11,6 of eg_cluster_asap7 drawn (seeds 10, 13, 16): all 91 clean.
+- The README's revision B hold-buffer cell for eg_cluster16_asap7 now reads 549 (622).
+- CI adds the patched copy's model tests and the ECO configurations' lock, design, bench, coverage
+  and mutants: 15 passed, 0 failed in 307 s on a clean clone of 955baef.
+
+Open, each listed with its cause:
+
+- The whole closing run did not pass in one invocation: the ECO levels passed after the one-rule
+  make fix in the same clone, and a fresh whole run of the six levels (about two hours here) was not
+  started for time.
+- The abstract's change from traced to reserved signal layers makes the revision B packages of
+  release 1.5 differ from release 1.4's in the LEF obstructions; a top that routed over the block on
+  M1 to M7 (Metal1 to Metal5) through gaps in its wiring can no longer.
+- Mutant survivors of the extra draws lie off the changed line and match revision B on the seeds
+  run on both; they got no new test.
+- Carried from release 1.4: the Liberty views hold each reset as an ordinary setup arc; the ASAP7
+  regressions of revision B against release 1.2 (setup, hold buffers, clock power) not traced to a
+  fix; the IHP clk spread of 176 ps; and the items listed there.
+
+Nothing stands in signoff/pending.
 
 ## Release 1.4
 
@@ -415,9 +523,16 @@ line `ci: N passed, N failed`.
 `make signoff` rebuilds the three levels from the committed files to GDS, runs the project's
 checks (`make LEVEL=... CHECK_STAGE=final checks check-final`: scan shift, four-state reset,
 slice report, layout figures, and the floorplan, scan and spare-cell check on the final layout)
-and the sign-off command, one level at a time; it reproduces every figure above but the DRC
-windows beyond the run's own draw. The release 1.3 commit (a27fa8e) builds the ECO 1 levels
-with `make LEVEL=... ECO=eco1 final`.
+and the sign-off command, one level at a time, then the three ECO 2 levels the same way; it
+reproduces every figure above but the DRC windows beyond the run's own draw. The release 1.3
+commit (a27fa8e) builds the ECO 1 levels with `make LEVEL=... ECO=eco1 final`.
+
+`ECO=eco2` builds a level's ECO 2 on its revision B layout into `build/LEVEL_eco2/`:
+`make eco2-src` makes the patched copy of the RTL, model, bench and vectors, and `make LEVEL=...
+ECO=eco2` takes `final` (the edit, the proof before routing, the routing of the changed nets and
+the finish), `eco2-paths` (the new paths at every corner and mode), `gds-xor` (the masks that
+change), `eco2-picture`, `handoff`, `handoff-check` and `handoff-compare`. `make ci` also runs
+the patched copy's model tests and the ECO configurations' function checks.
 
 Other targets take `LEVEL=eg_cluster_asap7`, `eg_cluster_ihp` or `eg_cluster16_asap7`
 (`KIT=asap7` or `KIT=ihp` still names the 20-wide level of a kit): `make synth`, `make place`,
