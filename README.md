@@ -165,7 +165,8 @@ Closed for this release:
 - Revision B's DRC windows 1,6 and 11,6 of eg_cluster_asap7 drawn (seeds 10, 13, 16): all 91 clean.
 - The README's revision B hold-buffer cell for eg_cluster16_asap7 now reads 549 (622).
 - CI adds the patched copy's model tests and the ECO configurations' lock, design, bench, coverage
-  and mutants: 15 passed, 0 failed in 307 s on a clean clone of 955baef.
+  and mutants: 15 passed, 0 failed in 307 s on a clean clone of 955baef, and in 347 s on the
+  records commit 592ebd1.
 
 Open, each listed with its cause:
 
