@@ -24,7 +24,12 @@ foreach define $env(SYNTH_DEFINE) {
 }
 read_rtl -top $env(SYNTH_TOP) {*}$define_options $env(SYNTH_RTL)
 link_design
-read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+# A level's own constraints in a folder below the shared ones read those too
+if {[file tail [file dirname $env(SYNTH_SDC)]] ne "constraints"} {
+    read_sdc -read_dir [file dirname [file dirname [file normalize $env(SYNTH_SDC)]]] -read_dir /opt/signoff $env(SYNTH_SDC)
+} else {
+    read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+}
 
 # The clock gate wrapper's cells stay even where an enable turns out constant
 set_dont_touch [get_cells -hierarchical *.u_icg]
@@ -34,7 +39,12 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 # timer saw presetn reach pready in functional mode.
 set_dont_touch [get_nets -hierarchical *.in_reset]
 
-synthesize -stages $env(SYNTH_STAGES)
+# A level's own options of the synthesize command, where it sets any
+set synth_options {}
+if {[info exists env(SYNTH_OPTIONS)]} {
+    set synth_options $env(SYNTH_OPTIONS)
+}
+synthesize -stages $env(SYNTH_STAGES) {*}$synth_options
 
 # Netlist and reports
 write_netlist -flat $env(SYNTH_NETLIST)

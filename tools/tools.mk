@@ -5,7 +5,7 @@ PNR        ?= laypnr -no_splash -threads $(THREADS) -exit
 STA        ?= sta -no_splash -threads $(THREADS) -exit
 EQCHECK    ?= eqcheck
 
-SDC_FILES  := $(sort $(wildcard constraints/*.sdc))
+SDC_FILES  := $(sort $(wildcard constraints/*.sdc)) $(LEVEL_SDC)
 
 # laypnr's hold repair also pads ends that already meet the margin: on the routed ASAP7 layout
 # 11 ends under the margin drew 458 delay cells. -hold_missed_only mends those ends alone.
@@ -17,9 +17,13 @@ SDC_MODES  := func shift
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/eg_cluster.v
 SYNTH_TOP     ?= eg_cluster
+# Options of gatesyn's synthesize command by level. The grade at 800 ps takes high effort, which
+# gave 15 ps of slack on the ring sums where the default effort gave 3 ps.
+SYNTH_OPTIONS_eg_cluster16_1250_asap7 := -effort high
+SYNTH_OPTIONS ?= $(SYNTH_OPTIONS_$(LEVEL))
 SYNTH_SDC     ?= $(SDC_FUNC)
 SYNTH_SETTINGS = $(SYNTH_TOP) $(RTL_DEFINES) $(SYNTH_SDC) $(SYNTH_LIBS) $(SYNTH_LEF) $(SYNTH_DONT_USE) \
-                 $(SYNTH_CLOCK_GATE) $(REGISTER_MASTERS) $(CLOCK_GATE_MASTERS)
+                 $(SYNTH_CLOCK_GATE) $(REGISTER_MASTERS) $(CLOCK_GATE_MASTERS) $(SYNTH_OPTIONS)
 SYNTH_INPUTS   = $(SYNTH_DIR)/settings.txt tools/synth.tcl $(RTL_FILES) $(SDC_FILES) \
                  $(SYNTH_LIBS) $(SYNTH_LEF)
 
@@ -42,6 +46,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEF="$(SYNTH_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" SYNTH_REGISTERS="$(REGISTER_MASTERS)" \
 	SYNTH_CLOCK_GATES="$(CLOCK_GATE_MASTERS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR)/reports \
 	  $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1; \
 	status=$$?; \
@@ -65,7 +70,7 @@ sdc-check: $(filter $(SYNTH_NETLIST),$(STA_NETLIST))
 	@test -f $(STA_NETLIST) || { echo "sdc-check: no netlist $(STA_NETLIST)"; exit 1; }
 	@mkdir -p $(STA_DIR)
 	@status=0; for mode in $(SDC_MODES); do \
-	  sdc=constraints/eg_cluster_$(KIT)_$$mode.sdc; \
+	  sdc=$$(case $$mode in func) echo $(SDC_FUNC);; shift) echo $(SDC_SHIFT);; esac); \
 	  { for lib in $(LIB_SLOW); do echo "read_liberty $$lib"; done; \
 	    echo "read_verilog $(STA_NETLIST)"; \
 	    echo "link_design $(SYNTH_TOP)"; \
@@ -89,16 +94,18 @@ SIM        ?= poppy sim
 SIM_CASE   ?= workload
 SIM_SEED   ?= 1
 SIM_DIR    := $(BUILD)/sim
-SIM_BENCH  := tb/eg_cluster_tb.sv
+SIM_BENCH  ?= tb/eg_cluster_tb.sv
 SIM_PERIOD_asap7 := +period_ns=1.0 +pclk_ns=5.0
 SIM_PERIOD_ihp   := +period_ns=6.0 +pclk_ns=20.0
+# a level with periods of its own sets SIM_PERIOD
+SIM_PERIOD ?= $(SIM_PERIOD_$(KIT))
 
 .PHONY: sim
 sim:
 	@mkdir -p $(SIM_DIR)
 	@echo "sim: $(SIM_CASE) on $(KIT)"
 	@$(SIM) --top eg_cluster_tb --seed $(SIM_SEED) --threads $(THREADS) $(RTL_FILES) $(SIM_BENCH) \
-	  +case=$(SIM_CASE) +kit=$(KIT) $(SIM_PERIOD_$(KIT)) > $(SIM_DIR)/$(SIM_CASE).log 2>&1; \
+	  +case=$(SIM_CASE) +kit=$(KIT) $(SIM_PERIOD) > $(SIM_DIR)/$(SIM_CASE).log 2>&1; \
 	status=$$?; tail -n 5 $(SIM_DIR)/$(SIM_CASE).log; echo "sim: exit $$status"; exit $$status
 
 include tools/eqcheck.mk
