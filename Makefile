@@ -1,7 +1,10 @@
-# eg_cluster build: make LEVEL=eg_cluster_asap7|eg_cluster_ihp|eg_cluster16_asap7 TARGET
+# eg_cluster build: make LEVEL=eg_cluster_asap7|eg_cluster_ihp|eg_cluster16_asap7|eg_cluster16_1250_asap7 TARGET
 # (KIT=asap7|ihp names the 20-tower level of that kit)
 
-LEVELS    := eg_cluster_asap7 eg_cluster_ihp eg_cluster16_asap7
+# The released levels, and the 1.25 GHz grade of the 16-tower level; a level's name ends with its kit
+LEVELS    := eg_cluster_asap7 eg_cluster_ihp eg_cluster16_asap7 eg_cluster16_1250_asap7
+# The levels that ECO 2 changed; the grade has that function from its own source copy
+ECO_LEVELS := eg_cluster_asap7 eg_cluster_ihp eg_cluster16_asap7
 ifeq ($(origin LEVEL),undefined)
 KIT       ?= asap7
 LEVEL     := eg_cluster_$(KIT)
@@ -31,6 +34,9 @@ else
 ifeq ($(filter $(ECO),$(ECOS)),)
 $(error unknown ECO $(ECO); the ECOs are $(ECOS))
 endif
+ifeq ($(filter $(LEVEL),$(ECO_LEVELS)),)
+$(error the ECO $(ECO) applies to the levels $(ECO_LEVELS), not to $(LEVEL))
+endif
 BUILD     := build/$(LEVEL)_$(ECO)
 ECO_SRC   := build/$(ECO)/src
 # the ECO's own finishing stage, whose database the hand-off views read
@@ -53,6 +59,7 @@ include flow/handoff.mk
 include flow/strip.mk
 include flow/hops.mk
 include flow/eco2.mk
+include flow/grade1250.mk
 
 .PHONY: FORCE
 FORCE:
@@ -87,7 +94,7 @@ SIGNOFF_NAME   := $(LEVEL)$(if $(ECO),_$(ECO))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 .PHONY: signoff-function signoff-early
-signoff-function:
+signoff-function: $(LEVEL_SOURCE)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/$(SIGNOFF_NAME).function
 
@@ -114,7 +121,7 @@ signoff:
 	  $(MAKE) LEVEL=$$level KIT=$${level##*_} THREADS=$(THREADS) signoff-level || status=1; \
 	done; \
 	for eco in $(ECOS); do \
-	  for level in $(LEVELS); do \
+	  for level in $(ECO_LEVELS); do \
 	    $(MAKE) LEVEL=$$level KIT=$${level##*_} ECO=$$eco THREADS=$(THREADS) signoff-level || status=1; \
 	  done; \
 	done; \

@@ -3,6 +3,11 @@
 FLOW_DIR := $(BUILD)/flow
 NETLIST  := $(BUILD)/synth/eg_cluster.v
 SDC_FUNC ?= constraints/$(LEVEL)_func.sdc
+# The values that the modes' constraints read (periods, uncertainty, drivers and loads): the
+# kit's, unless a level has its own; a level's own constraint files stand in LEVEL_SDC
+SDC_VALUES ?= constraints/$(KIT).sdc
+SDC_VALUES_NAME := $(patsubst constraints/%.sdc,%,$(SDC_VALUES))
+LEVEL_SDC ?=
 
 # stage settings shared by both kits
 DESIGN               := eg_cluster
@@ -36,7 +41,7 @@ export THREADS $(FLOW_VARIABLES)
 FLOW_SETTINGS := $(FLOW_DIR)/settings.txt flow/load.tcl
 # The views' constraints stay out of the stages' inputs, which they don't change
 VIEW_SDC      := constraints/eg_cluster_views.sdc
-FLOW_SDC      := $(filter-out $(VIEW_SDC),$(sort $(wildcard constraints/*.sdc)))
+FLOW_SDC      := $(filter-out $(VIEW_SDC),$(sort $(wildcard constraints/*.sdc))) $(LEVEL_SDC)
 
 $(FLOW_DIR)/settings.txt: FORCE
 	@mkdir -p $(FLOW_DIR)
@@ -178,3 +183,12 @@ eco: $(FLOW_DIR)/12_eco.odb
 final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds
 final-picture: $(FLOW_DIR)/final.png
 
+
+# Worst setup path of each class on a stage's database: make path-classes CLASS_STAGE=7_detail_place
+CLASS_STAGE ?= 7_detail_place
+.PHONY: path-classes
+path-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_OUT=$(FLOW_DIR)/classes_$(CLASS_STAGE).txt \
+	  $(PNR) flow/path_classes.tcl > $(FLOW_DIR)/classes_$(CLASS_STAGE).log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/classes_$(CLASS_STAGE).log; exit 1; }
+	@cat $(FLOW_DIR)/classes_$(CLASS_STAGE).txt

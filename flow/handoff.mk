@@ -61,7 +61,7 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_DIR)
 	@echo "flow: view $*"
 	@start=$$(date +%s); \
-	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_KIT=$(KIT) VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ \
+	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_KIT=$(SDC_VALUES_NAME) VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ \
 	VIEW_SPEF=$< VIEW_LEF=$(if $(filter slow,$*),$(VIEW_DIR)/$(DESIGN).lef) VIEW_DB=$(FLOW_DIR)/$(FINAL_STAGE).odb \
 	  $(PNR) flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1; status=$$?; \
 	echo "flow: view $* took $$(( $$(date +%s) - start )) s, status $$status"; \

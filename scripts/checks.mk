@@ -29,7 +29,7 @@ CHECK_NEED_TREE ?= $(if $(filter final,$(CHECK_STAGE)),1,0)
 FIGURES_TOOL    ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
 NETLIST_CHECK_OPTIONS = --models $(CELL_MODELS_$(KIT)) $(if $(CELL_ALIASES_$(KIT)),--alias $(CELL_ALIASES_$(KIT))) \
-  --sdc constraints/$(KIT).sdc --liberty $(firstword $(LIB_SLOW)) --simulator "$(SIM_NETLIST)" --seed $(CHECK_SEED)
+  --sdc $(SDC_VALUES) --liberty $(firstword $(LIB_SLOW)) --simulator "$(SIM_NETLIST)" --seed $(CHECK_SEED)
 
 # The checks read what the flow left and never start it
 define need_file

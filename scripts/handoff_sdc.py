@@ -64,6 +64,10 @@ class Flattener:
             # Variables that name the files to read
             if re.fullmatch(r"set sdc_dir \[file dirname \[info script\]\]", text.strip()):
                 continue
+            # A level's own mode file in a folder below the shared ones names their folder
+            if re.fullmatch(r"set sdc_dir \[file join \[file dirname \[info script\]\] \.\.\]", text.strip()):
+                folder = os.path.dirname(folder)
+                continue
             match = re.fullmatch(r"set (sdc_mode) (\w+)", text.strip())
             if match:
                 self.variables[match.group(1)] = match.group(2)
