@@ -53,6 +53,7 @@ report_cell_usage > $env(SYNTH_REPORTS)/cells.txt
 report_design_area > $env(SYNTH_REPORTS)/area.txt
 report_checks -path_count 10 -format end > $env(SYNTH_REPORTS)/setup_paths.txt
 report_checks -path_count 10 > $env(SYNTH_REPORTS)/setup_detail.txt
+report_estimate -path_count 4 > $env(SYNTH_REPORTS)/estimate.txt
 
 # Summary: cells, registers, clock gates and area
 proc count_masters {patterns} {

@@ -88,7 +88,8 @@ sdc-check: $(filter $(SYNTH_NETLIST),$(STA_NETLIST))
 	  else echo "sdc-check: $$sdc reads cleanly, $$(grep '^worst slack' $(STA_DIR)/$$mode.log | tr '\n' ' ')"; fi; \
 	done; exit $$status
 
-# Simulation of the RTL testbench, one case a run, with the wrappers' behavioural cells
+# Simulation of the RTL testbench, one case a run, with the wrappers' behavioural cells; the kit's
+# define is left out, since it selects kit cells that have no model here
 
 SIM        ?= poppy sim
 SIM_CASE   ?= workload
@@ -104,9 +105,12 @@ SIM_PERIOD ?= $(SIM_PERIOD_$(KIT))
 sim:
 	@mkdir -p $(SIM_DIR)
 	@echo "sim: $(SIM_CASE) on $(KIT)"
-	@$(SIM) --top eg_cluster_tb --seed $(SIM_SEED) --threads $(THREADS) $(RTL_FILES) $(SIM_BENCH) \
-	  +case=$(SIM_CASE) +kit=$(KIT) $(SIM_PERIOD) > $(SIM_DIR)/$(SIM_CASE).log 2>&1; \
-	status=$$?; tail -n 5 $(SIM_DIR)/$(SIM_CASE).log; echo "sim: exit $$status"; exit $$status
+	@$(SIM) --top eg_cluster_tb --seed $(SIM_SEED) --threads $(THREADS) $(addprefix -D ,$(LEVEL_DEFINES)) \
+	  $(RTL_FILES) $(SIM_BENCH) +case=$(SIM_CASE) +kit=$(KIT) $(SIM_PERIOD) > $(SIM_DIR)/$(SIM_CASE).log 2>&1; \
+	status=$$?; tail -n 5 $(SIM_DIR)/$(SIM_CASE).log; echo "sim: exit $$status"; \
+	if [ $$status -eq 0 ] && ! tail -n 1 $(SIM_DIR)/$(SIM_CASE).log | grep -q '^BENCH PASS'; then \
+	  echo "sim: the bench did not end in BENCH PASS"; status=1; fi; \
+	exit $$status
 
 include tools/eqcheck.mk
 
