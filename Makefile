@@ -39,6 +39,8 @@ $(error the ECO $(ECO) applies to the levels $(ECO_LEVELS), not to $(LEVEL))
 endif
 BUILD     := build/$(LEVEL)_$(ECO)
 ECO_SRC   := build/$(ECO)/src
+LEVEL_SOURCE := build/$(ECO)/src.done
+SIM_BENCH := $(ECO_SRC)/tb/eg_cluster_tb.sv
 # the ECO's own finishing stage, whose database the hand-off views read
 FINAL_STAGE := 16_$(ECO)_finish
 RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -114,15 +116,18 @@ endif
 # checks and the sign-off command, one at a time. It runs every step and fails at the end if
 # one failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 
+# The sign-off command's own parallel jobs; the flows keep THREADS, which fixes their results
+SIGNOFF_JOBS ?= $(THREADS)
+
 .PHONY: signoff signoff-level
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level KIT=$${level##*_} THREADS=$(THREADS) signoff-level || status=1; \
+	  $(MAKE) LEVEL=$$level KIT=$${level##*_} THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) signoff-level || status=1; \
 	done; \
 	for eco in $(ECOS); do \
 	  for level in $(ECO_LEVELS); do \
-	    $(MAKE) LEVEL=$$level KIT=$${level##*_} ECO=$$eco THREADS=$(THREADS) signoff-level || status=1; \
+	    $(MAKE) LEVEL=$$level KIT=$${level##*_} ECO=$$eco THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) signoff-level || status=1; \
 	  done; \
 	done; \
 	exit $$status
@@ -132,7 +137,7 @@ signoff-level:
 	@status=0; \
 	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) final final-picture $(if $(ECO),,power-sources) || status=1; \
 	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) CHECK_STAGE=final checks check-final || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	exit $$status
 
 # ASAP7's deck checks a sample of the die's windows in each run; further draws, each in a

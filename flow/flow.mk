@@ -98,7 +98,7 @@ picture: $(FLOW_DIR)/layout.png
 SPARES_USED ?=
 FLOORPLAN_DEF ?= $(FLOW_DIR)/4_scan.def
 SPARES_REFERENCE_DEF ?= $(FLOW_DIR)/placed.def
-CHECK_PLACED = $(PYTHON) scripts/check_placed.py --settings flow/flow.mk flow/$(KIT).mk \
+CHECK_PLACED = $(PYTHON) scripts/check_placed.py --settings flow/flow.mk flow/$(KIT).mk $(wildcard flow/$(LEVEL).mk) \
   --floorplan-def $(FLOORPLAN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 check-placed: $(FLOW_DIR)/placed.def

@@ -39,7 +39,7 @@ $(STRIP_DIR)/eg_strip_%.spef: $(STRIP_CONNECTIONS) $(STRIP_DIR)/package.txt scri
 	@$(PYTHON) scripts/strip_parasitics.py --spef $(STRIP_PACKAGE)/eg_cluster_$*.spef --connections $(STRIP_CONNECTIONS) \
 	  --out $@ || { rm -f $@; exit 1; }
 
-STRIP_INPUTS := $(STRIP_DIR)/package.txt $(STRIP_NETLIST) flow/strip_timing.tcl $(STRIP_SDC) constraints/$(KIT).sdc
+STRIP_INPUTS := $(STRIP_DIR)/package.txt $(STRIP_NETLIST) flow/strip_timing.tcl $(STRIP_SDC) $(SDC_VALUES)
 
 # One session per corner, mode and run. Each waits for the one before it at its corner, so
 # that at most two run side by side at any -j; the views take the chip registers' arrival from
@@ -55,7 +55,7 @@ $(STRIP_DIR)/$(1)_$(2)_$(3).tsv: $(STRIP_INPUTS) $(if $(filter view,$(3)),$(STRI
 	@rm -f $$@
 	@start=$$$$(date +%s); \
 	STRIP_RUN=$(3) STRIP_CORNER=$(1) STRIP_MODE=$(2) STRIP_PACKAGE=$(STRIP_PACKAGE) \
-	STRIP_LIBS="$(STRIP_LIBS_$(1))" STRIP_NETLIST=$(STRIP_NETLIST) STRIP_SDC=$(STRIP_SDC) \
+	STRIP_LIBS="$(STRIP_LIBS_$(1))" STRIP_NETLIST=$(STRIP_NETLIST) STRIP_SDC=$(STRIP_SDC) STRIP_VALUES=$(SDC_VALUES) \
 	STRIP_TOP_SPEF=$(STRIP_DIR)/eg_strip_$(1).spef \
 	STRIP_ARRIVALS=$(STRIP_DIR)/$(1)_$(2)_flat.tsv STRIP_OUT=$$@ \
 	  $(STRIP_STA) flow/strip_timing.tcl > $(STRIP_DIR)/$(1)_$(2)_$(3).log 2>&1; status=$$$$?; \

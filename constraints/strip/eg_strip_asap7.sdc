@@ -1,7 +1,7 @@
-# eg_cluster strip on ASAP7, timed flat; the caller sets sdc_mode and strip_clock_arrival
+# eg_cluster strip on ASAP7, timed flat; the caller sets sdc_mode and strip_clock_arrival, and
+# names the level's constraint values in STRIP_VALUES
 
-set sdc_dir [file dirname [info script]]
-source [file join $sdc_dir .. asap7.sdc]
+source $::env(STRIP_VALUES)
 
 # Clocks
 # The chip's clock is an ideal edge at the top ports and reaches every instance's clk and pclk pin
