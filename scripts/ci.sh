@@ -64,16 +64,23 @@ eco_function_check() {
     function_check "${level}_eco2"
 }
 
-# stage 1: model and vectors, and the ECO's patched copy with its own model tests
+# The 1.25 GHz grade's source copy (revision B, ECO 2 and the vectors at 800 ps) and its model tests
+grade_model() {
+    make grade1250-src && make grade1250-model-test
+}
+
+# stage 1: model and vectors, and the source copies of the ECO and the grade with their model tests
 run_check model make model-test &
 run_check vectors make vectors-check &
 run_check eco2_copy eco_model &
+run_check grade1250_copy grade_model &
 wait
 
-# stage 2: the three flows and one level's function checks side by side
+# stage 2: the four flows and one level's function checks side by side
 (run_check flow_eg_cluster_asap7 flow_level eg_cluster_asap7) &
 (run_check flow_eg_cluster_ihp flow_level eg_cluster_ihp) &
 (run_check flow_eg_cluster16_asap7 flow_level eg_cluster16_asap7) &
+(run_check flow_eg_cluster16_1250_asap7 flow_level eg_cluster16_1250_asap7) &
 (run_check function_eg_cluster_asap7 function_check eg_cluster_asap7) &
 wait
 
@@ -84,12 +91,14 @@ wait
 wait
 (run_check early_eg_cluster_ihp early_check eg_cluster_ihp) &
 (run_check early_eg_cluster16_asap7 early_check eg_cluster16_asap7) &
+(run_check early_eg_cluster16_1250_asap7 early_check eg_cluster16_1250_asap7) &
 (run_check function_eg_cluster_asap7_eco2 eco_function_check eg_cluster_asap7) &
 wait
 
-# stage 4: the other ECO levels' function checks
+# stage 4: the other ECO levels' function checks and the grade's
 (run_check function_eg_cluster_ihp_eco2 eco_function_check eg_cluster_ihp) &
 (run_check function_eg_cluster16_asap7_eco2 eco_function_check eg_cluster16_asap7) &
+(run_check function_eg_cluster16_1250_asap7 function_check eg_cluster16_1250_asap7) &
 wait
 
 passed=$(grep -c ': pass' "$LOGS/summary.txt" || true)
