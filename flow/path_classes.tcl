@@ -75,16 +75,22 @@ foreach class $classes {
   # logic depth: cells on the worst path, its launching register left out
   set first [lindex [regexp -inline {(?s)^.*?data arrival time} $full] 0]
   set depth 0
+  # logic and wire: the arrival less the launch (clock to output, or the port's outside delay)
+  set launch 0.0
+  regexp -line {^\s+\d+\s+-?[0-9.]+\s+(-?[0-9.]+) [v^] \S+ \(\S+\)$} $first -> launch
+  if {[regexp -line {^\s+(-?[0-9.]+)\s+-?[0-9.]+ [v^] input external delay$} $first -> outside]} {
+    set launch $outside
+  }
   foreach {line master} [regexp -all -inline -line {^\s+\d+\s+-?[0-9.]+\s+-?[0-9.]+ [v^] \S+ \((\S+)\)$} $first] {
     if {![string match SDF* $master] && ![string match DFF* $master]} {
       incr depth
     }
   }
-  lappend summary [format "%-18s %8.1f %8.1f %3d  %s -> %s" $name $slack $arrival $depth $startpoint $endpoint]
+  lappend summary [format "%-18s %8.1f %8.1f %8.1f %3d  %s -> %s" $name $slack $arrival [expr {$arrival - $launch}] $depth $startpoint $endpoint]
 }
 set out [open $::env(CLASS_OUT) w]
 puts $out "# stage $stage, slow corner, [expr {$tree_built ? {propagated clocks} : {ideal clocks}}]"
-puts $out [format "%-18s %8s %8s %3s  %s" class slack arrival gates path]
+puts $out [format "%-18s %8s %8s %8s %3s  %s" class slack arrival logic gates path]
 puts $out [join $summary \n]
 close $out
 puts [exec cat $::env(CLASS_OUT)]
