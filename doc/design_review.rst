@@ -399,3 +399,100 @@ results are in the run record ECO 2.
 |      |                                  |           |                         | ECO's list of used      |
 |      |                                  |           |                         | spares                  |
 +------+----------------------------------+-----------+-------------------------+-------------------------+
+
+Findings of the 1.25 GHz grade review
+=====================================
+
+The grade runs the 16-tower level at 0.8 ns with the function of revision B
+with ECO 2, reached in implementation alone (specification, section The 1.25
+GHz grade). That part of the plan was reviewed against the requirements, the
+whole plan, and the 16-tower level's specification, constraints, flow
+settings, make rules and run records, and each finding below came with its
+failing case. The covering runs are runs of the grade, and their results go in
+the run record of the 1.25 GHz grade.
+
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| Item | Failing case                     | Severity  | Fix, or reason for none   | Covered by                    |
++======+==================================+===========+===========================+===============================+
+| G1   | The grade could not be simulated | serious   | The grade has a source    | the grade's bench and         |
+|      | at its own periods from the ECO  |           | copy of its own: revision | gate-level simulation at 0.8  |
+|      | 2 copy. The vector generator     |           | B, the ECO 2 patch, and a | ns, with the period shown in  |
+|      | writes the 16-tower set at 1,000 |           | patch of the grade's own  | the log of each case, and the |
+|      | and 5,000 ps, and the testbench  |           | that writes the 16-tower  | closing run, in which the GDS |
+|      | stops when run with              |           | set at 800 and 5,000 ps   | of every released             |
+|      | +period_ns=0.800 because the     |           | into a folder of its own  | configuration must come out   |
+|      | vectors were made for 1000 ps,   |           | and points the copy's     | unchanged                     |
+|      | so the bench, gate-level         |           | testbench there. It also  |                               |
+|      | simulation and mutants all fail  |           | has constraint values of  |                               |
+|      | at 0.8 ns. Run at 1.0 ns         |           | its own, which synthesis, |                               |
+|      | instead, every crossing case     |           | the flow, the four-state  |                               |
+|      | sees a clock ratio of 5 rather   |           | check, the strip and      |                               |
+|      | than 6.25: the short-reset loop  |           | simulation select by      |                               |
+|      | covers 12 clk phases where 14    |           | level. The ECO 2 copy and |                               |
+|      | are needed, and the dropped case |           | the kit's values stay     |                               |
+|      | needs pclk at 2,560 ps. Power    |           | byte for byte.            |                               |
+|      | and IR drop would come from a 1  |           |                           |                               |
+|      | GHz workload, and the four-state |           |                           |                               |
+|      | check, the strip's constraints   |           |                           |                               |
+|      | and simulation read the kit's    |           |                           |                               |
+|      | 1.0 ns values without an error.  |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| G2   | A level name that does not end   | moderate  | The level is named        | make                          |
+|      | with its kit breaks the make     |           | eg_cluster16_1250_asap7,  | LEVEL=eg_cluster16_1250_asap7 |
+|      | rules. make takes the kit from   |           | and its limits are locked | through placement in CI       |
+|      | the last word of the level's     |           | under that name.          |                               |
+|      | name, so eg_cluster16_asap7_1250 |           |                           |                               |
+|      | gets the kit 1250 and no flow    |           |                           |                               |
+|      | settings, and the check and      |           |                           |                               |
+|      | strip rules choose their         |           |                           |                               |
+|      | constraints the same way.        |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| G3   | The speed-up was budgeted        | moderate  | The synthesized paths of  | the trial's path table per    |
+|      | without the fixed cost of each   |           | each stage are held to    | class at synthesis and at     |
+|      | path. Clock to output (117 ps on |           | about 600 ps of logic     | placement in the run record   |
+|      | the worst placed path), setup    |           | before placement. The     | of the 1.25 GHz grade, and    |
+|      | (about 50 ps) and 30 ps of       |           | grade's settings may map  | hold at every corner in both  |
+|      | uncertainty take about 197 ps of |           | start and end points that | modes in the grade's sign-off |
+|      | every path, so logic keeps about |           | still miss to LVT or SLVT |                               |
+|      | 600 ps at 0.8 ns, and the worst  |           | scan flops, and hold is   |                               |
+|      | path of revision B, about 770 ps |           | read again on those       |                               |
+|      | of logic, must become about 22 % |           | flops, scan hops          |                               |
+|      | faster, not the 17 % first       |           | included.                 |                               |
+|      | estimated. The flow kept scan    |           |                           |                               |
+|      | flops and clock gates out of     |           |                           |                               |
+|      | resizing and mapped only the RVT |           |                           |                               |
+|      | scan flop, so SLVT could not     |           |                           |                               |
+|      | reach the flops, and the table   |           |                           |                               |
+|      | reads and the slot selection are |           |                           |                               |
+|      | multiplexers that carry-save     |           |                           |                               |
+|      | trees do not shorten.            |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| G4   | Clock-gate enables cannot be     | minor     | The enables are read      | the enable paths in the path  |
+|      | judged at placement. Clocks are  |           | after the clock tree, or  | table after the clock tree in |
+|      | ideal until the tree is built,   |           | at placement with an      | the run record of the 1.25    |
+|      | so a gate's clock pin and its    |           | estimated early arrival   | GHz grade                     |
+|      | flops both arrive at 0 ps, and   |           | on the gates' clock pins. |                               |
+|      | the enable path does not show    |           |                           |                               |
+|      | what it loses when the tree      |           |                           |                               |
+|      | reaches the gate before its      |           |                           |                               |
+|      | flops.                           |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| G5   | The halo margin came from a      | minor     | Ports are budgeted from   | the grade's routed port       |
+|      | placement figure with ideal      |           | the routed slacks of the  | slacks against that table of  |
+|      | clocks (178 ps). On a routed     |           | 1.0 GHz level less what   | losses in the run record of   |
+|      | layout sign-off left +104.6 ps   |           | each budget loses at 0.8  | the 1.25 GHz grade, and the   |
+|      | of 350 ps on halo_hi_out[19]     |           | ns: 110 ps on the tower   | strip of eight timed flat at  |
+|      | (20-tower layout of release 1.0, |           | input, 70 ps on each halo | 0.8 ns                        |
+|      | run record Hand-off views per    |           | direction, 120 ps on the  |                               |
+|      | corner), so the path takes about |           | candidates and 100 ps on  |                               |
+|      | 245 ps and would keep about +35  |           | the rst_n bound.          |                               |
+|      | ps of 280 ps, not the 72 ps      |           |                           |                               |
+|      | first estimated. The halo input  |           |                           |                               |
+|      | falls to about +40 ps and the    |           |                           |                               |
+|      | rst_n bound to about +51 ps.     |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+
+One risk was left to the design. Carry-save ring sums may leave more of the
+equivalence check's compare points undecided, and an undecided point fails, so
+the proof is run on the grade's synthesized netlist before placement rather
+than at the end.

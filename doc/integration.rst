@@ -3,22 +3,27 @@ eg_cluster integration notes
 =============================
 
 eg_cluster processes one eta strip of NUM_ETA towers. The same RTL is
-hardened as three levels, and each product takes the level made for it:
+hardened as four levels, and each product takes the level made for it:
 
-+--------------------+-------+---------+---------------------------------------+
-| Level              | Kit   | NUM_ETA | Product                               |
-+====================+=======+=========+=======================================+
-| eg_cluster16_asap7 | ASAP7 | 16      | the Level-1 trigger ASIC, which       |
-|                    |       |         | carries eight instances side by side, |
-|                    |       |         | each on its own 16-tower eta strip    |
-|                    |       |         | (128 towers in eta)                   |
-+--------------------+-------+---------+---------------------------------------+
-| eg_cluster_ihp     | IHP   | 20      | the radiation-tolerant ASIC of the    |
-|                    |       |         | space-borne calorimeter, which        |
-|                    |       |         | carries one instance                  |
-+--------------------+-------+---------+---------------------------------------+
-| eg_cluster_asap7   | ASAP7 | 20      | no product as it stands (see below)   |
-+--------------------+-------+---------+---------------------------------------+
++-------------------------+-------+---------+---------------------------------------+
+| Level                   | Kit   | NUM_ETA | Product                               |
++=========================+=======+=========+=======================================+
+| eg_cluster16_asap7      | ASAP7 | 16      | the Level-1 trigger ASIC, which       |
+|                         |       |         | carries eight instances side by side, |
+|                         |       |         | each on its own 16-tower eta strip    |
+|                         |       |         | (128 towers in eta)                   |
++-------------------------+-------+---------+---------------------------------------+
+| eg_cluster16_1250_asap7 | ASAP7 | 16      | the same strips of eight where a      |
+|                         |       |         | 24-row region must fit in one 25 ns   |
+|                         |       |         | crossing with margin, at 1.25 GHz     |
+|                         |       |         | (section The 1.25 GHz grade)          |
++-------------------------+-------+---------+---------------------------------------+
+| eg_cluster_ihp          | IHP   | 20      | the radiation-tolerant ASIC of the    |
+|                         |       |         | space-borne calorimeter, which        |
+|                         |       |         | carries one instance                  |
++-------------------------+-------+---------+---------------------------------------+
+| eg_cluster_asap7        | ASAP7 | 20      | no product as it stands (see below)   |
++-------------------------+-------+---------+---------------------------------------+
 
 The requirements plan 16 core towers per row and accept any value from 12 to
 20 after trial synthesis. eg_cluster_asap7 and eg_cluster_ihp are the 1.0 GHz
@@ -27,7 +32,9 @@ synthesis, 20 (the specification gives the reason at its start). A strip of
 the trigger ASIC is 16 towers wide, which eg_cluster_asap7 does not fit, so
 that ASIC takes eg_cluster16_asap7, whose tower input is the requirements'
 160 bits. The requirements name no strip width for the space-borne ASIC, and
-its one instance takes eg_cluster_ihp. The ports and registers are specified
+its one instance takes eg_cluster_ihp. The grade eg_cluster16_1250_asap7 is the
+16-tower level at 1.25 GHz for strips that need more time in each crossing
+(section The 1.25 GHz grade). The ports and registers are specified
 in the eg_cluster interface document. These notes list what the chip must
 provide. Their layout figures (die sizes, clock arrivals, chain lengths, IR
 drop) are those of the layouts released before revision B.
@@ -95,8 +102,9 @@ Clocks and resets
 =================
 
 clk and pclk are asynchronous. clk runs at 1.0 GHz on ASAP7 and at 6.0 ns on
-IHP, pclk at 5.0 ns and 20.0 ns. clk must be at least twice as fast as pclk,
-because the table write rule depends on it.
+IHP, pclk at 5.0 ns and 20.0 ns. The grade runs clk at 0.8 ns with pclk at
+5.0 ns. clk must be at least twice as fast as pclk, because the table write
+rule depends on it.
 
 Each clock has its own tree in the block. The port budgets count from the
 clock's mean arrival at the registers, so the chip's timing of the block's
@@ -299,6 +307,58 @@ netlist, the parasitics and the timing views do change, so the chip must time
 an ECO 2 level with the views and parasitics of its ECO 2 package and test it
 with that package's scan description.
 
+The 1.25 GHz grade
+==================
+
+The strips of the Level-1 trigger ASIC pass their candidates to the sorter
+within a fixed latency, and a 24-row region must fit in one 25 ns crossing.
+At 1.0 GHz eg_cluster16_asap7 takes 24 ns for a region and 13 ns from the row
+that completes a square to its candidates. The grade, eg_cluster16_1250_asap7,
+takes 19.2 ns and 10.4 ns. That gives the sorter 2.6 ns more and leaves 5.8 ns
+of link margin in each crossing, so a trigger ASIC that needs this margin
+takes the grade for its strips of eight.
+
+The grade is hardened, signed off and handed off as a level of its own, with
+a package built from its own layout (``make LEVEL=eg_cluster16_1250_asap7
+handoff``). It is not a change to the layout of eg_cluster16_asap7, and its
+netlist, outline, LEF, timing views, parasitics and scan description are its
+own, so the chip takes every one of them from the grade's package. The pins
+keep the edges, layers and order of eg_cluster16_asap7, but the outline comes
+from the grade's own floorplan (58 % starting utilization, 2:1, at most
+7,400 um2), so the die size, the pin positions and the length of a row of
+eight differ from the 1.0 GHz level's. The package's LEF gives them.
+
++----------------------------+---------------------+--------------------------+
+| Item                       | eg_cluster16_asap7  | eg_cluster16_1250_asap7  |
++============================+=====================+==========================+
+| clk; pclk                  | 1.0 ns; 5.0 ns      | 0.8 ns; 5.0 ns           |
++----------------------------+---------------------+--------------------------+
+| clk:pclk                   | 5                   | 6.25                     |
++----------------------------+---------------------+--------------------------+
+| halo inside the block,     | 350 ps              | 280 ps                   |
+| each way                   |                     |                          |
++----------------------------+---------------------+--------------------------+
+| halo register at the chip, | 650 ps              | 520 ps                   |
+| each side                  |                     |                          |
++----------------------------+---------------------+--------------------------+
+| rst_n bound                | 1.0 ns              | 0.8 ns                   |
++----------------------------+---------------------+--------------------------+
+| region; latency            | 24 ns; 13 ns        | 19.2 ns; 10.4 ns         |
++----------------------------+---------------------+--------------------------+
+
+The chip must give pclk a period of 5.0 ns, which makes clk 6.25 times as fast
+as pclk. The grade's bench, gate-level simulation and sign-off run pclk at that
+period, and the APB budgets are half of it. In shift mode both clocks run at
+10 ns, as on the other ASAP7 levels. The rules of these notes hold for the
+grade as for eg_cluster16_asap7, with the periods above, the halo exchange
+through one clk register each way included. Their layout figures do not, and
+the grade's come with its package.
+
+The grade has the function of eg_cluster16_asap7_eco2, STATUS.dropped and the
+cut-off entries included (section Cut-off entries (ECO 2)). No register tells the two
+apart, and CONFIG reads 16 on both, so software drives the grade as an ECO 2
+level.
+
 Supply
 ======
 
@@ -323,7 +383,9 @@ feeds the straps at least that densely: 42 VDD and 45 VSS feed points on
 eg_cluster_ihp, and 39 VDD and 42 VSS points on 6,430 um2 on
 eg_cluster16_asap7 (signoff/LEVEL.power.toml, written by
 scripts/power_sources.py). The trigger ASIC's eight instances draw about
-8 x 7.31 = 58 mW at the workload's activity.
+8 x 7.31 = 58 mW at the workload's activity. The grade drew 9.00 mW with a drop
+of 0.65 % in its own sign-off run, fed at 42 VDD and 42 VSS points on
+6,993 um2, so eight instances of the grade draw about 72 mW.
 
 Hand-off package
 ================

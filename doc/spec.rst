@@ -33,6 +33,10 @@ the define is absent. Three levels are hardened from the same RTL:
 |                    |       |         | carries eight                      |
 +--------------------+-------+---------+------------------------------------+
 
+A fourth level, eg_cluster16_1250_asap7, is the 16-tower level at 1.25 GHz on
+ASAP7, built from a copy of the same RTL with the ECO 2 patch applied (section
+The 1.25 GHz grade).
+
 At 20, the value chosen after trial synthesis, the placed cell counts come
 nearest the first estimates of 46,000 on ASAP7 and 33,000 on IHP. Those
 estimates assumed more logic per column than the RTL needs, so the planned
@@ -1301,3 +1305,119 @@ its released level and added a frozen-design check against the released routed
 layout before fill (ports, pins, pin order, outline and placement kept), the
 new crossing, and the ECO's own targets: no cell moved or removed, and at most
 100 cells added. The figures of the ECO layouts are in the run record ECO 1.
+
+The 1.25 GHz grade
+==================
+
+The level eg_cluster16_1250_asap7 is the 16-tower level on ASAP7 with clk at
+0.8 ns. It serves strips of the Level-1 trigger ASIC in which a 24-row region
+must fit in one 25 ns crossing. At 1.25 GHz a region takes 24 cycles, 19.2 ns,
+and a candidate leaves 13 cycles, 10.4 ns, after its completing row. The grade
+has the function of revision B with ECO 2 and the pipeline of section Pipeline.
+Only the implementation differs: synthesis for 0.8 ns, the choice of threshold
+voltage, the floorplan, placement, sizing and the clock tree.
+
+Clocks at 1.25 GHz
+------------------
+
++-------+-------+--------+----------------------------------------------+
+| Clock | Mode  | Period | Notes                                        |
++=======+=======+========+==============================================+
+| clk   | func  | 0.8 ns | setup at SS 0.63 V 100 C, hold at every      |
+|       |       |        | corner                                       |
++-------+-------+--------+----------------------------------------------+
+| pclk  | func  | 5.0 ns | asynchronous to clk                          |
++-------+-------+--------+----------------------------------------------+
+| both  | shift | 10 ns  | as on the other ASAP7 levels                 |
++-------+-------+--------+----------------------------------------------+
+
+clk runs 6.25 times as fast as pclk, well above the factor of two that the
+table write rule needs. The uncertainty (30 ps setup, 10 ps hold) and the 5 %
+OCV are those of the other ASAP7 levels.
+
+Port budgets at 0.8 ns
+----------------------
+
+The outside budgets stay in percent of the period (section Port budgets), so
+every inside budget on clk is 80 % of its value at 1.0 ns. The halo ports
+keep 280 ps each way where the 1.0 GHz levels have 350 ps, and they are the
+tightest ports.
+
++------------------------------+--------------+---------+-----------+-----------+
+| Ports                        | Outside      | Outside | Inside    | Inside at |
+|                              |              | at 0.8  | at 0.8 ns | 1.0 ns    |
+|                              |              | ns      |           |           |
++==============================+==============+=========+===========+===========+
+| tower_*                      | 45 %         | 360 ps  | 440 ps    | 550 ps    |
++------------------------------+--------------+---------+-----------+-----------+
+| halo_*_in                    | 65 %         | 520 ps  | 280 ps    | 350 ps    |
++------------------------------+--------------+---------+-----------+-----------+
+| halo_*_out                   | 65 %         | 520 ps  | 280 ps    | 350 ps    |
++------------------------------+--------------+---------+-----------+-----------+
+| cand_*                       | 40 %         | 320 ps  | 480 ps    | 600 ps    |
++------------------------------+--------------+---------+-----------+-----------+
+| scan_en, scan_mode, scan     | 50 %         | 400 ps  | 400 ps    | 500 ps    |
+| ports of the clk chains      |              |         |           |           |
++------------------------------+--------------+---------+-----------+-----------+
+| APB, scan ports of the pclk  | 50 % of pclk | 2.5 ns  | 2.5 ns    | 2.5 ns    |
+| chains                       |              |         |           |           |
++------------------------------+--------------+---------+-----------+-----------+
+| rst_n, bound of one clk      | 50 %         | 400 ps  | 400 ps    | 500 ps    |
+| period (800 ps)              |              |         |           |           |
++------------------------------+--------------+---------+-----------+-----------+
+| presetn, bound of one pclk   | 50 % of pclk | 2.5 ns  | 2.5 ns    | 2.5 ns    |
+| period (5.0 ns)              |              |         |           |           |
++------------------------------+--------------+---------+-----------+-----------+
+
+The reset bounds run from the clock edge with clock latency ignored, so the
+outside delay counts in them and leaves half the period inside. In shift mode
+every port keeps 50 % of the 10 ns shift clock, as on the other levels.
+
+What differs from eg_cluster16_asap7
+------------------------------------
+
++---------------------------+-----------------------------+-----------------------------+
+| Item                      | eg_cluster16_asap7          | eg_cluster16_1250_asap7     |
++===========================+=============================+=============================+
+| clk period                | 1.0 ns                      | 0.8 ns                      |
++---------------------------+-----------------------------+-----------------------------+
+| halo output inside the    | 350 ps                      | 280 ps                      |
+| block                     |                             |                             |
++---------------------------+-----------------------------+-----------------------------+
+| source                    | revision B, and the ECO 2   | its own copy: revision B,   |
+|                           | copy for its ECO 2 level    | the ECO 2 patch and the     |
+|                           |                             | grade's patch               |
++---------------------------+-----------------------------+-----------------------------+
+| vectors                   | 1,000 and 5,000 ps          | 800 and 5,000 ps, the       |
+|                           |                             | dropped case with pclk at   |
+|                           |                             | 2,560 ps                    |
++---------------------------+-----------------------------+-----------------------------+
+| libraries                 | RVT and LVT, RVT scan flops | synthesis on RVT and LVT    |
+|                           |                             | without the full-adder      |
+|                           |                             | cell; SLVT beside them for  |
+|                           |                             | the layout's setup repair;  |
+|                           |                             | RVT scan flops              |
++---------------------------+-----------------------------+-----------------------------+
+| outline                   | locked, 113.40 x 56.70 um,  | 58 % starting utilization,  |
+|                           | at most 6,430 um2           | 2:1, at most 7,400 um2      |
++---------------------------+-----------------------------+-----------------------------+
+| placed cells, ceiling     | 45,000                      | 52,000                      |
++---------------------------+-----------------------------+-----------------------------+
+
+The vectors hold the periods that they were made for, and the testbench stops
+when the run's period differs, so the grade cannot share the ECO 2 copy. Its
+own patch writes the 16-tower vector set at the grade's periods into a folder
+of its own and points the copy's testbench there. A case timed in clk periods
+keeps them, which is why the dropped case runs pclk at 3.2 clk periods. The
+ratio of 6.25 also changes what the crossing cases see against the ratio of 5
+at 1.0 GHz, so no case of the grade is run at 1.0 ns. Synthesis, the flow, the
+four-state check, gate-level simulation, the strip and the power run read the
+grade's own constraint values, with clk at 800 ps. The ECO 2 copy, its vectors
+and the kit's values stay as they are.
+
+Everything else is kept: the function of revision B with ECO 2, the pipeline
+and its latency of 13 cycles (limit 14), 24 cycles per region, the pins with
+their edges and order, the 32 spare groups of 17 cells, scan chains of at most
+600 flops, SLVT on at most 35 % of the cells, a static IR drop of at most 3 %,
+the hold target of +10 ps at every corner in both modes, the uncertainty of
+30 and 10 ps, and the 5 % OCV.
