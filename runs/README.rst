@@ -454,6 +454,51 @@ placed cells without taps and fill, area is the cell area.
      - not reported (16 nets routed alone)
      - 0 (7 crossed windows)
 
+   * - grade-1250 (first synthesis)
+     - 23ee0e6
+     - eg_cluster16_1250_asap7
+     - synthesis at 800 ps, full-adder cell, normal effort
+     - 20,555
+     - 3,188
+     - -0.042
+     - 
+     - 
+     - 
+     - 
+   * - grade-1250 (taken synthesis)
+     - 23ee0e6
+     - eg_cluster16_1250_asap7
+     - synthesis at 800 ps, no full-adder cell, high effort
+     - 22,794
+     - 3,437
+     - +0.015
+     - 
+     - 
+     - 
+     - 
+   * - grade-1250 (placement)
+     - 23ee0e6
+     - eg_cluster16_1250_asap7
+     - detailed placement, ideal clocks
+     - 24,437
+     - 3,984
+     - -0.056
+     - -0.125
+     - -0.009
+     - 
+     - 
+   * - grade-1250 (release 1.6 closing)
+     - 08313db
+     - eg_cluster16_1250_asap7
+     - to GDS, SIGNOFF PASS (--record)
+     - 26,063
+     - 4,208
+     - +0.027
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0 (72 of 72 windows)
+
 Records
 =======
 
@@ -493,3 +538,7 @@ Records
   revision B layouts: the patch and case cutoff, the spares used, the changed
   nets routed alone, the new paths' timing, the masks that change, sign-off
   against revision B and the hand-off packages.
+- grade-1250.rst: the 1.25 GHz grade of the 16-tower level: synthesis at
+  800 ps and its attempts, the worst path of each class at synthesis, placement
+  and after the tree, sign-off against revision B, the routed port slacks, the
+  hand-off package and the strip at 0.8 ns.

@@ -187,3 +187,43 @@ with 0 markers.
   cross 2,0 3,0 3,1 3,2 4,1 5,0 5,1, which seeds 1 to 4 checked.
 
 eg_cluster_ihp_eco2 is checked on the whole die by each run.
+
+The 1.25 GHz grade (release 1.6)
+================================
+
+eg_cluster16_1250_asap7's die (118.26 x 59.13 um) has 72 windows, 12 columns
+by 6 rows of 9.855 um. The draws ran in the checkout with ``make
+LEVEL=eg_cluster16_1250_asap7 THREADS=3 DRC_SEEDS=... drc-draws``, on a final
+layout with the same bytes as the closing run's clone (final.def
+4e5d6aea041db82c, final.gds f5f856a191e03703); scripts/drc_windows.py checks
+that every run read those bytes. Every draw passed with 0 markers.
+
+Before the closing run, the checkout's whole run and seeds 1 to 27 had
+checked 71 of the 72 windows, all but the lower-left 0,0. Those runs'
+folders were lost when the machine was shut down, so they are not counted
+here. The union below is of the release 1.6 closing run's own draw (in the
+clone) and seeds 28 to 39, drawn again on a rebuild of the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draws
+     - Windows checked together
+   * - the closing run's own draw
+     - 36
+   * - and seeds 28 to 30
+     - 68
+   * - and seeds 31 to 33
+     - 70
+   * - and seeds 34 to 36
+     - 71
+   * - and seed 37
+     - 72 of 72
+
+Window 0,0 came up only with seed 37 (and not in seeds 38 and 39, drawn beside
+it). The script ended::
+
+   layout build/eg_cluster16_1250_asap7/flow/final.def 4e5d6aea041db82c
+   layout build/eg_cluster16_1250_asap7/flow/final.gds f5f856a191e03703
+   windows as column,row from the lower left; never checked: none
+   drc_windows: every window checked, no markers

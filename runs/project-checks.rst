@@ -138,6 +138,38 @@ files unless named:
      - "differs ... in 1 line (OBS M7)"; the earlier cases failed too
        (runs/handoff-views.rst)
 
+The 1.25 GHz grade
+==================
+
+Release 1.6 adds checks for the grade. Each was run once on a bad input in
+the checkout, on the grade's files unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - flow/path_classes.tcl (make path-classes)
+     - a class whose registers match nothing (the cut class named s13
+       registers, which the netlist calls data_q); the first parser of the
+       report's end lines, which took the endpoint's cell for a column
+     - "path class cut selects nothing"; "path class column_sums: no slack
+       in ...", exit 1 each
+   * - make sim (tools/tools.mk)
+     - the grade's bench at 1.0 ns against its 800 ps vectors
+     - "BENCH FAIL +period_ns=1.000 but the vectors were made for 800 ps",
+       then "sim: the bench did not end in BENCH PASS", exit 1; before the
+       fix the same run ended "sim: exit 0"
+   * - scripts/handoff_sdc.py, a level's mode file in a folder of its own
+     - the grade's functional constraints with sdc_dir two folders up
+     - "sdc_dir is not handled in: set sdc_dir [file join [file dirname
+       [info script]] .. ..]", exit 1; the real file gives the package SDC
+       byte for byte
+   * - the strip's constraints without the level's values
+     - constraints/strip/eg_strip_asap7.sdc sourced with no STRIP_VALUES
+     - 'can't read "::env(STRIP_VALUES)": no such variable', exit 1 from tclsh
+
 Known limits
 ============
 

@@ -1,4 +1,19 @@
 name,figure,value
+eg_cluster16_1250_asap7,bench_latency_cycles,13
+eg_cluster16_1250_asap7,bench_region_cycles,24
+eg_cluster16_1250_asap7,cell_area_um2,4208.07
+eg_cluster16_1250_asap7,core_area_um2,6614.22
+eg_cluster16_1250_asap7,die_area_um2,6992.71
+eg_cluster16_1250_asap7,excepted_endpoints,368
+eg_cluster16_1250_asap7,exceptions,13
+eg_cluster16_1250_asap7,hold_slack_ns,0.013823
+eg_cluster16_1250_asap7,max_delays_ns,15.8
+eg_cluster16_1250_asap7,period_ns,0.8
+eg_cluster16_1250_asap7,power_mw,8.9976
+eg_cluster16_1250_asap7,setup_slack_ns,0.026971
+eg_cluster16_1250_asap7,synth_cells,22794
+eg_cluster16_1250_asap7,timed_endpoints,28654
+eg_cluster16_1250_asap7,wire_length_um,142807
 eg_cluster16_asap7,bench_latency_cycles,13
 eg_cluster16_asap7,bench_region_cycles,24
 eg_cluster16_asap7,cell_area_um2,3871.43

@@ -2,6 +2,77 @@
 Whole sign-off on both levels
 =============================
 
+Release 1.6 closing run
+=======================
+
+The closing run of release 1.6 was ``make signoff THREADS=4 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` in a fresh clone of 08313db, laid out beside a copy
+of the locked limits. make signoff builds the four levels (the three revision
+B levels and the 1.25 GHz grade) and then the three ECO 2 levels, each from
+the committed files to GDS with the project's checks and the sign-off command,
+one at a time; SIGNOFF_JOBS gives the sign-off command eight jobs while the
+flows keep four threads.
+
+It ran twice on the same commit. The first run passed all seven
+configurations in one invocation, in 6,249 s (104 minutes, 00:15 to 01:59),
+and ``signoff run --release`` then passed on the four levels (28, 29, 28 and
+28 checks). The machine was shut down while the ECO 2 configurations' release
+runs were going, and the clone with all its reports was lost with it. The
+figures of that run that the records had already taken (the grade's --record
+rows, excerpts, pictures and the README's figures) were compared with the
+repeat below and are the same.
+
+The repeat was the same command in a fresh clone of 08313db on the restarted
+machine. Its first start stood in a folder with no copy of the locked limits
+beside it, so sign-off's lock check had nothing to compare (``N/A lock there
+is no ../shared/lock``) on the first level; that start was stopped and the
+clone removed. From a new clone with the copy beside it (``signoff lock``:
+LOCK PASS), all seven passed in one invocation, in 5,189 s (86 minutes, 03:00
+to 04:26)::
+
+   SIGNOFF PASS eg_cluster_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_1250_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_asap7_eco2: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_ihp_eco2: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_asap7_eco2: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+This closes the open item of release 1.5, whose ECO half had passed only after
+a make fix in the same clone. In both runs the six released configurations
+rebuilt to the GDS of release 1.5 byte for byte (SHA-256, first 16 digits:
+eg_cluster_asap7 ba42d4069d47bfcd, eg_cluster_ihp 6ddf4e787fe7f166,
+eg_cluster16_asap7 63ec630ddebe8a3b, and the ECO 2 levels ddc43124d689370c,
+12752cc7b7de4421, a17e5f184d2c1a83, as in the run record ECO 2), and the
+grade's GDS (f5f856a191e03703) has the bytes of the checkout's. --record added
+the grade's rows to runs/signoff.csv and left the other configurations' rows
+as they were; the repeat's rows are the same as the first run's, byte for
+byte.
+
+``signoff run signoff/NAME.toml --release -j 8`` in the repeat's clone then
+judged every configuration with the record among the checks, one at a time::
+
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_1250_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_asap7_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp_eco2: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_asap7_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+All seven passed, each with one check more than its whole run (the record),
+in 369 to 467 s a configuration (2,837 s in all, 04:27 to 05:13).
+
+The figures of the README's targets table were compared with this run's
+reports: every figure of the table that names sign-off (setup, hold and
+shift slack, placed cells, utilization, outline, wire length, power, IR drop,
+DRC markers in the run's own draw, latency and cycles per region, mutants and
+coverage) equals the repeat's report.json to the digits shown, for all seven
+configurations, and the project checks' figures of the grade (scan chains,
+four-state check, slice report, SLVT share, check-final) equal the repeat's
+log. The rows that name other runs (hold buffers, spare cells, DRC windows
+beyond the run's own draw, hand-off and strip) were not read from this run.
+
 Release 1.5 closing run
 =======================
 

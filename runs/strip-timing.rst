@@ -246,3 +246,19 @@ arcs, views against flat, within 0.90 ps; worst hold of the whole strip flat
 corner and mode. The package was made before its abstract reserved the
 signal-routing layers; the strip reads netlists, parasitics and views, not the
 abstract.
+
+The 1.25 GHz grade (release 1.6)
+================================
+
+``make LEVEL=eg_cluster16_1250_asap7 THREADS=4 strip-timing`` timed the
+checkout's package of the grade (final.gds f5f856a191e03703, the closing clone's
+bytes) with the grade's constraint values and clk at 0.8 ns, at slow and fast
+in both modes. Inside every instance flat timing equals the block alone to
+0.00 ps (slow functional setup +26.97 ps, hold +35.14 ps). The halo arcs agree
+with the views within 0.99 ps, and the worst arc keeps +487.1 ps of setup at
+slow and +20.7 ps of hold at fast. The worst hold of the whole strip is
++13.82 ps flat and +16.41 ps with the views, and no difference exceeds the
+limits (1.0 ps inside a block, 5.0 ps on a halo arc). Flat timing took 258 to
+309 s a corner and mode, beside other runs. The strip's constraints now read
+the level's constraint values (STRIP_VALUES): the kit's for the released
+levels, the grade's own for the grade.
