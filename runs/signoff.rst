@@ -24,8 +24,8 @@ repeat below and are the same.
 
 The repeat was the same command in a fresh clone of 08313db on the restarted
 machine. Its first start stood in a folder with no copy of the locked limits
-beside it, so sign-off's lock check had nothing to compare (``N/A lock there
-is no ../shared/lock``) on the first level; that start was stopped and the
+beside it, so sign-off's lock check found nothing to compare and reported
+itself not applicable on the first level; that start was stopped and the
 clone removed. From a new clone with the copy beside it (``signoff lock``:
 LOCK PASS), all seven passed in one invocation, in 5,189 s (86 minutes, 03:00
 to 04:26)::
