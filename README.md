@@ -95,6 +95,9 @@ Open, each with its cause:
   max delay, so the chip must restate the reset bounds.
 - The ASAP7 regressions of revision B against release 1.2 (setup, hold buffers, clock power) were
   read but not traced to a fix, and the IHP clk spread is 176 ps against the tree's 150 ps target.
+- flow/eco2.mk calls the equivalence proof by its tool-named make target rather than by `equiv`,
+  against the rule that only tools/ names the tools; it was found after the closing commit and is
+  left for the next release so that main keeps the signed-off make rules.
 - Carried from earlier releases: ungated isolation sums and selector, the strip's assumptions, the
   scan shift check's blindness to swaps inside a chain, the four-state check's one enable and one
   region, mutant survivors that no input can show (ten redundant qualifiers of the drop bit among
