@@ -60,6 +60,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/strip.mk
 include flow/hops.mk
+include flow/power_groups.mk
 include flow/eco2.mk
 include flow/grade1250.mk
 
