@@ -68,8 +68,8 @@
       "+case=reset_both +kit=asap7 +pclk_ns=5.0",
       "+case=datapath +kit=asap7 +pclk_ns=5.0",
       "+case=scan +kit=asap7 +pclk_ns=5.0",
-      "+case=column_edges +kit=asap7 +pclk_ns=5.0",
-      "+case=dropped +kit=asap7 +pclk_ns=3.2"
+      "+case=dropped +kit=asap7 +pclk_ns=3.2",
+      "+case=column_edges_cutoff +kit=asap7 +pclk_ns=5.0"
     ]
   },
   "spec": "doc/spec.rst",

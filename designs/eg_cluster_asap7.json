@@ -67,7 +67,8 @@
       "+case=reset_both +kit=asap7 +pclk_ns=5.0",
       "+case=datapath +kit=asap7 +pclk_ns=5.0",
       "+case=scan +kit=asap7 +pclk_ns=5.0",
-      "+case=dropped +kit=asap7 +pclk_ns=3.2"
+      "+case=dropped +kit=asap7 +pclk_ns=3.2",
+      "+case=cutoff +kit=asap7 +pclk_ns=5.0"
     ]
   },
   "spec": "doc/spec.rst",

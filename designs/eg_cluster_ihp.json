@@ -67,7 +67,8 @@
       "+case=reset_both +kit=ihp +pclk_ns=20.0",
       "+case=datapath +kit=ihp +pclk_ns=20.0",
       "+case=scan +kit=ihp +pclk_ns=20.0",
-      "+case=dropped +kit=ihp +pclk_ns=20.0"
+      "+case=dropped +kit=ihp +pclk_ns=20.0",
+      "+case=cutoff +kit=ihp +pclk_ns=20.0"
     ]
   },
   "spec": "doc/spec.rst",

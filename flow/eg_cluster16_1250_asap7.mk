@@ -3,7 +3,7 @@
 
 LEVEL_DEFINES := EG_NUM_ETA=16
 
-# The grade's source copy: revision B with the ECO 2 patch and the grade's vectors at 800 ps
+# The grade's source copy: the revision C files with the grade's vectors at 800 ps
 LEVEL_SOURCE := build/grade1250/src.done
 RTL_FILES    := $(addprefix build/grade1250/src/,$(RTL_FILES))
 

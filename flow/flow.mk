@@ -75,10 +75,8 @@ $(eval $(call flow_stage,6_stitch,stitch,$(FLOW_DIR)/5_1_spares.odb $(FLOW_SDC))
 $(eval $(call flow_stage,7_detail_place,detail_place,$(FLOW_DIR)/6_stitch.odb $(FLOW_SDC)))
 
 # The detailed placement stage also writes these
-ifeq ($(ECO),)
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v: $(FLOW_DIR)/7_detail_place.odb
 	@test -s $@ || (echo "flow: $@ is missing; remove $< to redo the stage"; exit 1)
-endif
 
 # Layout picture in the open layout viewer
 LAYOUT_VIEWER ?= openroad
@@ -133,11 +131,9 @@ $(eval $(call flow_stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_rout
 $(eval $(call flow_stage,12_eco,eco,$(FLOW_DIR)/11_detail_route.odb $(ROUTE_SETTINGS) $(FLOW_SDC)))
 $(eval $(call flow_stage,13_finish,finish,$(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/placed.def $(ROUTE_SETTINGS) $(FLOW_SDC)))
 
-# The finishing stage also writes these; an ECO's own stages write them for its layout
-ifeq ($(ECO),)
+# The finishing stage also writes these
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/13_finish.odb
 	@test -s $@ || (echo "flow: $@ is missing; remove $< to redo the stage"; exit 1)
-endif
 
 # Cells' layout merged under the routed DEF
 PYTHON_EXE ?= python3
@@ -153,11 +149,9 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 	  $(LAYOUT_VIEWER) -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1; \
 	  test -s $@ || (tail -n 20 $(FLOW_DIR)/final_picture.log; exit 1)
 
-# The scan order stage also writes the chain list and order; an ECO takes its level's
-ifeq ($(ECO),)
+# The scan order stage also writes the chain list and order
 $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/scan_order.txt: $(FLOW_DIR)/8_1_scan_order.odb
 	@test -s $@ || (echo "flow: $@ is missing; remove $< to redo the stage"; exit 1)
-endif
 
 # The spare groups on the final layout
 $(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def scripts/cells_picture.py

@@ -107,14 +107,14 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/references_%.txt scripts/handoff_sdc.py
 # Hand-off to the top: layout, abstract, views and parasitics per corner,
 # netlist, stand-alone constraints per mode, scan chains, slice report and
 # the manifest. The abstract reserves the signal-routing layers whole, so that
-# a metal-only ECO hands off the same abstract as the layout it changes.
+# a metal-only change hands off the same abstract as the layout it changes.
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_SDC_FILES := $(foreach case,$(HANDOFF_CASES),$(VIEW_DIR)/$(DESIGN)_$(case).sdc)
 HANDOFF_CHECKS    := $(BUILD)/checks/final
 
 .PHONY: handoff handoff-check
 handoff: $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
-	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) KIT=$(KIT) ECO=$(ECO) THREADS=$(THREADS) BUILD=$(BUILD) CHECK_STAGE=final \
+	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) BUILD=$(BUILD) CHECK_STAGE=final \
 	  slice-report scan-shift > $(VIEW_DIR)/handoff_checks.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/handoff_checks.log; echo "handoff: the slice report or scan shift failed"; exit 1; }
 	@rm -rf $(HANDOFF_DIR)
@@ -129,14 +129,13 @@ handoff: $(VIEW_FILES) $(SPEF_FILES) $(HANDOFF_SDC_FILES) $(FLOW_DIR)/final.gds 
 	  --netlist $(FLOW_DIR)/final.v --out $(HANDOFF_DIR)/$(DESIGN)_scan.txt \
 	  --title "Scan chains of $(SIGNOFF_NAME), from the flow's chain list and the shift check of the final netlist"
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --cell $(DESIGN) --level $(SIGNOFF_NAME) \
-	  --command "make LEVEL=$(LEVEL)$(if $(ECO), ECO=$(ECO)) handoff" --corners $(KIT_CORNERS_$(KIT)) --modes $(HANDOFF_MODES)
+	  --command "make LEVEL=$(LEVEL) handoff" --corners $(KIT_CORNERS_$(KIT)) --modes $(HANDOFF_MODES)
 	@echo "handoff: $(HANDOFF_DIR)"
 
 # Read check of the package in a scratch copy, where sign-off's sdc.tcl is out
 # of reach: make KIT=K handoff-check, after make KIT=K handoff. The stand-alone
 # constraints must time as the project's own within these limits, and carry
-# the project's reset exceptions. The abstract must agree with the GDS. An
-# ECO's abstract must also equal its level's revision B abstract line for line.
+# the project's reset exceptions. The abstract must agree with the GDS.
 HANDOFF_TOLERANCE_NS_asap7 := 0.001
 HANDOFF_TOLERANCE_NS_ihp   := 0.005
 
@@ -147,8 +146,7 @@ handoff-check:
 	  --pin-layers $(IO_PLACER_H) $(IO_PLACER_V) --tolerance-ns $(HANDOFF_TOLERANCE_NS_$(KIT)) \
 	  --signoff-tcl $(SIGNOFF_SDC_TCL) --hide $(patsubst %/,%,$(dir $(SIGNOFF_SDC_TCL))) \
 	  --python-exe $(PYTHON_EXE) --klayout-tech $(KLAYOUT_TECH) \
-	  --openroad "$(OPENROAD)" --sta "$(STA)" --flow flow --scripts scripts \
-	  $(if $(ECO),--reference-lef build/$(LEVEL)/handoff/$(DESIGN).lef)
+	  --openroad "$(OPENROAD)" --sta "$(STA)" --flow flow --scripts scripts
 
 # The abstract against the package's GDS: outline, pin names, pin layers and shapes, with the
 # layer map of the kit's KLayout technology. handoff-check runs it on its scratch copy too.

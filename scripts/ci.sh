@@ -53,26 +53,14 @@ early_check() {
         --early "build/$level/flow/placed.def" -j 4 --out "$LOGS/signoff_early_$level"
 }
 
-# ECO 2: the patched copy's model tests, and the function checks of the ECO configurations on
-# the patched RTL and bench
-eco_model() {
-    make eco2-src && make eco2-model-test
-}
-
-eco_function_check() {
-    local level=$1
-    function_check "${level}_eco2"
-}
-
-# The 1.25 GHz grade's source copy (revision B, ECO 2 and the vectors at 800 ps) and its model tests
+# The 1.25 GHz grade's source copy (the revision C files and the vectors at 800 ps) and its model tests
 grade_model() {
     make grade1250-src && make grade1250-model-test
 }
 
-# stage 1: model and vectors, and the source copies of the ECO and the grade with their model tests
+# stage 1: model and vectors, and the grade's source copy with its model tests
 run_check model make model-test &
 run_check vectors make vectors-check &
-run_check eco2_copy eco_model &
 run_check grade1250_copy grade_model &
 wait
 
@@ -92,12 +80,6 @@ wait
 (run_check early_eg_cluster_ihp early_check eg_cluster_ihp) &
 (run_check early_eg_cluster16_asap7 early_check eg_cluster16_asap7) &
 (run_check early_eg_cluster16_1250_asap7 early_check eg_cluster16_1250_asap7) &
-(run_check function_eg_cluster_asap7_eco2 eco_function_check eg_cluster_asap7) &
-wait
-
-# stage 4: the other ECO levels' function checks and the grade's
-(run_check function_eg_cluster_ihp_eco2 eco_function_check eg_cluster_ihp) &
-(run_check function_eg_cluster16_asap7_eco2 eco_function_check eg_cluster16_asap7) &
 (run_check function_eg_cluster16_1250_asap7 function_check eg_cluster16_1250_asap7) &
 wait
 

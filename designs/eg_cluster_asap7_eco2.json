@@ -1,92 +1,0 @@
-{
-  "top": "eg_cluster",
-  "files": [
-    "build/eco2/src/rtl/eg_cluster_pkg.sv",
-    "build/eco2/src/rtl/eg_clock_gate.sv",
-    "build/eco2/src/rtl/eg_sync2.sv",
-    "build/eco2/src/rtl/eg_reset_sync.sv",
-    "build/eco2/src/rtl/eg_control.sv",
-    "build/eco2/src/rtl/eg_apb.sv",
-    "build/eco2/src/rtl/eg_tables.sv",
-    "build/eco2/src/rtl/eg_row_pipeline.sv",
-    "build/eco2/src/rtl/eg_window_sum.sv",
-    "build/eco2/src/rtl/eg_local_max.sv",
-    "build/eco2/src/rtl/eg_iso_sum.sv",
-    "build/eco2/src/rtl/eg_selector.sv",
-    "build/eco2/src/rtl/eg_calib.sv",
-    "build/eco2/src/rtl/eg_cut.sv",
-    "build/eco2/src/rtl/eg_cluster.sv"
-  ],
-  "inc": [],
-  "defines": [
-    "EG_KIT_ASAP7"
-  ],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "pclk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "eg_cluster_tb",
-    "files": [
-      "build/eco2/src/tb/eg_cluster_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco2/src/tests/cases"
-    ],
-    "seconds": 30,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+case=workload +kit=asap7 +pclk_ns=5.0 +figures",
-      "+case=regions_random +kit=asap7 +pclk_ns=5.0",
-      "+case=regions_directed +kit=asap7 +pclk_ns=5.0",
-      "+case=region_edges +kit=asap7 +pclk_ns=5.0",
-      "+case=apb +kit=asap7 +pclk_ns=5.0",
-      "+case=enable +kit=asap7 +pclk_ns=5.0",
-      "+case=reset_single +kit=asap7 +pclk_ns=5.0",
-      "+case=reset_both +kit=asap7 +pclk_ns=5.0",
-      "+case=datapath +kit=asap7 +pclk_ns=5.0",
-      "+case=scan +kit=asap7 +pclk_ns=5.0",
-      "+case=dropped +kit=asap7 +pclk_ns=3.2",
-      "+case=cutoff +kit=asap7 +pclk_ns=5.0"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco2/src/model/eg_cluster_model.py",
-  "macros": [],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/asap7.mk",
-    "sdc": [
-      "constraints/eg_cluster_asap7_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_region_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

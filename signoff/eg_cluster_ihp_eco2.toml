@@ -1,101 +1,0 @@
-include = ["signoff/eg_cluster_ihp_eco2.limits.toml", "signoff/eg_cluster_ihp.power.toml"]
-design = "designs/eg_cluster_ihp_eco2.json"
-
-[vars]
-layout = "build/eg_cluster_ihp_eco2/flow"
-start = "build/eg_cluster_ihp/flow"
-
-[files]
-synth = "build/eg_cluster_ihp_eco2/synth/eg_cluster.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-# A metal-only change on the revision B layout, fill included
-[frozen]
-start = "$start/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-reason = "ECO 2 rewires spare cells of the revision B layout; every cell, its place and the fill stay, so only metal and via masks may change"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/eg_cluster_ihp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/eg_cluster_ihp_shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in and the chains stitched by placement, after synthesis"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "each reset pin enters only the first stage of its two-flop synchronizer; in shift mode the tester holds both resets high, so no reset path is live there"
-
-# enable handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.ctrl_enable*"]
-to = ["u_control.u_enable_sync.stage0*"]
-gated_by = ["u_control.u_clk_reset_sync.u_sync.stage1*"]
-reason = "CTRL.enable becomes active through a two-flop synchronizer cleared by the clk reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.u_enable_sync.stage1*"]
-to = ["u_control.u_active_sync.stage0*"]
-gated_by = ["u_control.u_pclk_reset_sync.u_sync.stage1*"]
-reason = "active returns as STATUS.active through a two-flop synchronizer cleared by the pclk reset"
-
-# drop flag into pclk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.dropped*"]
-to = ["u_control.u_dropped_sync.stage0*"]
-reason = "dropped changes at most twice in an enabled period and crosses into pclk as STATUS.dropped through a two-flop synchronizer without a reset, so that a pclk reset alone keeps the recorded flag readable"
-
-# table read ports
-[[crossing]]
-scheme = "qualified"
-from = ["u_tables.*"]
-to = ["u_calib.g_slot*.s9_factor*", "u_cut.g_slot*.s12_threshold*"]
-reason = "the tables are written only while active is 0, and the capture registers load only on slot valid and active, the enable synchronizer's output"
-
-[[allow]]
-what = "unread_input"
-names = ["halo_lo_in[0]", "halo_lo_in[1]", "halo_lo_in[2]", "halo_lo_in[3]", "halo_lo_in[4]",
-         "halo_lo_in[5]", "halo_lo_in[6]", "halo_lo_in[7]", "halo_lo_in[8]", "halo_lo_in[9]"]
-reason = "column 0, the outer low-eta halo tower, belongs to no owned window; the port keeps two towers each way so that every module sends the same edge towers"
-
-[[allow]]
-what = "unread_input"
-names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "no register is wider than 12 bits, and the register map defines the upper write-data bits as ignored"
-
-# ECO 2's own targets
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The changed nets of flow/eco2_edit.tcl's list, and no other
-[[goal]]
-figure = "nets_rerouted"
-min = 16
-max = 16
