@@ -10,6 +10,10 @@ SDC_FILES  := $(sort $(wildcard constraints/*.sdc)) $(LEVEL_SDC)
 # laypnr's hold repair also pads ends that already meet the margin: on the routed ASAP7 layout
 # 11 ends under the margin drew 458 delay cells. -hold_missed_only mends those ends alone.
 HOLD_REPAIR_OPTIONS := $(if $(filter asap7,$(KIT)),-hold_missed_only)
+# Hooks of the clock-tree stage (tree built on extraction-correlated estimates) and of the ECO
+# stage (a routed tree evened out by the router's own repair); no level takes them by default
+CLOCK_TREE_HOOK ?=
+ROUTED_CLOCK_HOOK ?=
 SDC_MODES  := func shift
 
 # Synthesis
