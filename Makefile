@@ -63,6 +63,12 @@ vectors-check:
 equiv-placed: place
 	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) equiv EQ_NETLIST=$(FLOW_DIR)/placed.v EQ_NAME=placed
 
+# The routed netlist against the RTL as well, since sign-off leaves a few ring-sum compare points
+# of the 16-tower levels to random simulation
+.PHONY: equiv-final
+equiv-final: final
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) equiv EQ_NETLIST=$(FLOW_DIR)/final.v EQ_NAME=final
+
 # Sign-off runs, each in a folder of its own
 
 SIGNOFF_NAME   := $(LEVEL)
@@ -95,7 +101,7 @@ signoff:
 signoff-level:
 	@status=0; \
 	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) final final-picture power-sources || status=1; \
-	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) CHECK_STAGE=final checks check-final || status=1; \
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) CHECK_STAGE=final checks check-final equiv-final || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	exit $$status
 

@@ -496,3 +496,54 @@ One risk was left to the design. Carry-save ring sums may leave more of the
 equivalence check's compare points undecided, and an undecided point fails, so
 the proof is run on the grade's synthesized netlist before placement rather
 than at the end.
+
+Findings of the revision C review
+=================================
+
+Revision C folds ECO 2 into the RTL and gates the stage 5, 6 and 7 sums of
+each core column (specification, section Column sums of stages 5 to 7). That
+part of the plan was reviewed against the requirements, the whole plan, and the
+released RTL of the isolation summer, local-maximum finder and selector, the
+specification's pipeline and clock gating, the ECO 2 and grade patches and the
+run records on power and hold. The covering runs are in the run record
+Revision C.
+
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| Item | Failing case                     | Severity  | Fix, or reason for none   | Covered by                    |
++======+==================================+===========+===========================+===============================+
+| C1   | The grade's patch no longer      | serious   | The grade's patch is      | the grade's source copy and   |
+|      | applies. It was written on the   |           | written again on the      | model tests in CI, and the    |
+|      | ECO 2 copy, and its first        |           | revision C testbench, its | grade's bench of every case   |
+|      | testbench hunk removes that      |           | vector folder and         | at 0.8 ns in its sign-off     |
+|      | copy's vector folder. With ECO 2 |           | generator hunks kept, and |                               |
+|      | folded without that hunk, hunk 1 |           | the grade's make rules    |                               |
+|      | fails, and the grade's make      |           | copy the revision C files |                               |
+|      | rules also copy the ECO 2 base   |           | and apply that patch      |                               |
+|      | and apply the ECO 2 patch, whose |           | alone.                    |                               |
+|      | variables leave main. The copy,  |           |                           |                               |
+|      | its synthesis, bench and CI job  |           |                           |                               |
+|      | would all fail.                  |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| C2   | Two gates per 27-flop group do   | minor     | Each group gets one gate, | sign-off's clock checks and   |
+|      | not meet IHP's rule of 8 pins a  |           | with the tree builder's   | the gated nets' fanout in the |
+|      | clock net: each output drives 13 |           | buffer level below it on  | IHP layout                    |
+|      | or 14 pins, so the tree builder  |           | IHP.                      |                               |
+|      | still adds its buffer level and  |           |                           |                               |
+|      | the second gate is only cost.    |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| C3   | The stage 7 gate cannot stand in | minor     | The stage 5 and 6 gates   | the gated clock nets' length  |
+|      | the column's slice. The stage 7  |           | stand in the slice strip, | and the hold-buffer count     |
+|      | sums are selector registers in   |           | the stage 7 gate beside   | against release 1.6           |
+|      | the selector band, outside the   |           | its registers in the      |                               |
+|      | slices, so a gate in the slice   |           | selector band.            |                               |
+|      | would run a 27-sink gated net    |           |                           |                               |
+|      | down to that band, with skew on  |           |                           |                               |
+|      | the stage 6 to 7 pairs and wire  |           |                           |                               |
+|      | on the net that the saving       |           |                           |                               |
+|      | counts on.                       |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+
+The stage 5 enable reads the five held compare bits of its window in the
+compare store's first registers, where they sit in the cycle in which stage 5
+loads, not in the registers that the local-maximum finder names as held; the
+specification works the alignment through cycle by cycle.

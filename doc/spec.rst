@@ -34,8 +34,8 @@ the define is absent. Three levels are hardened from the same RTL:
 +--------------------+-------+---------+------------------------------------+
 
 A fourth level, eg_cluster16_1250_asap7, is the 16-tower level at 1.25 GHz on
-ASAP7, built from a copy of the same RTL with the ECO 2 patch applied (section
-The 1.25 GHz grade).
+ASAP7, built from a copy of the same RTL with the grade's vectors (section The
+1.25 GHz grade).
 
 At 20, the value chosen after trial synthesis, the placed cell counts come
 nearest the first estimates of 46,000 on ASAP7 and 33,000 on IHP. Those
@@ -57,11 +57,13 @@ level from revision B, whose RTL carries it (section Dropped maxima). The
 layout figures in this document are those of the layouts released before
 revision B, which have no flag.
 
-ECO 2 in release 1.5 lets a threshold entry turn the isolation cut off. It is
-made in the metal and via layers alone on the revision B layout of each level,
-and the results are the ECO levels eg_cluster_asap7_eco2, eg_cluster_ihp_eco2
-and eg_cluster16_asap7_eco2 (section Cut-off entries in ECO 2). Outside that
-section, what this document gives for revision B holds for them too.
+ECO 2 in release 1.5 let a threshold entry turn the isolation cut off, made in
+the metal and via layers alone on the revision B layout of each level (the ECO
+levels eg_cluster_asap7_eco2, eg_cluster_ihp_eco2 and eg_cluster16_asap7_eco2).
+Revision C carries it in the RTL of every level (section Cut-off entries) and
+gates the per-column sums of stages 5 to 7 to save power (section Column sums
+of stages 5 to 7). Function, ports, registers, pipeline and latency are those
+of revision B with ECO 2.
 
 The figures below are for NUM_ETA 20 unless a table gives a column for 16.
 
@@ -110,8 +112,8 @@ Every word is unsigned and bit-exact against the reference model
 +-----------------------+---------+----------------------------------------+
 
 E is the raw window sum W(r, k) of the candidate. A candidate is isolated when
-its ring sum is at most the threshold. The ECO 2 levels add one case to this
-rule (section Cut-off entries in ECO 2). The candidate word that packs C, c,
+its ring sum is at most the threshold, or when its threshold entry has bit 11
+set (section Cut-off entries). The candidate word that packs C, c,
 the phi index and the isolation bit is given in the interface document.
 
 The window and ring sums are unit-weight two-dimensional FIR sums. Their word
@@ -221,18 +223,18 @@ eta region covers four columns:
 
 A saturated window has C = 4095, so it uses t_bin 7 whatever its E and F.
 
-Cut-off entries in ECO 2
-------------------------
+Cut-off entries
+---------------
 
-On the ECO 2 levels bit 11 of a threshold entry turns the isolation cut off
-for its bin. With T the 12-bit entry that stage 12 captured for the slot, the
-isolation bit is::
+Bit 11 of a threshold entry turns the isolation cut off for its bin. It came
+as ECO 2 in release 1.5 and is part of the RTL from revision C. With T the
+12-bit entry that stage 12 captured for the slot, the isolation bit is::
 
     isolated = T[11] | (ring <= T)
 
-An entry below 2048 therefore works exactly as before, and an entry from 2048
-to 4095 marks every candidate of its bin isolated, whatever its ring sum. The
-revision B levels keep the plain rule of section Formats.
+An entry below 2048 therefore works exactly as the plain rule of section
+Formats, which revision B had, and an entry from 2048 to 4095 marks every
+candidate of its bin isolated, whatever its ring sum.
 
 The plain rule cannot switch the cut off. A ring sum is 14 bits and reaches
 12 x 1023 = 12,276 when all twelve ring towers are saturated, while an entry
@@ -251,7 +253,7 @@ switch:
 
 +-------------+----------+--------------------+-------------------+
 | Entry       | Ring sum | isolated,          | isolated,         |
-|             |          | revision B         | ECO 2             |
+|             |          | revision B         | revision C        |
 +=============+==========+====================+===================+
 | 100         | 500      | 0                  | 0                 |
 +-------------+----------+--------------------+-------------------+
@@ -270,12 +272,9 @@ Nothing else changes. No register is added, and the tables, their write rule,
 their read-back (an entry reads back as written, bit 11 included), the
 latency, the candidate word and every reset are those of revision B. In the
 cut unit only the value that stage 13 loads into each slot's isolation bit
-differs. The RTL change is held as a patch that the build applies to a copy,
-so the RTL stays at revision B. Each ECO 2 level is made from the final
-revision B layout of its level, fill included, by rewiring spare cells alone.
-No cell is added, moved, removed or resized, and only the changed nets are
-routed again. The integration
-notes give what that means for the chip (section Cut-off entries in ECO 2).
+differs. In release 1.5 the change was made on each revision B layout by
+rewiring spare cells alone, as the ECO 2 levels; the integration notes give
+what that meant for the chip (section Cut-off entries (ECO 2)).
 
 Selection
 ---------
@@ -394,7 +393,9 @@ Stores and valids
 Every stage carries a valid bit, and every valid advances only while active is
 1 and the clk domain is not in reset. The row store, the window store and the
 compare store shift only on a valid row at their stage, so they hold across
-gaps in tower_valid. The other registers follow their valid.
+gaps in tower_valid. The per-column sums of stages 5 to 7 load only when their
+column can still hold a maximum (section Clock gating). The other registers
+follow their valid.
 
 Two details follow from the stores. First, the window store shifts on every
 valid row, so by stage 6 it has moved on when rows come back to back. Stage 5
@@ -687,22 +688,102 @@ Clock gating
 
 Clock gates are instantiated through the wrapper eg_clock_gate, which selects
 the kit cell by define (ICGx1_ASAP7_75t_R on ASAP7, sg13g2_slgcp_1 on IHP).
+Every gate takes scan_en on its test enable, so shift mode clocks every flop.
 The following registers are gated:
 
 * per column, the row store (stage 3), the window store (stage 4) and the
-  compare store (stage 5), each on a valid row, 67 gates
+  compare store (stage 5), each on a valid row, 67 gates (55 at 16 towers)
+* per core column, the stage 5, 6 and 7 sums, each on the column's own
+  enable (below), 60 gates (48 at 16 towers), from revision C
 * per slot, the registers of each of stages 8 to 13 on slot valid and active,
   24 gates
 * per table entry, the entry on its write, 192 gates
 
-The remaining registers, among them the tower input register, the core delay
-register and every valid bit, load every cycle. IHP allows no clock net to
-drive more than 8 pins. A table entry of 10 or 12 bits is just over that limit,
-so it gets two gates (5 and 5 bits for CAL, 6 and 6 for THR), which keeps the
-table branches one level shallower than a buffer below a single gate would. The
-larger gated groups, such as the 40 flops of a row store, get a buffer level
-from the tree builder below their gate. The synthesized netlist has the 283
-gates listed above.
+The synthesized netlist has 343 gates at 20 towers and 319 at 16. The
+remaining registers, among them the tower input register, the core delay
+register, the stage 4 column sums, the maximum flags, the lower counts, phi,
+the drop bits and every valid bit, load every cycle, because every window
+needs them. IHP allows no clock net to drive more than 8 pins. A table entry
+of 10 or 12 bits is just over that limit, so it gets two gates (5 and 5 bits
+for CAL, 6 and 6 for THR), which keeps the table branches one level shallower
+than a buffer below a single gate would. The larger gated groups, such as the
+40 flops of a row store and the 27 flops of a column's stage 5, 6 or 7 sums,
+get a buffer level from the tree builder below their one gate.
+
+Column sums of stages 5 to 7
+----------------------------
+
+Only the sums of a column that holds a maximum ever reach a slot, and in the
+workload a window is a maximum in about 6 % of cases, so revision C loads
+these registers only when their column can still be a maximum. Each enable is
+a necessary condition of the flag that the loaded value will sit beside,
+taken from the same window row.
+
++-------+-------------------------------+-------+------------------------------+-----------+
+| Stage | Registers of core column k    | Flops | Enable                       | Loads, in |
+|       |                               |       |                              | windows   |
++=======+===============================+=======+==============================+===========+
+| 5     | 4x4 square (14), copy of W(r) | 27    | square_load: a valid row     | 13.7 %    |
+|       | (12) and its saturation bit   |       | (s4_valid) and the five      |           |
+|       | (eg_iso_sum)                  |       | compare bits of W(r) that    |           |
+|       |                               |       | are already known pass       |           |
++-------+-------------------------------+-------+------------------------------+-----------+
+| 6     | E (12), ring (14), saturation | 27    | energy_load: the D input of  | 6.2 %     |
+|       | bit (eg_iso_sum)              |       | the column's stage 6 flag,   |           |
+|       |                               |       | the AND of the eight bits    |           |
++-------+-------------------------------+-------+------------------------------+-----------+
+| 7     | E, ring, saturation bit       | 27    | the column's stage 6 flag    | 6.2 %     |
+|       | (eg_selector, g_stage7)       |       | (the D input of s7_flag)     |           |
++-------+-------------------------------+-------+------------------------------+-----------+
+
+The load shares are the model's over 200 workload grids, the same at 20 and
+at 16 towers. The stage 5 and 6 gates stand in the column's slice strip with
+the registers that they serve; the stage 7 registers sit in the selector band,
+and their gate is placed beside them.
+
+The stage 5 enable needs care. Take a valid row in cycle T, with W(r+1) the
+newest window row and W(r) the older one. The edge that ends cycle T loads
+stage 5 with the square and copy of W(r), moves the compare store's first
+registers (W(r-1) against W(r), and along W(r), computed on the valid row
+before) into its held registers, and loads the first registers with W(r)
+against W(r+1). In cycle T + 1 the flag's D input is the AND of those three
+new bits and the five held ones. In cycle T the five bits are therefore in the
+first registers, not in the held ones, and square_load reads them there::
+
+    square_load[k] = s4_valid & along_first[k] & !along_first[k-1]
+                     & !left_first[k] & !above_first[k] & !right_first[k]
+
+A flag is read only under the stage 7 valid, which needs the report bit in
+cycle T + 1 and so a valid row in cycle T, and then the held bits in cycle
+T + 1 are exactly the first registers of cycle T. Every flag that is read
+therefore had square_load set at the edge that loaded its window into stage
+5, energy_load set at the edge that loaded the flag, and the stage 6 flag set
+at the edge that loaded stage 7.
+
+A column whose flag is clear keeps stale sums. They are never read: the AND-OR
+selection of stage 8 takes a column's stage 7 sums only where s7_flag is set,
+and the drop bit reads flags and lower counts alone. The other cases follow
+from the same argument:
+
+* Rows with gaps. Without a valid row the compare store holds, so the flag's
+  D input keeps its value and stages 6 and 7 may load again. Stage 5 does not
+  load without a valid row, so they load the same values, and the report bit
+  is clear for those cycles in any case.
+* The first rows of a region, and a restart in mid-region. The compare store
+  may still hold bits of the previous region, so flags can rise on rows that
+  report nothing. Such flags are never read. From the first reporting row on,
+  each window has had its own valid rows through the compare store, as in
+  revision B.
+* Either reset, and CTRL.enable falling. These clear the valid and report bits
+  but not the sums, as before. After power-up a gated register holds an
+  unknown value until its first load; the selection masks it with a clear
+  flag, and the four-state check shows no unknown control output.
+
+A mutant that holds one of these enables high only costs power, since the
+ungated register loads the same values when it matters. The lockstep run of
+revision C against revision B with ECO 2 compares every output every cycle on
+long random streams with resets, enable changes, restarts and gaps (run record
+Revision C).
 
 Floorplan
 =========
@@ -1313,7 +1394,8 @@ The level eg_cluster16_1250_asap7 is the 16-tower level on ASAP7 with clk at
 0.8 ns. It serves strips of the Level-1 trigger ASIC in which a 24-row region
 must fit in one 25 ns crossing. At 1.25 GHz a region takes 24 cycles, 19.2 ns,
 and a candidate leaves 13 cycles, 10.4 ns, after its completing row. The grade
-has the function of revision B with ECO 2 and the pipeline of section Pipeline.
+has the function of revision C (revision B with ECO 2) and the pipeline of
+section Pipeline, the column gates of stages 5 to 7 included.
 Only the implementation differs: synthesis for 0.8 ns, the choice of threshold
 voltage, the floorplan, placement, sizing and the clock tree.
 
@@ -1384,9 +1466,9 @@ What differs from eg_cluster16_asap7
 | halo output inside the    | 350 ps                      | 280 ps                      |
 | block                     |                             |                             |
 +---------------------------+-----------------------------+-----------------------------+
-| source                    | revision B, and the ECO 2   | its own copy: revision B,   |
-|                           | copy for its ECO 2 level    | the ECO 2 patch and the     |
-|                           |                             | grade's patch               |
+| source                    | revision C                  | its own copy: revision C    |
+|                           |                             | and the grade's patch       |
+|                           |                             |                             |
 +---------------------------+-----------------------------+-----------------------------+
 | vectors                   | 1,000 and 5,000 ps          | 800 and 5,000 ps, the       |
 |                           |                             | dropped case with pclk at   |
@@ -1405,17 +1487,17 @@ What differs from eg_cluster16_asap7
 +---------------------------+-----------------------------+-----------------------------+
 
 The vectors hold the periods that they were made for, and the testbench stops
-when the run's period differs, so the grade cannot share the ECO 2 copy. Its
-own patch writes the 16-tower vector set at the grade's periods into a folder
+when the run's period differs, so the grade cannot share the vectors of
+eg_cluster16_asap7. Its own patch writes the 16-tower vector set at the grade's periods into a folder
 of its own and points the copy's testbench there. A case timed in clk periods
 keeps them, which is why the dropped case runs pclk at 3.2 clk periods. The
 ratio of 6.25 also changes what the crossing cases see against the ratio of 5
 at 1.0 GHz, so no case of the grade is run at 1.0 ns. Synthesis, the flow, the
 four-state check, gate-level simulation, the strip and the power run read the
-grade's own constraint values, with clk at 800 ps. The ECO 2 copy, its vectors
-and the kit's values stay as they are.
+grade's own constraint values, with clk at 800 ps. The revision C files, their
+vectors and the kit's values stay as they are.
 
-Everything else is kept: the function of revision B with ECO 2, the pipeline
+Everything else is kept: the function of revision C, the pipeline
 and its latency of 13 cycles (limit 14), 24 cycles per region, the pins with
 their edges and order, the 32 spare groups of 17 cells, scan chains of at most
 600 flops, SLVT on at most 35 % of the cells, a static IR drop of at most 3 %,

@@ -23,6 +23,10 @@ if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
 if {$::env(CTS_MAX_SLEW) ne ""} {
   lappend options -max_sink_slew $::env(CTS_MAX_SLEW)
 }
+# A level may have the tree built on estimates of the router's own
+if {$::env(CLOCK_TREE_HOOK) ne ""} {
+  source $::env(CLOCK_TREE_HOOK)
+}
 clock_tree_synthesis {*}$options
 
 

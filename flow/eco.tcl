@@ -7,6 +7,11 @@ file delete $report
 # Slack on the extracted wires decides whether the routed design needs a round
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 propagate_clocks
+
+# A level may even out its routed clock tree first, by a hook of the router's own
+if {$::env(ROUTED_CLOCK_HOOK) ne ""} {
+  source $::env(ROUTED_CLOCK_HOOK)
+}
 tee -file $report -append -quiet {puts "Before the ECO round"}
 report_stage $report
 
@@ -17,9 +22,23 @@ set hold_misses [expr {min([worst_slack -min -corner slow], [worst_slack -min -c
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 
+# The functional constraints hold scan_en at 0, where its tree has no slew, so
+# its limits are counted, and mended, under the shift constraints
+proc shift_constraints {} {
+  unset_case_analysis [get_ports scan_en]
+  read_constraints $::env(SDC_SHIFT)
+}
+proc functional_constraints {} {
+  unset_case_analysis [get_ports {scan_mode rst_n presetn}]
+  read_constraints
+}
+shift_constraints
+set scan_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+functional_constraints
+
 # Repairs on the routed design: new and resized cells alone move, and only
 # their nets are routed again
-if {$setup_misses || $hold_misses || $limits > 0} {
+if {$setup_misses || $hold_misses || $limits > 0 || $scan_limits > 0} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -31,6 +50,11 @@ if {$setup_misses || $hold_misses || $limits > 0} {
   global_route -start_incremental
   if {$limits > 0} {
     repair_design
+  }
+  if {$scan_limits > 0} {
+    shift_constraints
+    repair_design
+    functional_constraints
   }
   if {$setup_misses} {
     repair_timing -setup -setup_margin 0
@@ -47,7 +71,7 @@ if {$setup_misses || $hold_misses || $limits > 0} {
   detailed_route -output_drc $::env(FLOW_DIR)/12_route_drc.rpt \
     -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
-  tee -file $report -append -quiet [list puts "\nECO round: setup $setup_misses, hold $hold_misses, limits $limits"]
+  tee -file $report -append -quiet [list puts "\nECO round: setup $setup_misses, hold $hold_misses, limits $limits, shift limits $scan_limits"]
 } else {
   tee -file $report -append -quiet {puts "\nNo ECO round: slack and limits are met at both corners"}
 }

@@ -34,7 +34,7 @@ set classes [list \
   [list window_sums      -to [register_pins u_window_sum.g_col*.window_new*]] \
   [list local_maxima     -to [register_pins u_local_max.g_col*]] \
   [list slot_selection   -to [register_pins u_selector.g_slot*]] \
-  [list row_maxima       -to [register_pins u_selector.s7_*]] \
+  [list row_maxima       -to [concat [register_pins u_selector.s7_*] [register_pins u_selector.g_stage7*]]] \
   [list factor_read_64   -to [register_pins u_calib.g_slot*.s9_factor*]] \
   [list product          -to [register_pins u_calib.g_slot*.s10_*]] \
   [list calibration_out  -to [register_pins u_calib.g_slot*.s11_*]] \

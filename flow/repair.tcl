@@ -54,6 +54,11 @@ repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 # functional ones are read back
 unset_case_analysis [get_ports scan_en]
 read_constraints $::env(SDC_SHIFT)
+
+# The functional constraints hold scan_en at 0, where the timer gives its tree
+# no slew, so the tree to every scan-enable and clock-gate test pin is sized
+# here, with a margin for the routed wires that no later repair sees
+repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
 repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 unset_case_analysis [get_ports {scan_mode rst_n presetn}]
 read_constraints

@@ -55,6 +55,7 @@ dict for {prefix entries} $members {
   } else {
     set offset 0
   }
+  dict set offsets $prefix $offset
   puts "Slices: ${prefix}g_col, [llength $entries] registers, columns [lindex $indices 0] to [lindex $indices end], offset $offset"
   foreach entry $entries {
     lassign $entry index inst
@@ -95,5 +96,28 @@ for {set k 0} {$k < $num_cols} {incr k} {
   puts [format "Slices: column %d, %d registers in a strip %.2f um wide, %d a row" $k $count \
     [expr {double($x1 - $x0) / $dbu}] $per_row]
 }
+
+# Clock gates that serve slice registers alone stand in their column's strip, so
+# that their gated nets stay inside it
+set gates 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || ![regexp $::env(SLICE_GATE_REGEXP) [plain_name $inst]]} {
+    continue
+  }
+  if {![regexp {^(.*?)g_col\[([0-9]+)\]} [plain_name $inst] -> prefix index]} {
+    error "Slices: clock gate [plain_name $inst] has no column"
+  }
+  if {![dict exists $offsets $prefix]} {
+    error "Slices: clock gate [plain_name $inst] is in no slice module"
+  }
+  set k [expr {$index + [dict get $offsets $prefix]}]
+  set region [$block findRegion slice_$k]
+  if {$region eq "NULL"} {
+    error "Slices: clock gate [plain_name $inst] has no slice in column $k"
+  }
+  [lindex [$region getGroups] 0] addInst $inst
+  incr gates
+}
+puts "Slices: $gates clock gates in their columns' strips"
 
 save_stage 2_slices

@@ -267,7 +267,7 @@ class Netlist:
 
     def is_buffer(self, inst):
         master = self.design["components"][inst]["master"].lower()
-        return bool(re.search(r"(^|_)(buf|inv|hb)", master)) and len(self.signal_inputs(inst)) == 1
+        return bool(re.search(r"(^|_)(buf|inv|hb|dlygate)", master)) and len(self.signal_inputs(inst)) == 1
 
     def clock_port(self, inst, pin):
         net = self.pin_net.get((inst, pin))
