@@ -29,6 +29,7 @@ include flow/$(KIT).mk
 include $(wildcard flow/$(LEVEL).mk)
 RTL_DEFINES := $(KIT_DEFINE) $(LEVEL_DEFINES)
 include tools/tools.mk
+include tools/lockstep.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/strip.mk
