@@ -13,9 +13,10 @@ SDC_FUNC   := constraints/grade1250/eg_cluster_func.sdc
 SDC_SHIFT  := constraints/grade1250/eg_cluster_shift.sdc
 LEVEL_SDC  := $(sort $(wildcard constraints/grade1250/*.sdc))
 
-# The outline follows the netlist: 58 % starting utilization at 2:1 (CORE_UTILIZATION and
-# CORE_ASPECT_RATIO of the kit), within the grade's 7,400 um2
-FLOORPLAN_CORE :=
+# The released outline: the core that the revision B netlist gave at 58 % starting utilization and
+# 2:1 in release 1.6 (118.26 x 59.13 um die, within the grade's 7,400 um2), kept so that the
+# package's outline and pins stay as released
+FLOORPLAN_CORE := 211:2150
 
 # SLVT cells beside RVT and LVT, for the paths that miss after placement; the share is held to
 # 35 % and reported

@@ -20,10 +20,22 @@ proc register_pins {pattern} {
   return [get_pins -quiet $pattern/D]
 }
 
+# A gate's enable is its one data input that is not the test enable
 set clock_gate_enables {}
+set column_gate_enables {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[is_clock_gate $inst]} {
-    lappend clock_gate_enables [get_pins [plain_name $inst]/ENA]
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && $pin ne $::env(CLOCK_GATE_TEST_PIN)} {
+      set enable [get_pins [plain_name $inst]/$pin]
+      lappend clock_gate_enables $enable
+      if {[regexp {^u_iso_sum\.|^u_selector\.g_stage7} [plain_name $inst]]} {
+        lappend column_gate_enables $enable
+      }
+    }
   }
 }
 
@@ -48,6 +60,7 @@ set classes [list \
   [list pclk_to_clk      -from [all_registers -clock pclk] -to [all_registers -clock clk]] \
   [list clk_to_pclk      -from [all_registers -clock clk] -to [all_registers -clock pclk]] \
   [list clock_gate_enables -to $clock_gate_enables] \
+  [list column_gate_enables -to $column_gate_enables] \
   [list all_clk          -to [all_registers -clock clk]]]
 
 set summary {}

@@ -286,59 +286,65 @@ def main():
     if abs(difference) > 1e-3 * power_mw:
         fail(f"the instance sum differs from power_mw by {difference:+.4f} mW")
 
-    # Leaf buffers of the target flops
-    # A mixed leaf is charged by its share of sinks. Leaves that drive only target flops give a
-    # second figure per flop, and the two bound the leaf saving.
-    group_of = {name: group for group in targets for name in members[group]}
-    leaf_share, pure_power, pure_sinks, pure_count = defaultdict(float), 0.0, 0, 0
-    for name in buffers:
-        net = next(net for pin, net in instances[name][1].items() if pin in kit["outputs"])
-        sinks = loads[net]
-        hits = Counter(group_of[sink] for sink, pin in sinks if sink in group_of and pin == "CLK")
-        if not hits:
-            continue
-        for group, count in hits.items():
-            leaf_share[group] += power[name][1][3] * count / len(sinks)
-        if sum(hits.values()) == len(sinks):
-            pure_power += power[name][1][3]
-            pure_sinks += len(sinks)
-            pure_count += 1
-    pure_per_flop = pure_power / pure_sinks if pure_sinks else None
+    # Revision C's layouts have these gates already, and the estimate then has nothing to price
+    gated_already = all(flops[name][0] for group in targets for name in members[group])
+    if gated_already:
+        print()
+        print("estimate: none, the flops of stages 5 to 7 are behind clock gates already")
+    else:
+        # Leaf buffers of the target flops
+        # A mixed leaf is charged by its share of sinks. Leaves that drive only target flops give a
+        # second figure per flop, and the two bound the leaf saving.
+        group_of = {name: group for group in targets for name in members[group]}
+        leaf_share, pure_power, pure_sinks, pure_count = defaultdict(float), 0.0, 0, 0
+        for name in buffers:
+            net = next(net for pin, net in instances[name][1].items() if pin in kit["outputs"])
+            sinks = loads[net]
+            hits = Counter(group_of[sink] for sink, pin in sinks if sink in group_of and pin == "CLK")
+            if not hits:
+                continue
+            for group, count in hits.items():
+                leaf_share[group] += power[name][1][3] * count / len(sinks)
+            if sum(hits.values()) == len(sinks):
+                pure_power += power[name][1][3]
+                pure_sinks += len(sinks)
+                pure_count += 1
+        pure_per_flop = pure_power / pure_sinks if pure_sinks else None
 
-    # One existing gate as the cost of a new one
-    same_kind = [name for name in gates if instances[name][0] == instances[gates[0]][0]] if gates else []
-    if not same_kind:
-        fail("no existing clock gate to price a new one")
-    gate_kind = instances[same_kind[0]][0]
-    gate_mean = statistics.mean(power[name][1][3] for name in same_kind)
-    gate_max = max(power[name][1][3] for name in same_kind)
-    new_gates = len(targets) * len(columns)
+        # One existing gate as the cost of a new one
+        same_kind = [name for name in gates if instances[name][0] == instances[gates[0]][0]] if gates else []
+        if not same_kind:
+            fail("no existing clock gate to price a new one")
+        gate_kind = instances[same_kind[0]][0]
+        gate_mean = statistics.mean(power[name][1][3] for name in same_kind)
+        gate_max = max(power[name][1][3] for name in same_kind)
+        new_gates = len(targets) * len(columns)
 
-    print()
-    print(f"estimate: {new_gates} new gates ({gate_kind}), {FLOPS_PER_COLUMN} flops each")
-    print(f"{'group':40} {'rate':>6} {'internal':>9} {'switching':>9} {'regs low':>9} {'regs high':>9} "
-          f"{'leaf share':>10} {'leaf pure':>9}")
-    saving = {"low": 0.0, "high": 0.0}
-    for group, rate in targets.items():
-        values = sums(members[group])
-        share = leaf_share[group] * (1 - rate)
-        pure = pure_per_flop * len(members[group]) * (1 - rate) if pure_per_flop is not None else share
-        registers = (values[0] * (1 - rate), values[3] * (1 - rate))
-        saving["low"] += registers[0] + min(share, pure)
-        saving["high"] += registers[1] + max(share, pure)
-        pure_text = f"{pure:9.4f}" if pure_per_flop is not None else f"{'-':>9}"
-        print(f"{group:40} {rate:6.3f} {values[0]:9.4f} {values[1]:9.4f} {registers[0]:9.4f} {registers[1]:9.4f} "
-              f"{share:10.4f} {pure_text}")
-    print(f"leaf buffers driving only these flops: {pure_count}, {pure_sinks} sinks, {pure_power:.4f} mW")
-    cost = {"low": new_gates * gate_max, "high": new_gates * gate_mean}
-    print(f"new gate cost: {cost['high']:.4f} mW at the mean of {len(same_kind)} existing gates "
-          f"({gate_mean * 1e3:.3f} uW each), {cost['low']:.4f} mW at the largest ({gate_max * 1e3:.3f} uW)")
-    for case in ("low", "high"):
-        net = saving[case] - cost[case]
-        after = (power_mw - net) / power_mw
-        verdict = "meets" if after <= GOAL else "misses"
-        print(f"saving {case}: {net:.4f} mW, {100 * net / power_mw:.2f} % of {power_mw:.4f} mW, "
-              f"leaving {100 * after:.2f} %, which {verdict} the {100 * GOAL:.0f} % goal")
+        print()
+        print(f"estimate: {new_gates} new gates ({gate_kind}), {FLOPS_PER_COLUMN} flops each")
+        print(f"{'group':40} {'rate':>6} {'internal':>9} {'switching':>9} {'regs low':>9} {'regs high':>9} "
+              f"{'leaf share':>10} {'leaf pure':>9}")
+        saving = {"low": 0.0, "high": 0.0}
+        for group, rate in targets.items():
+            values = sums(members[group])
+            share = leaf_share[group] * (1 - rate)
+            pure = pure_per_flop * len(members[group]) * (1 - rate) if pure_per_flop is not None else share
+            registers = (values[0] * (1 - rate), values[3] * (1 - rate))
+            saving["low"] += registers[0] + min(share, pure)
+            saving["high"] += registers[1] + max(share, pure)
+            pure_text = f"{pure:9.4f}" if pure_per_flop is not None else f"{'-':>9}"
+            print(f"{group:40} {rate:6.3f} {values[0]:9.4f} {values[1]:9.4f} {registers[0]:9.4f} {registers[1]:9.4f} "
+                  f"{share:10.4f} {pure_text}")
+        print(f"leaf buffers driving only these flops: {pure_count}, {pure_sinks} sinks, {pure_power:.4f} mW")
+        cost = {"low": new_gates * gate_max, "high": new_gates * gate_mean}
+        print(f"new gate cost: {cost['high']:.4f} mW at the mean of {len(same_kind)} existing gates "
+              f"({gate_mean * 1e3:.3f} uW each), {cost['low']:.4f} mW at the largest ({gate_max * 1e3:.3f} uW)")
+        for case in ("low", "high"):
+            net = saving[case] - cost[case]
+            after = (power_mw - net) / power_mw
+            verdict = "meets" if after <= GOAL else "misses"
+            print(f"saving {case}: {net:.4f} mW, {100 * net / power_mw:.2f} % of {power_mw:.4f} mW, "
+                  f"leaving {100 * after:.2f} %, which {verdict} the {100 * GOAL:.0f} % goal")
 
     # Gate loads and clock-net fanout
     print()
@@ -350,14 +356,17 @@ def main():
     for name, (gate, _) in flops.items():
         if gate:
             behind[gate].append(name)
-    print(f"{'existing gates':46} {'count':>5} {'flops per gate':>14} {'uW per gate':>11} {'uW per flop':>11}")
+    print(f"{'existing gates':46} {'count':>5} {'flops per gate':>14} {'uW per gate':>11} {'uW per flop':>11} "
+          f"{'gate fanout':>11}")
     for kind, names in sorted(by_kind.items()):
         counts = [per_gate[name] for name in names]
         spread = f"{min(counts)}" if min(counts) == max(counts) else f"{min(counts)}..{max(counts)}"
         mean = statistics.mean(power[name][1][3] for name in names) * 1e3
         loaded = [flop for name in names for flop in behind[name]]
         per_flop = sums(loaded)[3] * 1e3 / len(loaded) if loaded else 0.0
-        print(f"{kind:46} {len(counts):5d} {spread:>14} {mean:11.3f} {per_flop:11.3f}")
+        outputs = [len(loads[net]) for name in names for pin, net in instances[name][1].items() if pin in kit["outputs"]]
+        reach = f"{min(outputs)}" if min(outputs) == max(outputs) else f"{min(outputs)}..{max(outputs)}"
+        print(f"{kind:46} {len(counts):5d} {spread:>14} {mean:11.3f} {per_flop:11.3f} {reach:>11}")
     clock_nets = [net for name in clock_cells for pin, net in instances[name][1].items() if pin in kit["outputs"]]
     clock_nets += [root for root in ROOTS if root in ports]
     fanout = [len(loads[net]) for net in clock_nets]
