@@ -252,29 +252,43 @@ tie rule for those cells and still holds every spare to its name, master and
 place. The chip's own checks should except cells named ``spare_*`` from the
 unconnected-output and constant-input rules.
 
+Revision C
+==========
+
+Revision C (release 1.7) builds every level again from one RTL that has the
+cut-off entries of ECO 2 in it and clock gates on the per-column sums of
+stages 5 to 7. The function, ports, pins and their layers, outlines, clocks,
+modes, registers, latency and spare groups are those of the ECO 2 levels of
+release 1.6, and the workload power is about 30 % lower. The layouts are new,
+so the chip takes netlist, LEF, timing views, parasitics and scan description
+from the revision C package of its level. A product that took an ECO 2 level
+takes the revision C level of the same name without the suffix, and software
+drives it as before. The release 1.6 commit 08313db still builds the ECO 2
+levels and the revision B levels (README, section Building and testing).
+
 Cut-off entries (ECO 2)
 =======================
 
-ECO 2 in release 1.5 lets software turn the isolation cut off for a
-threshold bin. It is made on the revision B layout of every level, and the
-results are three ECO levels, each signed off under its own name:
+ECO 2 in release 1.5 let software turn the isolation cut off for a
+threshold bin. It was made on the revision B layout of every level, and the
+results were three ECO levels, each signed off under its own name; revision C
+has the same function in the RTL of every level:
 
-+--------------------+-------------------------+
-| Level              | ECO 2 level             |
-+====================+=========================+
-| eg_cluster16_asap7 | eg_cluster16_asap7_eco2 |
-+--------------------+-------------------------+
-| eg_cluster_ihp     | eg_cluster_ihp_eco2     |
-+--------------------+-------------------------+
-| eg_cluster_asap7   | eg_cluster_asap7_eco2   |
-+--------------------+-------------------------+
++--------------------+-------------------------+------------------------+
+| Revision B level   | ECO 2 level (1.5, 1.6)  | Revision C level (1.7) |
++====================+=========================+========================+
+| eg_cluster16_asap7 | eg_cluster16_asap7_eco2 | eg_cluster16_asap7     |
++--------------------+-------------------------+------------------------+
+| eg_cluster_ihp     | eg_cluster_ihp_eco2     | eg_cluster_ihp         |
++--------------------+-------------------------+------------------------+
+| eg_cluster_asap7   | eg_cluster_asap7_eco2   | eg_cluster_asap7       |
++--------------------+-------------------------+------------------------+
 
-A product that needs the cut-off takes the ECO 2 level of its level. On the
-ECO 2 levels a THR entry with bit 11 set marks every candidate of its bin
-isolated, whatever its ring sum. An entry below 2048 behaves as on revision
-B, so a table whose entries are all below 2048 gives the same candidates on
-both. A table written for revision B with a larger entry, such as 4095 for
-the loosest cut, turns the cut off in that bin.
+A THR entry with bit 11 set marks every candidate of its bin isolated,
+whatever its ring sum. An entry below 2048 behaves as on revision B, so a
+table whose entries are all below 2048 gives the same candidates on both. A
+table written for revision B with a larger entry, such as 4095 for the
+loosest cut, turns the cut off in that bin.
 
 To switch the cut off for a bin, software writes any value from 2048 to 4095
 into its entry. 0x800 is enough, since bits [10:0] then play no part. The top
@@ -283,12 +297,12 @@ THR[23] and THR[31] for the four eta regions, at offsets 0x21C, 0x23C, 0x25C
 and 0x27C. The write rule is unchanged, and a read returns the 12-bit entry
 as written. The interface document gives the rule with an example (section
 Register map), and the specification gives the reasons (section Cut-off
-entries in ECO 2).
+entries).
 
-No register tells an ECO 2 level from its revision B level, and CONFIG reads
-the same. On revision B an entry of 2048 or more is only a high threshold
-(1024 GeV or more), which still cuts a candidate with a larger ring, so
-software must know from the chip which level it drives.
+No register tells a level with the cut-off from a revision B level, and CONFIG
+reads the same. On revision B an entry of 2048 or more is only a high
+threshold (1024 GeV or more), which still cuts a candidate with a larger ring,
+so software must know from the chip which level it drives.
 
 From release 1.5 the abstract obstructs every signal-routing layer of the
 block whole (M1 to M7 on ASAP7, Metal1 to Metal5 on IHP), where it used to
@@ -296,16 +310,12 @@ trace the block's wires on them, so a metal-only change leaves it as it was.
 The chip can route over the block only on the supply layers, between the
 straps.
 
-ECO 2 changes the metal and via layers alone. It rewires spare cells of
-revision B near the cut lanes, adds, moves, removes and resizes no cell,
-and routes only the changed nets again, with every other wire held. The
-outline, the pins and their layers stay as they are, and the hand-off LEF of
-each ECO 2 level is equal to that of its revision B level, so the chip's
-floorplan and its wiring to the block need no change. Only metal and via
-masks differ from revision B, and the release records list which layers. The
-netlist, the parasitics and the timing views do change, so the chip must time
-an ECO 2 level with the views and parasitics of its ECO 2 package and test it
-with that package's scan description.
+ECO 2 changed the metal and via layers alone. It rewired spare cells of
+revision B near the cut lanes, added, moved, removed and resized no cell,
+and routed only the changed nets again, with every other wire held. The
+hand-off LEF of each ECO 2 level was equal to that of its revision B level,
+and a chip on an ECO 2 level timed it with the views and parasitics of its
+ECO 2 package.
 
 The 1.25 GHz grade
 ==================
@@ -354,10 +364,10 @@ grade as for eg_cluster16_asap7, with the periods above, the halo exchange
 through one clk register each way included. Their layout figures do not, and
 the grade's come with its package.
 
-The grade has the function of eg_cluster16_asap7_eco2, STATUS.dropped and the
-cut-off entries included (section Cut-off entries (ECO 2)). No register tells the two
-apart, and CONFIG reads 16 on both, so software drives the grade as an ECO 2
-level.
+The grade has the function of eg_cluster16_asap7 of revision C, STATUS.dropped
+and the cut-off entries included (section Cut-off entries (ECO 2)). No register
+tells the two apart, and CONFIG reads 16 on both, so software drives both
+alike.
 
 Supply
 ======

@@ -14,10 +14,12 @@ eg_cluster16_asap7. Where a figure depends on it, the value at 20 comes first
 and the value at 16 follows. STATUS bit 1 (dropped) was added by ECO 1 in
 release 1.3 and is part of every level from revision B. Before revision B only
 the ECO levels eg_cluster_asap7_eco1, eg_cluster_ihp_eco1 and
-eg_cluster16_asap7_eco1 had it, and the other levels read the bit as 0. The
-ECO 2 levels of release 1.5, eg_cluster_asap7_eco2, eg_cluster_ihp_eco2 and
-eg_cluster16_asap7_eco2, have the ports and registers of revision B and differ
-only in the meaning of bit 11 of a THR entry (see Register map below).
+eg_cluster16_asap7_eco1 had it, and the other levels read the bit as 0. Bit
+11 of a THR entry turns the isolation cut off on every level from revision C
+(see Register map below). Before revision C only the ECO 2 levels of releases
+1.5 and 1.6, eg_cluster_asap7_eco2, eg_cluster_ihp_eco2 and
+eg_cluster16_asap7_eco2, and the 1.25 GHz grade of release 1.6 had it; they
+have the ports and registers of revision B.
 
 Cycle t is the period of a clock that ends with its rising edge t. A register
 that samples its inputs in cycle t shows them in cycle t + 1. A value "in cycle
@@ -175,8 +177,8 @@ Candidates
 +---------+----------+---------------------------------------------------+
 | [21:17] | phi      | window row - 2, 0 to 19                           |
 +---------+----------+---------------------------------------------------+
-| [22]    | isolated | 1 when the ring sum is at most the threshold, and |
-|         |          | on the ECO 2 levels as THR bit 11 gives below     |
+| [22]    | isolated | 1 when the ring sum is at most the threshold, or  |
+|         |          | when bit 11 of the threshold entry is set         |
 +---------+----------+---------------------------------------------------+
 
 The maxima of one window row are sorted by c. Slot 0 holds the lowest c, valid
@@ -236,9 +238,8 @@ Register map
 |            |                |            | factor                        |
 +------------+----------------+------------+-------------------------------+
 | 0x200 + 4i | THR[i], i < 32 | read-write | bits [11:0], isolation        |
-|            |                |            | threshold. On the ECO 2       |
-|            |                |            | levels bit 11 turns the cut   |
-|            |                |            | off (see below).              |
+|            |                |            | threshold; bit 11 turns the   |
+|            |                |            | cut off (see below).          |
 +------------+----------------+------------+-------------------------------+
 
 paddr is a byte address. Bits of a register outside its field read 0 and writes
@@ -254,12 +255,12 @@ written. An access gets pslverr = 1, changes nothing and reads 0 when it is:
 CTRL writes are always accepted, and reads of mapped registers always are.
 
 THR[i] is the isolation threshold of threshold index i, {eta_region, t_bin}.
-On the ECO 2 levels a candidate whose entry has bit 11 set is isolated
-whatever its ring sum, and an entry below 2048 works as on revision B. For
-example, THR[10] = 2048 (0x800) with a ring sum of 3000 gives isolated = 1,
-and THR[10] = 100 with a ring sum of 500 gives 0. An entry reads back as
-written, all 12 bits. The specification gives the reason and the cases on
-either side of the switch (section Cut-off entries in ECO 2).
+A candidate whose entry has bit 11 set is isolated whatever its ring sum, and
+an entry below 2048 works as on revision B. For example, THR[10] = 2048 (0x800)
+with a ring sum of 3000 gives isolated = 1, and THR[10] = 100 with a ring sum
+of 500 gives 0. An entry reads back as written, all 12 bits. The specification
+gives the reason and the cases on either side of the switch (section Cut-off
+entries).
 
 Enable and active
 =================

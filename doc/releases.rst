@@ -2,9 +2,229 @@
 eg_cluster releases
 ===================
 
-eg_cluster was released six times before the 1.25 GHz grade, as releases 1.0 to 1.5. This document
-keeps the targets tables of the revision B, ECO 2 and ECO 1 levels as they stood at release 1.5,
-and the record of each release: its closing run, what it closed and what it left open.
+eg_cluster was released seven times before revision C, as releases 1.0 to 1.6. This document
+keeps the targets tables of the levels as they stood at release 1.6 (all four levels and the ECO 2
+levels) and at release 1.5 (revision B, ECO 2 and ECO 1), and the record of each release: its
+closing run, what it closed and what it left open. The release 1.6 commit 08313db builds every
+configuration of releases 1.4 to 1.6.
+
+Targets at release 1.6
+======================
+
+Figures are sign-off's or the project's checks' in the closing run of release 1.6, one ``make
+signoff`` from a clean clone of 08313db that built and signed off all seven configurations (run
+record Whole sign-off on both levels, section Release 1.6 closing run), unless the row names
+another run. The revision B and ECO 2 layouts came out byte for byte as released, so their figures
+are those of releases 1.4 and 1.5. Where ECO 2 differs from revision B, the cell gives revision
+B's figure first and the ECO 2 figure after it. The grade's run record is The 1.25 GHz grade of
+the 16-tower level. Earlier releases' figures, the ECO 2 levels' own targets and the ECO 1 levels
+are in this document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - eg_cluster_asap7
+     - eg_cluster_ihp
+     - eg_cluster16_asap7
+     - eg_cluster16_1250_asap7
+     - Run
+   * - main clock, setup at the slow corner (1.0 GHz, the grade 1.25 GHz, SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C)
+     - +62.8 ps; ECO 2 +62.7 ps
+     - +0.596 ns
+     - +34.9 ps
+     - +27.0 ps
+     - signoff
+   * - APB clock (200 MHz; 50 MHz), both modes and corners
+     - met
+     - met
+     - met
+     - met
+     - signoff
+   * - hold at every corner, both modes (project's target +10 ps on ASAP7)
+     - +14.0 ps; ECO 2 +14.1 ps
+     - +0.046 ns
+     - +13.9 ps
+     - +13.8 ps
+     - signoff
+   * - shift mode (100 MHz; 25 MHz), setup at the slow corner
+     - +3.38 ns
+     - +13.75 ns
+     - +3.42 ns
+     - +3.23 ns
+     - signoff
+   * - port budgets, drivers, loads, uncertainty, 5 % derates
+     - met
+     - met
+     - met
+     - met
+     - signoff (sdc, constrained)
+   * - latency, at most 14 cycles; cycles per region, at most 24
+     - 13; 24
+     - 13; 24
+     - 13; 24
+     - 13; 24
+     - bench workload run
+   * - case cutoff (ECO 2 and the grade) in the bench and gate-level simulation; equivalence of the layout to its RTL
+     - passes; proved
+     - passes; proved
+     - passes (as column_edges_cutoff); proved
+     - passes (as column_edges_cutoff); proved
+     - signoff (bench, gatesim, equiv, rtl)
+   * - placed cells (the grade's ceiling 52,000)
+     - 26,447
+     - 32,269
+     - 23,262
+     - 26,063
+     - signoff
+   * - spare cells and tie cells, 32 groups; their Liberty area
+     - 544 + 160; 80.2 um2
+     - 544 + 160; 9,695 um2
+     - 544 + 160; 80.2 um2
+     - 544 + 160, the same cells
+     - revision-b (check-final)
+   * - hold buffers
+     - 737
+     - 238
+     - 549
+     - 497
+     - revision-b
+   * - workload power at the typical corner
+     - 9.02 mW
+     - 48.93 mW
+     - 7.02 mW
+     - 9.00 mW
+     - signoff
+   * - utilization 58 % at the floorplan, 2:1 outline
+     - 58.2 % after the scan swap, 64.4 % final
+     - 58.0 %, 64.4 %
+     - 58.0 %, 64.0 %
+     - 58.0 % after the scan swap, 64.0 % final
+     - floorplan, signoff
+   * - outline (die area locked: at most 7,251, 1,075,700, 6,430 and 7,400 um2)
+     - 120.42 x 60.21 um, 7,250 um2
+     - 1466.88 x 733.32 um, 1,075,692 um2
+     - 113.40 x 56.70 um, 6,429.78 um2
+     - 118.26 x 59.13 um, 6,992.7 um2
+     - signoff (goals)
+   * - wire length
+     - 157,007 um; ECO 2 157,158 um
+     - 1,976,035 um; ECO 2 1,977,668 um
+     - 137,443 um; ECO 2 137,564 um
+     - 142,807 um
+     - signoff
+   * - SLVT at most 35 % of cells
+     - 0 % (RVT and LVT only)
+     - no SLVT in the kit
+     - 0 %
+     - 2.6 % (678 cells; LVT 9.4 %)
+     - project checks
+   * - static IR drop, 3 % and 2 % per rail
+     - 0.69 %
+     - 0.39 %
+     - 0.58 %
+     - 0.65 %
+     - signoff
+   * - bit slices
+     - 3,428 registers, none outside its slice
+     - the same
+     - 2,784 registers, none outside
+     - 2,784 registers, none outside
+     - project checks (slice report)
+   * - DRC and LVS
+     - 0 markers on all 91 windows, LVS clean; ECO 2 0 markers on the 9 windows that its nets cross
+     - 0 markers on the whole die, LVS clean, revision B and ECO 2
+     - 0 markers on all 72 windows, LVS clean; ECO 2 0 markers on the 7 crossed windows
+     - 0 markers on all 72 windows, LVS clean
+     - signoff, drc-windows
+   * - scan chains of at most 600 flops, shift through every chain
+     - 11 chains, at most 582 flops, all shift
+     - the same
+     - 10 chains, at most 558, all shift
+     - 10 chains, at most 558, all shift
+     - project checks
+   * - no control output unknown after reset, with the block running and STATUS read
+     - pass, 11 candidates
+     - pass
+     - pass
+     - pass, 11 candidates
+     - project checks (four-state)
+   * - floorplan, scan and spare-cell check on the final layout (ECO 2 with its used-spare list)
+     - pass
+     - pass
+     - pass
+     - pass
+     - project checks (check-final)
+   * - mutants, coverage
+     - 100 %, 100 % lines and branches
+     - 100 %, 100 %
+     - 100 %, 100 %
+     - 100 %, 100 % lines and branches
+     - signoff
+   * - hand-off package: LEF against GDS; views against sign-off
+     - pass, 487 pins; within 1.9 ps
+     - pass, 487 pins; within 12.0 ps
+     - pass, 445 pins; within 1.2 ps
+     - pass, 445 pins; within 1.3 ps
+     - handoff-check, handoff-compare (checkout)
+   * - strip of eight timed flat: inside each instance against alone; halo arcs, views against flat
+     - not made (16-tower levels only)
+     - not made (16-tower levels only)
+     - 0.00 ps; within 0.89 ps, ECO 2 within 0.90 ps
+     - 0.00 ps; within 0.99 ps
+     - strip-timing (checkout package)
+
+On the 16-tower levels the equivalence check of sign-off leaves a few ring-sum compare points to
+20,000 random cycles (18 of 16,639 on eg_cluster16_asap7, 19 on the grade), which it passes with a
+note; the project's own proof of the placed netlist (make equiv-placed, in CI) leaves none.
+
+ASAP7 maps the RTL to fewer cells than IHP because its library has full adders and AND-OR cells of
+up to eight inputs, each of which takes the place of several of IHP's smaller gates (run record
+First synthesis and the NUM_ETA choice).
+
+Release 1.6
+===========
+
+Release 1.6 adds the grade and leaves the three revision B levels and their ECO 2 levels as
+release 1.5 signed them off. The closing run of release 1.6 is one ``make signoff`` from a clean
+clone of the release commit 08313db that builds and signs off all seven configurations, then
+``signoff run --release`` on each (run record Whole sign-off on both levels, section Release 1.6
+closing run). Revision B was first signed off at a503a2d (release 1.4) and ECO 2 at 6820be3
+(release 1.5).
+
+Closed for the grade: the function of revision B with ECO 2 at 0.8 ns (bench and gate-level
+simulation of every case, 13 cycles of latency and 24 per region, mutants and coverage at 100 %),
+synthesis at 800 ps with every stage's logic within 566 ps and the netlist proved equal to the RTL,
+every class of paths met after the clock tree with 2.6 % SLVT and no faster flop, SIGNOFF PASS in
+the closing run and under ``--release``, the project's checks on the final layout, DRC with no marker on all 72 windows (the run's own draw and further seeds, run record DRC windows on ASAP7), LVS clean, the
+hand-off package read back and within 1.3 ps of sign-off, the strip of eight timed flat at 0.8 ns
+(inside 0.00 ps, halo arcs within 0.99 ps), and the grade's copy, flow through placement, early
+sign-off and function checks in CI (run record The 1.25 GHz grade of the 16-tower level).
+
+Open, each with its cause:
+
+* On the 16-tower levels sign-off's equivalence check leaves a few ring-sum compare points to
+  random simulation (18 of 16,639 on eg_cluster16_asap7, 19 on the grade) and passes with a note;
+  the project's own proof covers the placed netlist, not the routed one.
+* From release 1.5 the abstract reserves the signal-routing layers whole, so a top can no longer
+  route over the block on M1 to M7 (Metal1 to Metal5) through gaps in its wiring.
+* Mutant survivors of ECO 2's extra draws lie off its changed line and got no new test.
+* The Liberty views hold each reset as an ordinary setup arc, since the view writer drops every
+  max delay, so the chip must restate the reset bounds.
+* The ASAP7 regressions of revision B against release 1.2 (setup, hold buffers, clock power) were
+  read but not traced to a fix, and the IHP clk spread is 176 ps against the tree's 150 ps target.
+* flow/eco2.mk calls the equivalence proof by its tool-named make target rather than by ``equiv``,
+  against the rule that only tools/ names the tools; it was found after the closing commit and is
+  left for the next release so that main keeps the signed-off make rules.
+* Carried from earlier releases: ungated isolation sums and selector, the strip's assumptions, the
+  scan shift check's blindness to swaps inside a chain, the four-state check's one enable and one
+  region, mutant survivors that no input can show (ten redundant qualifiers of the drop bit among
+  them, argued, not proved), one slot-energy bit at 20 towers on ASAP7 that no vector shows, the
+  ASAP7 read-rule reads of case dropped, SCAN_CHAINS from a count, the model's default of 16
+  towers, and the chip's clock ratio and reset order.
+
+Nothing stands in signoff/pending.
+
 
 Targets at release 1.5
 ======================
