@@ -380,6 +380,12 @@ ASAP7, 2 % on IHP) is measured from its top straps. The block is signed off
 flat, so it uses the whole limit, and the chip's own drop to the straps comes
 on top of it.
 
+On the revision C layouts sign-off measured a static drop of 0.58 % on
+eg_cluster_asap7, 0.36 % on eg_cluster_ihp, 0.65 % on eg_cluster16_asap7 and
+0.62 % on the grade, at workload powers of 6.21, 34.26, 5.02 and 6.32 mW, with
+the feed points below (release 1.7 closing run). Earlier releases' figures
+follow.
+
 Sign-off measured a drop of 0.78 % on eg_cluster_asap7, 0.35 % on
 eg_cluster_ihp and 0.62 % on eg_cluster16_asap7, at the workload's power at the
 typical corner (8.54 mW, 48.3 mW and 7.31 mW), in the release 1.2 sign-off runs
@@ -526,6 +532,15 @@ driver on every input.
 
 What was checked
 ----------------
+
+In release 1.7 all four levels were signed off on their revision C layouts in
+one make signoff from a clean clone of the release commit, and their packages
+were read back and compared with sign-off (run records Revision C and Whole
+sign-off on both levels, section Release 1.7 closing run). The strip of eight
+was timed flat on both 16-tower packages: inside each instance flat timing
+equals the block alone, and the halo arcs come within 1.01 ps (1.0 ns) and
+0.96 ps (0.8 ns) of the views. The paragraphs below give the checks of earlier
+releases.
 
 In release 1.3 every level and every ECO level was signed off (run records
 Whole sign-off on both levels and ECO 1). On ASAP7 each sign-off run checks 36

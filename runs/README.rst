@@ -498,6 +498,61 @@ placed cells without taps and fill, area is the cell area.
      - +0.014 (fast)
      - 0
      - 0 (72 of 72 windows)
+   * - revision-c (first layouts)
+     - before 40f2caa
+     - all four
+     - to GDS; sign-off rtl ERROR (stage 7 array read as a memory)
+     - 26,635 (eg_cluster_asap7)
+     - 4,434
+     - +0.041
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - revision-c (release 1.7 closing)
+     - 2d29621
+     - eg_cluster_asap7
+     - to GDS, SIGNOFF PASS (--record)
+     - 26,635
+     - 4,434
+     - +0.041
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - revision-c (release 1.7 closing)
+     - 2d29621
+     - eg_cluster_ihp
+     - to GDS, SIGNOFF PASS (--record)
+     - 32,573
+     - 677,423
+     - +0.752
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (whole die)
+   * - revision-c (release 1.7 closing)
+     - 2d29621
+     - eg_cluster16_asap7
+     - to GDS, SIGNOFF PASS (--record)
+     - 23,547
+     - 3,904
+     - +0.050
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - revision-c (release 1.7 closing)
+     - 2d29621
+     - eg_cluster16_1250_asap7
+     - to GDS, SIGNOFF PASS (--record)
+     - 26,340
+     - 4,246
+     - +0.031
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
 
 Records
 =======
@@ -507,7 +562,7 @@ Records
 - placement.rst: placed timing on both kits at NUM_ETA 20, and why no RTL
   change was needed for long paths.
 - mutants.rst: mutant survivors and the tests that answered them.
-- signoff.rst: the closing runs of release 1.3 (clean clone of a7bcf99, its
+- signoff.rst: the closing runs of releases 1.7 and 1.6, of release 1.3 (clean clone of a7bcf99, its
   ECO part at a27fa8e), of release 1.2 (clean clone of f5bdc08), of
   release 1.1 (clean clone of eb76f75) and of
   release 1.0, from a clean clone of commit
@@ -538,6 +593,10 @@ Records
   revision B layouts: the patch and case cutoff, the spares used, the changed
   nets routed alone, the new paths' timing, the masks that change, sign-off
   against revision B and the hand-off packages.
+- revision-c.rst: revision C (release 1.7): power by register group on the
+  release 1.6 layouts and the estimate, ECO 2 in the RTL, the column gates,
+  the lockstep run against revision B with ECO 2, the faults found on the first
+  layouts, the IHP clock spread tries, and every level against release 1.6.
 - grade-1250.rst: the 1.25 GHz grade of the 16-tower level: synthesis at
   800 ps and its attempts, the worst path of each class at synthesis, placement
   and after the tree, sign-off against revision B, the routed port slacks, the

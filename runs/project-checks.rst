@@ -169,6 +169,25 @@ the checkout, on the grade's files unless named:
    * - the strip's constraints without the level's values
      - constraints/strip/eg_strip_asap7.sdc sourced with no STRIP_VALUES
      - 'can't read "::env(STRIP_VALUES)": no such variable', exit 1 from tclsh
+   * - scripts/power_groups.py (make power-groups)
+     - eg_cluster_asap7's release 1.6 power table cut mid-line, and short of
+       instances; its netlist without one flop, and with a line that is no
+       Verilog; no report; power_mw raised by 1 %
+     - ``unparsed line``, ``_35813_ is in the netlist but not in the power
+       table``, ``... is in the power table but not in the netlist``,
+       ``unparsed statement``, ``no power_mw in ...``, ``the instance sum
+       differs from power_mw by -0.0902 mW``, exit 1 each
+   * - make lockstep
+     - a copy of the revision C RTL whose stage 5 enable reads the held
+       compare bits instead of the first registers
+     - ``LOCKSTEP FAIL: 8 mismatches, the first at clk cycle 1693
+       cand_data[0]``, then "the bench did not end in LOCKSTEP PASS", exit 1
+   * - scripts/check_placed.py, chains through delay cells
+     - the revision C IHP layout before the check followed delay cells, whose
+       scan_in[0] reaches its first flop through a hold delay cell
+     - ``chain 0 branches or stops after 0 flops``, six failures, exit 1; a
+       false failure, which led to the change, and the check has passed on
+       every final layout since
 
 Known limits
 ============

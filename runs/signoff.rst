@@ -2,6 +2,45 @@
 Whole sign-off on both levels
 =============================
 
+Release 1.7 closing run
+=======================
+
+The closing run of release 1.7 was ``make signoff THREADS=4 SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--record`` in a fresh clone of 2d29621, laid out beside a copy
+of the locked files. make signoff builds the four revision C levels, each from
+the committed files to GDS with the project's checks (the proof of the routed
+netlist among them) and the sign-off command, one at a time. All four passed
+in one invocation, in 2,698 s (45 minutes, 08:31 to 09:16)::
+
+   SIGNOFF PASS eg_cluster_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_1250_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The project's checks passed on every level: scan shift through 11, 11, 10 and
+10 chains, the four-state check with 11 candidates, the slice report, the
+layout figures, the floorplan, scan and spare-cell check, and the proof of the
+routed netlist against the RTL (exit 0). The final DEF and GDS of each level
+have the bytes of the checkout's layouts that the README's figures come from
+(GDS SHA-256, first 16 digits: eg_cluster_asap7 2b097a8fe5107ec5,
+eg_cluster_ihp ae2cf9db12f7b8d7, eg_cluster16_asap7 90bb108fd045fe19, the
+grade 198f7c1c51ea7b39), and every figure of sign-off's reports equals the
+checkout's. --record rewrote the four levels' rows of runs/signoff.csv.
+
+``signoff run signoff/NAME.toml --release -j 6`` in the same clone then judged
+every level with the record among the checks, two at a time::
+
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_1250_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+All four passed, each with one check more than its whole run (the record), in
+633 to 670 s a level, two side by side (09:19 to 09:41). The power goal was
+judged among the goals in both runs: 6.21, 34.26, 5.02 and 6.32 mW against at
+most 7.66, 41.59, 5.96 and 7.64 mW. The README's figures are those of this
+run.
+
 Release 1.6 closing run
 =======================
 
