@@ -227,3 +227,28 @@ it). The script ended::
    layout build/eg_cluster16_1250_asap7/flow/final.gds f5f856a191e03703
    windows as column,row from the lower left; never checked: none
    drc_windows: every window checked, no markers
+
+Revision C (release 1.7)
+========================
+
+The draws ran in the checkout with ``make LEVEL=... DRC_SEEDS=... drc-draws``
+on final layouts with the bytes of the release 1.7 closing run's (GDS
+2b097a8fe5107ec5, 90bb108fd045fe19 and 198f7c1c51ea7b39), together with the
+checkout's own whole sign-off run of each layout. Every draw passed with 0
+markers outside the classes that stock blocks break too, and
+scripts/drc_windows.py ended on each level::
+
+   windows as column,row from the lower left; never checked: none
+   drc_windows: every window checked, no markers
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws that checked every window
+   * - eg_cluster_asap7 (91 windows)
+     - the whole run and seeds 1 to 13 and 15 to 27; the top corners 0,6 and 12,6 came last, after seed 24
+   * - eg_cluster16_asap7 (72 windows)
+     - the whole run, seeds 1 to 7 and 24; the lower-left 0,0 came only with seed 24
+   * - eg_cluster16_1250_asap7 (72 windows)
+     - the whole run and seeds 1 to 5

@@ -48,7 +48,7 @@ the document eg_cluster releases.
 | SLVT at most 35 % of cells | 0 % | no SLVT in the kit | 0 % | 3.2 % (835 cells) | project checks |
 | static IR drop, 3 % and 2 % per rail | 0.58 % | 0.36 % | 0.65 % | 0.62 % | signoff |
 | bit slices | 3,428 registers, none outside its slice | the same | 2,784 registers, none outside | the same | project checks (slice report) |
-| DRC and LVS | 0 markers, LVS clean (windows: run record DRC windows on ASAP7) | 0 markers on the whole die, LVS clean | 0 markers, LVS clean (windows: as for eg_cluster_asap7) | 0 markers, LVS clean (the same) | signoff, drc-windows |
+| DRC and LVS | 0 markers on all 91 windows, LVS clean | 0 markers on the whole die, LVS clean | 0 markers on all 72 windows, LVS clean | 0 markers on all 72 windows, LVS clean | signoff, drc-windows (checkout draws, run record DRC windows on ASAP7) |
 | scan chains of at most 600 flops, shift through every chain | 11 chains, at most 582 flops, all shift | the same | 10 chains, at most 558, all shift | the same | project checks |
 | no control output unknown after reset, with the block running and STATUS read | pass, 11 candidates | pass | pass | pass | project checks (four-state) |
 | floorplan, scan and spare-cell check on the final layout | pass | pass | pass | pass | project checks (check-final) |
