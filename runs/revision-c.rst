@@ -454,5 +454,6 @@ and the asap7 and IHP setup slack moved by more than the record's tolerance.
 The IHP clk spread stays over the tree's target. The lockstep run is random
 simulation, not a proof, and does not run scan or the kit's gate cells. The
 load rates of the gates were not measured in the workload's activity, only
-their effect on power. Not every ASAP7 DRC window was drawn on the revision C
-layouts; the run record DRC windows on ASAP7 lists those that were.
+their effect on power. Every ASAP7 DRC window was drawn on the revision C
+layouts, by draws in the checkout on layouts with the closing run's bytes (run
+record DRC windows on ASAP7).
