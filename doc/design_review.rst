@@ -547,3 +547,74 @@ The stage 5 enable reads the five held compare bits of its window in the
 compare store's first registers, where they sit in the cycle in which stage 5
 loads, not in the registers that the local-maximum finder names as held; the
 specification works the alignment through cycle by cycle.
+
+Findings of the SEU-tolerant derivative review
+==============================================
+
+The derivative eg_cluster_ihp_seu (specification, section The SEU-tolerant
+derivative) was reviewed against the requirements, the whole plan, and the
+released APB, table, control and synchronizer RTL, the specification, the
+vector generator, the port buffering and the IHP flow settings. The covering
+runs are in the run record The SEU-tolerant derivative.
+
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| Item | Failing case                     | Severity  | Fix, or reason for none   | Covered by                    |
++======+==================================+===========+===========================+===============================+
+| S1   | One cell still reaches all three | serious   | Each copy's table write   | the fan-in check on the final |
+|      | copies. With the block enabled   |           | is qualified by its own   | netlist, seen to fail on a    |
+|      | and the last access at CAL[5], a |           | CTRL.enable, and each     | netlist with one shared       |
+|      | transient on the one write net   |           | copy registers its own    | buffer; the force bench's     |
+|      | loads the idle write data into   |           | setup-phase decode and    | strobe case on the RTL        |
+|      | all three copies of entry 5,     |           | index. Three buffers on   |                               |
+|      | which the scrubber then sees as  |           | presetn and scan_en, and  |                               |
+|      | equal. The CTRL strobe can stop  |           | on rst_n and scan_mode,   |                               |
+|      | or start the block, and the port |           | with reset synchronizers  |                               |
+|      | buffers on scan_en and presetn   |           | per copy in both clocks.  |                               |
+|      | sit ahead of any per-copy        |           | The rule allows the write |                               |
+|      | branch.                          |           | data and the strobe alone,|                               |
+|      |                                  |           | and software reads the    |                               |
+|      |                                  |           | tables back.              |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| S2   | The released vectors fail on the | moderate  | The derivative has its    | the vectors check (released   |
+|      | derivative: CONFIG reads         |           | own vector folder from    | folders byte for byte) and    |
+|      | differently, the apb case        |           | the extended model with   | the bench of all five levels  |
+|      | expects pslverr on a STATUS      |           | the same seeds, chosen by |                               |
+|      | write and probes 0x00C and 0x010 |           | the define.               |                               |
+|      | as unmapped, and the testbench   |           |                           |                               |
+|      | reads the IHP folder for every   |           |                           |                               |
+|      | 20-tower IHP level.              |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| S3   | With three enable synchronizers  | moderate  | The vote is registered in | sign-off's crossings check on |
+|      | voted in clk, the first stage of |           | clk as active, and only   | the derivative                |
+|      | the synchronizer back to pclk    |           | that register is          |                               |
+|      | would see three clk registers    |           | synchronized. The drop    |                               |
+|      | and a gate, and could sample a   |           | flag's vote likewise.     |                               |
+|      | voter glitch.                    |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| S4   | The released band split          | moderate  | The split follows each    | per-band utilization at the   |
+|      | overfills the lower band: with   |           | band's cell area, giving  | floorplan and the congestion  |
+|      | the slice band at 55 % of the    |           | the lower band about 58 % | map at global routing         |
+|      | height, the lower band would     |           | of the height.            |                               |
+|      | start near 75 % and the slice    |           |                           |                               |
+|      | band near 43 %.                  |           |                           |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| S5   | One set of read-back             | minor     | The estimate counts three | the first synthesis's area by |
+|      | multiplexers was left out of the |           | sets and the per-copy     | group against the estimate    |
+|      | area: the APB port reads the     |           | decodes, about 825,000    |                               |
+|      | vote, so the scrubber needs      |           | um2 of cells; the ceiling |                               |
+|      | three per-copy multiplexers per  |           | of 1,600,000 um2 of die   |                               |
+|      | table.                           |           | stands.                   |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+| S6   | The pclk chain count was fixed   | minor     | The count follows SEU_TMR | the scan shift check through  |
+|      | at two, and about 3,170 pclk     |           | in the package and the    | every chain and sign-off's    |
+|      | flops need six chains.           |           | constraints, and the      | port budgets on the           |
+|      |                                  |           | wider scan ports are the  | derivative                    |
+|      |                                  |           | level's one port          |                               |
+|      |                                  |           | difference.               |                               |
++------+----------------------------------+-----------+---------------------------+-------------------------------+
+
+Two choices go beyond the fixes above. The drop flag keeps its value until the
+next enable, which can outlast a region, so it is triplicated by the same rule
+as CTRL.enable. The reset synchronizers' scan-mode bypass and the clk-domain
+copies made rst_n and scan_mode need per-copy buffers as well as presetn and
+scan_en.

@@ -20,7 +20,12 @@ hardened as four levels, and each product takes the level made for it:
 +-------------------------+-------+---------+---------------------------------------+
 | eg_cluster_ihp          | IHP   | 20      | the radiation-tolerant ASIC of the    |
 |                         |       |         | space-borne calorimeter, which        |
-|                         |       |         | carries one instance                  |
+|                         |       |         | carries one instance, where its       |
+|                         |       |         | tables need no protection from upsets |
++-------------------------+-------+---------+---------------------------------------+
+| eg_cluster_ihp_seu      | IHP   | 20      | the space-borne product whose tables  |
+|                         |       |         | and control must survive upsets       |
+|                         |       |         | (section The SEU-tolerant derivative) |
 +-------------------------+-------+---------+---------------------------------------+
 | eg_cluster_asap7        | ASAP7 | 20      | no product as it stands (see below)   |
 +-------------------------+-------+---------+---------------------------------------+
@@ -148,7 +153,8 @@ Software sequence
 
 A table write while CTRL.enable or STATUS.active is 1 ends with pslverr and
 changes nothing, so software should treat pslverr as a failed access. CONFIG
-reads NUM_ETA.
+reads NUM_ETA. On eg_cluster_ihp_seu the sequence has more steps (section The
+SEU-tolerant derivative).
 
 Dropped maxima
 ==============
@@ -368,6 +374,54 @@ The grade has the function of eg_cluster16_asap7 of revision C, STATUS.dropped
 and the cut-off entries included (section Cut-off entries (ECO 2)). No register
 tells the two apart, and CONFIG reads 16 on both, so software drives both
 alike.
+
+The SEU-tolerant derivative
+===========================
+
+eg_cluster_ihp_seu is eg_cluster_ihp with its tables, CTRL.enable, the enable
+synchronizer and the drop flag in three copies, read through majority voters
+and corrected by a scrubber (specification, section The SEU-tolerant
+derivative). It has the ports, pins, port budgets and clocks of eg_cluster_ihp,
+except that scan_in and scan_out are 15 bits wide (nine clk chains, then six
+pclk chains). Software tells the two parts apart by CONFIG bit 8, which is 1 on
+the derivative. The space-borne ASIC takes eg_cluster_ihp_seu. eg_cluster_ihp
+stays for a product that needs no protection of its tables.
+
+Software on the derivative:
+
+#. After reset, write every CAL and THR entry.
+#. Read every entry back and compare it with what was written. A transient on
+   the write strobe or the write data while a table is written can write one
+   entry's three copies wrongly, and only the read-back finds that. Write a
+   wrong entry again.
+#. Write UPSETS and write STATUS with bit 2 set, to start from a clear count.
+#. Set CTRL.enable and poll STATUS.active until it reads 1. The scrubber now
+   visits every calibration entry every 64 pclk cycles (1.28 us at 20 ns).
+#. Read STATUS and UPSETS at intervals. STATUS bit 2 says that the scrubber has
+   corrected at least one copy since the last clear, and UPSETS how many
+   entries it found. Clear both after reading. A rising count says how often
+   upsets strike. It needs no other action, since every read port sees the
+   vote.
+#. To rewrite a table, clear CTRL.enable, wait until STATUS.active reads 0,
+   write and read back the entries and set CTRL.enable again.
+
+A single upset in one copy is corrected within 65 pclk cycles and never reaches
+a candidate. Two upsets in two copies of the same bit before the scrubber
+arrives flip the vote. The block cannot see that, and the scrubber makes the
+third copy agree and counts one upset. That takes two strikes on copies of one
+bit within the 1.3 us between visits. Software that must find it reads the
+tables back at an interval of its own and compares them with the values it
+wrote. APB reads are accepted while the block runs.
+
+INJECT flips one bit of one copy for test (interface, section Registers of
+the SEU-tolerant derivative). While the block runs, inject into one copy of a
+bit at a time, because a second copy flips the vote. A test of the vote flip
+injects into two copies while the block is disabled, reads the entry back,
+enables the block and sees the scrubber count the third copy.
+
+The layout puts three buffers on each of the pins presetn, rst_n, scan_en and
+scan_mode, one per copy, inside the block. The chip drives each pin as on
+eg_cluster_ihp, and one net per pin suffices outside.
 
 Supply
 ======

@@ -230,9 +230,22 @@ Register map
 |            |                |            | of the clk domain's active.   |
 |            |                |            | Bit 1 dropped, the pclk copy  |
 |            |                |            | of the drop flag, on every    |
-|            |                |            | level from revision B.        |
+|            |                |            | level from revision B. Bit 2  |
+|            |                |            | corrected on                  |
+|            |                |            | eg_cluster_ihp_seu, where the |
+|            |                |            | register is read-write (see   |
+|            |                |            | below).                       |
 +------------+----------------+------------+-------------------------------+
-| 0x008      | CONFIG         | read-only  | NUM_ETA, 20 or 16             |
+| 0x008      | CONFIG         | read-only  | bits [7:0] NUM_ETA, 20 or 16. |
+|            |                |            | Bit 8 SEU_TMR, 1 on           |
+|            |                |            | eg_cluster_ihp_seu only, so   |
+|            |                |            | CONFIG reads 0x114 there.     |
++------------+----------------+------------+-------------------------------+
+| 0x00C      | UPSETS         | read-write | eg_cluster_ihp_seu only (see  |
+|            |                |            | below). Unmapped elsewhere.   |
++------------+----------------+------------+-------------------------------+
+| 0x010      | INJECT         | write-only | eg_cluster_ihp_seu only (see  |
+|            |                |            | below). Unmapped elsewhere.   |
 +------------+----------------+------------+-------------------------------+
 | 0x100 + 4i | CAL[i], i < 64 | read-write | bits [9:0], calibration       |
 |            |                |            | factor                        |
@@ -247,8 +260,9 @@ ignore them. The tables are not reset, and an entry reads as unknown until it is
 written. An access gets pslverr = 1, changes nothing and reads 0 when it is:
 
 * to an unmapped address: 0x00C to 0x0FC, 0x280 to 0x3FC, or any address with
-  paddr[1:0] other than 0
-* a write to STATUS or CONFIG
+  paddr[1:0] other than 0 (on eg_cluster_ihp_seu, 0x014 to 0x0FC, 0x280 to
+  0x3FC, or paddr[1:0] other than 0)
+* a write to STATUS or CONFIG (on eg_cluster_ihp_seu, a write to CONFIG)
 * a write to CAL or THR while CTRL.enable is 1 or STATUS.active is 1, both as
   seen in the setup phase
 
@@ -416,5 +430,121 @@ Outcomes where requests meet
 | a drop, then a clk reset            | the flag clears, and               |
 |                                     | STATUS.dropped follows as          |
 |                                     | STATUS.active does                 |
++-------------------------------------+------------------------------------+
+
+Registers of the SEU-tolerant derivative
+========================================
+
+eg_cluster_ihp_seu keeps its tables, CTRL.enable and the enable synchronizer
+in three copies (specification, section The SEU-tolerant derivative). Its
+register map is that of the table above with the following additions. The
+other levels read and refuse these offsets as unmapped, exactly as in revision
+C.
+
++--------+----------+-----------+--------------------------------------------+
+| Offset | Register | Bits      | Contents                                   |
++========+==========+===========+============================================+
+| 0x004  | STATUS   | 2         | corrected: 1 from the pclk edge at which   |
+|        |          |           | the scrubber finds a copy that differs     |
+|        |          |           | from its vote, until a write of STATUS     |
+|        |          |           | with bit 2 set clears it. A find and a     |
+|        |          |           | clear at the same edge leave it 1. Writes  |
+|        |          |           | to bits 0 and 1 are ignored.               |
++--------+----------+-----------+--------------------------------------------+
+| 0x008  | CONFIG   | 8         | SEU_TMR, 1                                 |
++--------+----------+-----------+--------------------------------------------+
+| 0x00C  | UPSETS   | [15:0]    | entries found with a differing copy,       |
+|        |          |           | saturating at 0xFFFF. Any write clears it, |
+|        |          |           | whatever the data. Finds at the edge of    |
+|        |          |           | the write are counted after the clear.     |
++--------+----------+-----------+--------------------------------------------+
+| 0x010  | INJECT   | [5:0]     | entry                                      |
+|        |          +-----------+--------------------------------------------+
+|        |          | [11:8]    | bit of the entry                           |
+|        |          +-----------+--------------------------------------------+
+|        |          | [13:12]   | copy, 0 to 2                               |
+|        |          +-----------+--------------------------------------------+
+|        |          | 16        | table: 0 calibration, 1 threshold          |
++--------+----------+-----------+--------------------------------------------+
+
+STATUS, UPSETS and INJECT writes are accepted at any time, INJECT reads 0, and
+the pclk reset clears STATUS bit 2 and UPSETS. A write to INJECT inverts the
+named bit in the named copy at the pclk edge after the end of its access
+phase. A write that names copy 3, a bit at or above the table's width (10 for
+calibration, 12 for threshold) or a threshold entry of 32 or more is accepted
+and flips nothing. The read ports and the APB read-back see the vote of the
+three copies, so a single flip shows only in STATUS bit 2 and UPSETS, once the
+scrubber has visited the entry.
+
+The scrubber runs while CTRL.enable is 1 and visits CAL[i] in the pclk cycle
+that ends at edge E + 1 + i + 64 n and THR[j] in the one that ends at E + 1 +
+j + 32 n, where E is the edge that ends the write setting CTRL.enable. Each
+cycle in which an injection lands is left out and moves the later visits one
+cycle on. A flipped copy is therefore corrected and counted at most 65 pclk
+cycles (1.3 us at 20 ns) after the flip.
+
+active takes a new value of CTRL.enable one clk edge later than on the other
+levels, from the third or fourth clk edge after the pclk edge that wrote it,
+because the three synchronizers are voted and the vote is registered. STATUS
+bit 1 (dropped) likewise follows the drop flag one clk cycle later. The clock
+ratio condition of section Clock ratio still holds at the kit's ratio of 3.3:
+four clk periods are 1.2 pclk periods.
+
++-------------------------------------+------------------------------------+
+| Case on eg_cluster_ihp_seu          | Outcome                            |
++=====================================+====================================+
+| injection and scrub visit of the    | cannot meet. The injection's cycle |
+| same entry in one cycle             | is not a visit. The visit follows  |
+|                                     | one cycle later, corrects the      |
+|                                     | flipped copy and counts one upset. |
++-------------------------------------+------------------------------------+
+| APB table write and injection on    | cannot meet. The flip lands one    |
+| the same edge                       | edge after the INJECT write, and   |
+|                                     | the next transfer's write two      |
+|                                     | edges after it at the earliest.    |
++-------------------------------------+------------------------------------+
+| APB table write and scrub write     | cannot meet. A table write needs   |
+|                                     | CTRL.enable at 0, the scrubber at  |
+|                                     | 1. Should an upset make them meet  |
+|                                     | in one copy, the write data wins,  |
+|                                     | then the scrub vote, then the      |
+|                                     | injected value.                    |
++-------------------------------------+------------------------------------+
+| second injection into another copy  | the vote of that bit flips at      |
+| of the same bit before the          | once, at the read ports and in the |
+| scrubber arrives                    | read-back. The scrubber then makes |
+|                                     | the third copy agree with the      |
+|                                     | flipped vote and counts one upset. |
+|                                     | Inject into two copies only while  |
+|                                     | the block is disabled.             |
++-------------------------------------+------------------------------------+
+| injection while the block is        | the copy flips and stays flipped   |
+| disabled                            | until the entry is written or the  |
+|                                     | scrubber visits it after enable    |
++-------------------------------------+------------------------------------+
+| CTRL.enable cleared during a scrub  | the visit of the cycle that ends   |
+| period                              | with the clearing write completes; |
+|                                     | no later one. The next enable      |
+|                                     | starts again at entry 0.           |
++-------------------------------------+------------------------------------+
+| STATUS bit 2 cleared at the edge    | it stays 1                         |
+| of a find                           |                                    |
++-------------------------------------+------------------------------------+
+| UPSETS written at the edge of a     | it holds the finds of that edge,   |
+| find                                | 1 or 2                             |
++-------------------------------------+------------------------------------+
+| pclk reset during a scrub period    | CTRL.enable, the scrub index,      |
+|                                     | STATUS bit 2 and UPSETS clear at   |
+|                                     | the end of the first reset cycle.  |
+|                                     | A visit in that cycle still        |
+|                                     | corrects, and an injection whose   |
+|                                     | write completed before the reset   |
+|                                     | still lands. The tables keep their |
+|                                     | values.                            |
++-------------------------------------+------------------------------------+
+| clk reset during a scrub period     | the scrubber runs on, since        |
+|                                     | CTRL.enable keeps its value; active|
+|                                     | and the drop flag clear as on the  |
+|                                     | other levels                       |
 +-------------------------------------+------------------------------------+
 

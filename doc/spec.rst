@@ -1503,3 +1503,282 @@ their edges and order, the 32 spare groups of 17 cells, scan chains of at most
 600 flops, SLVT on at most 35 % of the cells, a static IR drop of at most 3 %,
 the hold target of +10 ps at every corner in both modes, the uncertainty of
 30 and 10 ps, and the 5 % OCV.
+
+The SEU-tolerant derivative
+===========================
+
+The space-borne product carries one 20-tower block on IHP SG13G2. An upset in
+the datapath spoils at most the rows in flight, but a flipped bit in a
+calibration or threshold entry changes every candidate of its bin until
+software writes the entry again. The level eg_cluster_ihp_seu therefore keeps
+the tables and the control state that can outlast a region in three copies,
+reads them through majority voters and corrects them with a scrubber, and
+leaves the datapath as it is. It has the clocks, modes, ports, port budgets,
+corners, latency, region cycles, IR-drop limit and layers of eg_cluster_ihp.
+Its one port difference is the width of scan_in and scan_out, which follows its
+chain count (section Scan of the derivative).
+
+The package constant SEU_TMR is 1 when the define EG_SEU_TMR is given and 0
+otherwise, in the same way as NUM_ETA follows EG_NUM_ETA. Only the design
+description of eg_cluster_ihp_seu gives the define. The protected logic sits in
+modules of its own (eg_seu_vote, eg_seu_copy, eg_seu_tables, eg_seu_apb and
+eg_seu_control), which only the derivative's file list names, so no other level
+elaborates them or draws mutants in them. eg_cluster chooses between them and
+the released eg_control, eg_apb and eg_tables with the define, under the same
+instance names u_control, u_apb and u_tables. We use the define rather than a
+generate block because a generate block would rename the released instances.
+At SEU_TMR 0 the register map, the reset values and every cycle are those of
+revision C, and the four released levels keep their netlists.
+
+Protected state
+---------------
+
++--------------------------+----------+--------+-------------------------------+
+| State                    | Bits     | Copies | Correction                    |
++==========================+==========+========+===============================+
+| calibration table        | 64 x 10  | 3      | scrubber, one entry per pclk  |
+|                          |          |        | cycle                         |
++--------------------------+----------+--------+-------------------------------+
+| threshold table          | 32 x 12  | 3      | scrubber, one entry per pclk  |
+|                          |          |        | cycle                         |
++--------------------------+----------+--------+-------------------------------+
+| CTRL.enable              | 1        | 3      | each copy loads the vote      |
+|                          |          |        | every pclk cycle              |
++--------------------------+----------+--------+-------------------------------+
+| scrub index              | 6        | 3      | each copy loads the vote (plus|
+|                          |          |        | one) every pclk cycle         |
++--------------------------+----------+--------+-------------------------------+
+| enable synchronizer into | 2 stages | 3      | voted in clk after the second |
+| clk                      |          |        | stage, the vote registered as |
+|                          |          |        | active                        |
++--------------------------+----------+--------+-------------------------------+
+| drop flag (dropped)      | 1        | 3      | each copy loads from the vote |
+|                          |          |        | every clk cycle, the vote     |
+|                          |          |        | registered before its         |
+|                          |          |        | synchronizer                  |
++--------------------------+----------+--------+-------------------------------+
+
+Copy c of the pclk state, with its decodes, its scrub logic and its voters, is
+the instance u_tables.g_copy[c].u_copy. The rule for what is triplicated is that
+an upset must not outlast the current region or start the block while
+CTRL.enable is 0. Every register that keeps its value longer than one row is
+listed below with what an upset in it does.
+
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| Register              | Clock | Keeps its value until   | An upset in one copy            | Copies      |
++=======================+=======+=========================+=================================+=============+
+| CAL and THR entries   | pclk  | the next write          | none at the read ports; the     | 3           |
+|                       |       |                         | scrubber rewrites the copy      |             |
+|                       |       |                         | within 64 pclk cycles           |             |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| CTRL.enable           | pclk  | the next CTRL write or  | none; the copy loads the vote   | 3           |
+|                       |       | pclk reset              | at the next edge                |             |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| enable synchronizer   | clk   | CTRL.enable changes     | none; the vote masks it and the | 3           |
+| stages                |       |                         | stage reloads at the next edge  |             |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| dropped               | clk   | the next enable or clk  | none; the copy loads from the   | 3           |
+|                       |       | reset                   | vote at the next edge           |             |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| scrub index           | pclk  | the next pclk edge      | none; the copy loads the vote   | 3           |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| active (the           | clk   | the next clk edge       | active is wrong for one cycle:  | 1           |
+| registered vote)      |       |                         | one row is lost or taken, and a |             |
+|                       |       |                         | region in progress is cut. A    |             |
+|                       |       |                         | single taken row while disabled |             |
+|                       |       |                         | cannot complete a region.       |             |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| registered drop vote  | clk   | the next clk edge       | STATUS.dropped is wrong for one | 1           |
+|                       |       |                         | pclk sample at most             |             |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| row counter           | clk   | the last row of the     | the rows up to the next         | 1           |
+| (next_index)          |       | region or the next      | tower_first are numbered        |             |
+|                       |       | tower_first             | wrongly, at most one region     |             |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| row store, window     | clk   | four taken rows         | the windows and maxima of the   | 1           |
+| stores, held compare  |       |                         | rows in flight                  |             |
+| bits                  |       |                         |                                 |             |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| cand_data (held       | clk   | the next valid slot     | none, since cand_valid is 0     | 1           |
+| between valids)       |       |                         | while it holds                  |             |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+| UPSETS,               | pclk  | software clears them    | the count or the flag is wrong  | 1           |
+| STATUS.corrected      |       |                         | until software clears it        |             |
++-----------------------+-------+-------------------------+---------------------------------+-------------+
+
+UPSETS and STATUS.corrected are the one departure from the rule. They report
+what the scrubber found and change no candidate, and in three copies their
+count logic would have to be shared between the copies, which the single-cell
+rule below forbids. Software clears them after each read.
+
+Every other register is reset, reloaded in every cycle or row, or cleared at
+the next tower_first.
+
+Voters
+------
+
+Every bit of the tables is read through one majority voter (1,024 voters, one
+eg_seu_vote per entry, u_tables.g_cal[e].u_vote and u_tables.g_thr[e].u_vote).
+The voters feed the four slot read ports of each table and the APB read-back
+port, so a single wrong copy never reaches a read port, and the table outputs
+stay static while the clk domain reads them. The crossing into stages 9 and
+12, its qualification by active and its bound of one clk period are those of
+revision C. The voter adds one gate ahead of the 64:1 and 32:1 multiplexers.
+
+Each copy has its own voter for each of the other triplicated registers: the
+CTRL.enable copy loads its own vote of the three copies, the scrub index copy
+its own vote plus one, and each copy's scrubber votes the three copies of the
+visited entry itself. The APB slave has one more voter of the three CTRL.enable
+copies for reading CTRL and for refusing table writes. Synthesis keeps each
+copy and each voter as an instance of its own, since the copies compute equal
+functions and would otherwise be merged, and an equivalence proof cannot see
+such a merge.
+
+Writes to the copies
+--------------------
+
+An APB write to a table is accepted only while CTRL.enable and STATUS.active
+are both 0, as in revision C, and writes all three copies. The APB slave forms
+one write strobe, at the end of an accepted write's access phase. Each copy
+then decides for itself whether the strobe is for it:
+
+* Each copy registers the setup-phase decode of the access in every pclk cycle
+  (CTRL, CAL, THR or INJECT, and a write) together with the entry index, so its
+  selects are 1 only in the access phase that follows a write's setup phase.
+* A table entry of copy c loads the write data when the strobe, copy c's own
+  CAL or THR select and its own index agree, and copy c's own CTRL.enable is 0.
+* CTRL.enable of copy c loads pwdata[0] when the strobe and copy c's own CTRL
+  select agree.
+
+A transient on the shared strobe while the block runs therefore writes no
+table copy, and one outside a write's access phase loads nothing at all. A
+transient on the strobe in the access phase of a table write, while the block
+is disabled, still writes that entry's three copies, and a transient on pwdata
+in a write does the same with the wrong value. Software therefore reads the
+tables back after loading them and before it sets CTRL.enable (integration
+notes, section The SEU-tolerant derivative).
+
+Scrubber
+--------
+
+The scrubber runs in pclk while the vote of CTRL.enable is 1. In each pclk
+cycle it visits one calibration entry and one threshold entry: the calibration
+entry named by the scrub index and the threshold entry named by its low five
+bits. Every copy reads the visited entry of its own copy through a read-back
+multiplexer of its own (one per table and copy), and votes the three
+multiplexer outputs with its own voter. Where its own copy differs from its
+vote, it opens that entry's clock gates and loads the vote at the edge that ends
+the cycle. A transient in one multiplexer, voter or gate-enable path therefore
+reaches at most one copy.
+
+The index is 0 while the block is disabled. If the write that sets CTRL.enable
+ends at pclk edge E, the vote is 1 from the next cycle and the visits are:
+
++---------------------------------+---------------------------------------+
+| Entry                           | Visit, cycle ending at pclk edge      |
++=================================+=======================================+
+| CAL[i], i < 64                  | E + 1 + i + 64 n, n = 0, 1, 2, ...    |
++---------------------------------+---------------------------------------+
+| THR[j], j < 32                  | E + 1 + j + 32 n                      |
++---------------------------------+---------------------------------------+
+
+So the whole calibration table is visited every 64 pclk cycles (1.28 us at 20
+ns), the threshold table twice in that time. A cycle in which an injection
+lands is not a visit: the index holds, and every later visit moves one cycle
+on. When a write clears CTRL.enable at edge F, the cycle that ends at F is
+still a visit, none follows, and the index is 0 from edge F + 1. The scrubber
+stops while the block is disabled because the tables may be unwritten after
+reset and software may be loading them.
+
+A visit that finds the three copies of its calibration entry not all equal
+counts one upset, and so does its threshold entry, so a cycle counts 0, 1 or
+2. With two copies of one bit flipped before the scrubber arrives, the vote
+has already flipped at the read ports, and the scrubber makes the third copy
+agree with it and counts one upset. The block cannot tell this from a single
+upset. Three copies that all differ in one bit cannot occur, since a bit has
+two values.
+
+Upset reporting
+---------------
+
+STATUS bit 2 (corrected) is set at the edge at which a visit counts an upset,
+and stays 1 until software writes STATUS with bit 2 set. A set and a clear at
+the same edge leave it set. UPSETS counts the upsets, saturates at 0xFFFF and
+is cleared by any write. The upsets counted at the edge of the clearing write
+are kept, so UPSETS then holds 0, 1 or 2:
+
+    UPSETS' = min(0xFFFF, (write ? 0 : UPSETS) + found)
+
+Both are cleared by the pclk reset.
+
+Injection
+---------
+
+A write to INJECT names a table, an entry, a bit and a copy. Each copy
+registers the fields at the end of the write's access phase, and at the next
+pclk edge the named copy loads the entry with its own value, read through its
+read-back multiplexer, with the named bit inverted. No copy scrubs in that
+cycle. A write that names copy 3, a bit at or above the table's width (10 or
+12) or a threshold entry of 32 or more flips nothing and does not delay the
+scrubber. The flip changes no read port unless another copy of that bit
+already differs, so the rule that a table does not change while active holds.
+INJECT is accepted at any time, and software injects into two copies of a bit
+only while the block is disabled, because the vote flips at once.
+
+No APB table write can land at the same edge as an injection, since the
+transfer after the INJECT write ends two edges after the flip at the earliest.
+A scrub write and an APB table write cannot meet either, because one needs the
+block enabled and the other disabled. An injection and a visit of the same
+entry cannot meet, since the injection's cycle is not a visit. Where the
+injection names the entry that the scrubber would have visited in that cycle,
+the visit follows in the next cycle, finds the flipped copy and counts it.
+Should an
+upset make the three requests meet in one copy, its data bus takes the write
+data first, then the scrub vote, then the injected value.
+
+Enable and drop flag across the clocks
+--------------------------------------
+
+Each copy of CTRL.enable passes its own two-flop synchronizer into clk, cleared
+by its own clk reset synchronizer. The three second stages are voted, and the
+vote is registered as active, which drives the datapath and alone feeds the
+synchronizer that returns STATUS.active. A synchronizer's first stage must see
+one register of the other domain and no gate, and a voter in front of it could
+also glitch at the sampling edge. active therefore follows CTRL.enable one clk
+cycle later than in revision C, from the third or fourth clk edge after the
+pclk edge that wrote it. In the same way the three copies of dropped are voted
+and the vote registered before its synchronizer, so STATUS.dropped follows one
+clk cycle later as well. Every bound and crossing rule of section Clock-domain
+crossings holds, with the registered votes as the sources.
+
+The single-cell rule
+--------------------
+
+Apart from two exceptions, no single cell's output may reach the D,
+scan-enable, reset or clock-gate enable pins of two copies of one protected
+bit. The exceptions are the APB write data reaching the D pins in a write, and
+the write strobe (with the cells that form it) reaching the enables. A cell that
+reaches a copy only through one input of a majority voter does not count,
+since the voter masks it. The rule holds the same for the cells that the
+layout adds:
+
+* Each copy has its own pclk and clk reset synchronizers. A transient on a
+  shared reset would clear CTRL.enable, or the synchronizer and drop flag, in
+  all three copies.
+* The layout puts three buffers on each of the pins presetn, rst_n, scan_en
+  and scan_mode, one per copy, and each drives only its copy's branch (copy 0's
+  branch also the rest of the block). A transient on a shared scan_en buffer
+  would load every copy from its scan input, and the reset synchronizers'
+  scan-mode bypass makes scan_mode reach the resets.
+
+A project check traces the fan-in of every copy's pins on the final netlist and
+fails on any other shared cell. Another counts the copies in the netlist, and
+a third measures the distance between the copies on the layout.
+
+Scan of the derivative
+----------------------
+
+The package derives the pclk chain count from SEU_TMR (PCLK_SCAN_CHAINS, two
+or six), and so do the constraints, which take the highest chains as pclk. The
+derivative adds about 2,100 pclk scan flops, so the pclk domain needs six
+chains under the limit of 600 flops, and the level has 15 (nine on clk).
