@@ -1,15 +1,17 @@
-# eg_cluster build: make LEVEL=eg_cluster_asap7|eg_cluster_ihp|eg_cluster16_asap7|eg_cluster16_1250_asap7 TARGET
+# eg_cluster build: make LEVEL=eg_cluster_asap7|eg_cluster_ihp|eg_cluster16_asap7|eg_cluster16_1250_asap7|eg_cluster_ihp_seu TARGET
 # (KIT=asap7|ihp names the 20-tower level of that kit)
 
-# The released levels, and the 1.25 GHz grade of the 16-tower level; a level's name ends with its kit
-LEVELS    := eg_cluster_asap7 eg_cluster_ihp eg_cluster16_asap7 eg_cluster16_1250_asap7
+# The released levels, the 1.25 GHz grade of the 16-tower level and the SEU-tolerant derivative of
+# the IHP level; a level's name holds its kit
+LEVELS    := eg_cluster_asap7 eg_cluster_ihp eg_cluster16_asap7 eg_cluster16_1250_asap7 eg_cluster_ihp_seu
+level_kit  = $(if $(filter ihp,$(subst _, ,$(1))),ihp,asap7)
 ifeq ($(origin LEVEL),undefined)
 KIT       ?= asap7
 LEVEL     := eg_cluster_$(KIT)
 else
-KIT       ?= $(lastword $(subst _, ,$(LEVEL)))
+KIT       ?= $(call level_kit,$(LEVEL))
 endif
-ifneq ($(KIT),$(lastword $(subst _, ,$(LEVEL))))
+ifneq ($(KIT),$(call level_kit,$(LEVEL)))
 $(error level $(LEVEL) is not on the kit $(KIT))
 endif
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
@@ -20,7 +22,8 @@ THREADS   ?= 4
 PYTHON    ?= python3
 STAMP     := $(PYTHON) scripts/hash_stamp.py
 
-RTL_FILES := rtl/eg_cluster_pkg.sv $(filter-out rtl/eg_cluster_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The protected tables and control (rtl/eg_seu_*) belong to the derivative's file list alone
+RTL_FILES := rtl/eg_cluster_pkg.sv $(filter-out rtl/eg_cluster_pkg.sv rtl/eg_seu_%,$(sort $(wildcard rtl/*.sv)))
 
 BUILD     := build/$(LEVEL)
 
@@ -57,6 +60,7 @@ vectors-check:
 	diff -r -q tests/cases/asap7 $(VECTORS_CHECK_DIR)/asap7
 	diff -r -q tests/cases/ihp $(VECTORS_CHECK_DIR)/ihp
 	diff -r -q tests/cases/asap7_eta16 $(VECTORS_CHECK_DIR)/asap7_eta16
+	diff -r -q tests/cases/ihp_seu $(VECTORS_CHECK_DIR)/ihp_seu
 
 # Equivalence of the placed netlist, scan stitched, against the RTL
 
@@ -95,7 +99,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level KIT=$${level##*_} THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) signoff-level || status=1; \
+	  case $$level in *_ihp*) kit=ihp ;; *) kit=asap7 ;; esac; \
+	  $(MAKE) LEVEL=$$level KIT=$$kit THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) signoff-level || status=1; \
 	done; \
 	exit $$status
 

@@ -613,8 +613,8 @@ runs are in the run record The SEU-tolerant derivative.
 |      |                                  |           | difference.               |                               |
 +------+----------------------------------+-----------+---------------------------+-------------------------------+
 
-Two choices go beyond the fixes above. The drop flag keeps its value until the
-next enable, which can outlast a region, so it is triplicated by the same rule
-as CTRL.enable. The reset synchronizers' scan-mode bypass and the clk-domain
-copies made rst_n and scan_mode need per-copy buffers as well as presetn and
-scan_en.
+Two choices go beyond the fixes above. The reset synchronizers' scan-mode
+bypass and the clk-domain copies of the enable synchronizer made rst_n and
+scan_mode need per-copy buffers as well as presetn and scan_en. The drop flag,
+UPSETS and STATUS.corrected can outlast a region but stay single, because the
+logic that sets them exists once (specification, section Protected state).

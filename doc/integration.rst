@@ -378,8 +378,8 @@ alike.
 The SEU-tolerant derivative
 ===========================
 
-eg_cluster_ihp_seu is eg_cluster_ihp with its tables, CTRL.enable, the enable
-synchronizer and the drop flag in three copies, read through majority voters
+eg_cluster_ihp_seu is eg_cluster_ihp with its tables, CTRL.enable and the
+enable synchronizer in three copies, read through majority voters
 and corrected by a scrubber (specification, section The SEU-tolerant
 derivative). It has the ports, pins, port budgets and clocks of eg_cluster_ihp,
 except that scan_in and scan_out are 15 bits wide (nine clk chains, then six

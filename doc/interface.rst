@@ -485,8 +485,8 @@ cycles (1.3 us at 20 ns) after the flip.
 
 active takes a new value of CTRL.enable one clk edge later than on the other
 levels, from the third or fourth clk edge after the pclk edge that wrote it,
-because the three synchronizers are voted and the vote is registered. STATUS
-bit 1 (dropped) likewise follows the drop flag one clk cycle later. The clock
+because the three synchronizers are voted and the vote is registered. The
+clock
 ratio condition of section Clock ratio still holds at the kit's ratio of 3.3:
 four clk periods are 1.2 pclk periods.
 

@@ -1552,11 +1552,6 @@ Protected state
 | clk                      |          |        | stage, the vote registered as |
 |                          |          |        | active                        |
 +--------------------------+----------+--------+-------------------------------+
-| drop flag (dropped)      | 1        | 3      | each copy loads from the vote |
-|                          |          |        | every clk cycle, the vote     |
-|                          |          |        | registered before its         |
-|                          |          |        | synchronizer                  |
-+--------------------------+----------+--------+-------------------------------+
 
 Copy c of the pclk state, with its decodes, its scrub logic and its voters, is
 the instance u_tables.g_copy[c].u_copy. The rule for what is triplicated is that
@@ -1577,8 +1572,10 @@ listed below with what an upset in it does.
 | enable synchronizer   | clk   | CTRL.enable changes     | none; the vote masks it and the | 3           |
 | stages                |       |                         | stage reloads at the next edge  |             |
 +-----------------------+-------+-------------------------+---------------------------------+-------------+
-| dropped               | clk   | the next enable or clk  | none; the copy loads from the   | 3           |
-|                       |       | reset                   | vote at the next edge           |             |
+| dropped               | clk   | the next enable or clk  | STATUS.dropped reads 1 without  | 1           |
+|                       |       | reset                   | a lost maximum, or 0 after one, |             |
+|                       |       |                         | until software restarts the     |             |
+|                       |       |                         | block                           |             |
 +-----------------------+-------+-------------------------+---------------------------------+-------------+
 | scrub index           | pclk  | the next pclk edge      | none; the copy loads the vote   | 3           |
 +-----------------------+-------+-------------------------+---------------------------------+-------------+
@@ -1587,9 +1584,6 @@ listed below with what an upset in it does.
 |                       |       |                         | region in progress is cut. A    |             |
 |                       |       |                         | single taken row while disabled |             |
 |                       |       |                         | cannot complete a region.       |             |
-+-----------------------+-------+-------------------------+---------------------------------+-------------+
-| registered drop vote  | clk   | the next clk edge       | STATUS.dropped is wrong for one | 1           |
-|                       |       |                         | pclk sample at most             |             |
 +-----------------------+-------+-------------------------+---------------------------------+-------------+
 | row counter           | clk   | the last row of the     | the rows up to the next         | 1           |
 | (next_index)          |       | region or the next      | tower_first are numbered        |             |
@@ -1606,10 +1600,13 @@ listed below with what an upset in it does.
 | STATUS.corrected      |       |                         | until software clears it        |             |
 +-----------------------+-------+-------------------------+---------------------------------+-------------+
 
-UPSETS and STATUS.corrected are the one departure from the rule. They report
-what the scrubber found and change no candidate, and in three copies their
-count logic would have to be shared between the copies, which the single-cell
-rule below forbids. Software clears them after each read.
+The drop flag, UPSETS and STATUS.corrected are the departures from the rule.
+They report events and change no candidate, and each is set by logic that
+exists once: the drop flag by the datapath's drop signal and active, the
+other two by the scrubber's count. Three copies would share those cells, which
+the single-cell rule below allows for no state but the two exceptions it names.
+An upset in one of them misreports until software restarts the block or
+clears the register.
 
 Every other register is reset, reloaded in every cycle or row, or cleared at
 the next tower_first.
@@ -1669,7 +1666,11 @@ multiplexer of its own (one per table and copy), and votes the three
 multiplexer outputs with its own voter. Where its own copy differs from its
 vote, it opens that entry's clock gates and loads the vote at the edge that ends
 the cycle. A transient in one multiplexer, voter or gate-enable path therefore
-reaches at most one copy.
+reaches at most one copy. A copy whose own scrub index differs from its vote
+of the three indices skips the visit, since an upset index would point it at
+another entry than the one voted, and a visit counts nothing in a cycle in
+which the three indices differ. An index upset thus costs one visit of that
+copy and changes no entry.
 
 The index is 0 while the block is disabled. If the write that sets CTRL.enable
 ends at pclk edge E, the vote is 1 from the next cycle and the visits are:
@@ -1746,9 +1747,8 @@ synchronizer that returns STATUS.active. A synchronizer's first stage must see
 one register of the other domain and no gate, and a voter in front of it could
 also glitch at the sampling edge. active therefore follows CTRL.enable one clk
 cycle later than in revision C, from the third or fourth clk edge after the
-pclk edge that wrote it. In the same way the three copies of dropped are voted
-and the vote registered before its synchronizer, so STATUS.dropped follows one
-clk cycle later as well. Every bound and crossing rule of section Clock-domain
+pclk edge that wrote it. The drop flag and its synchronizer are those of
+revision C. Every bound and crossing rule of section Clock-domain
 crossings holds, with the registered votes as the sources.
 
 The single-cell rule
