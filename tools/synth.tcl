@@ -23,6 +23,13 @@ foreach define $env(SYNTH_DEFINE) {
     lappend define_options -define $define
 }
 read_rtl -top $env(SYNTH_TOP) {*}$define_options $env(SYNTH_RTL)
+# The derivative's three copies of the tables and control state compute equal functions, and so
+# do their voters, which a flat build merges into cells that reach every copy. Each copy and
+# each voter stays a module instance of its own.
+set seu_tmr [expr {"EG_SEU_TMR" in $env(SYNTH_DEFINE)}]
+if {$seu_tmr} {
+    set_keep_hierarchy -in_place eg_seu_copy eg_seu_vote eg_reset_sync
+}
 link_design
 # A level's own constraints in a folder below the shared ones read those too
 if {[file tail [file dirname $env(SYNTH_SDC)]] ne "constraints"} {
@@ -36,8 +43,14 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # Each reset synchronizer's scan bypass is built apart from the logic that it feeds. Merged into
 # that logic, the raw reset pin kept arcs that case analysis on scan_mode does not cut, and the
-# timer saw presetn reach pready in functional mode.
-set_dont_touch [get_nets -hierarchical *.in_reset]
+# timer saw presetn reach pready in functional mode. The derivative keeps the synchronizers as
+# modules, which does the same. Its reset and scan pins get no buffers here, since the layout
+# buffers them once a copy and a buffer of synthesis would serve two copies.
+if {$seu_tmr} {
+    set_dont_touch [get_nets {rst_n presetn scan_en scan_mode}]
+} else {
+    set_dont_touch [get_nets -hierarchical *.in_reset]
+}
 
 # A level's own options of the synthesize command, where it sets any
 set synth_options {}
@@ -47,7 +60,12 @@ if {[info exists env(SYNTH_OPTIONS)]} {
 synthesize -stages $env(SYNTH_STAGES) {*}$synth_options
 
 # Netlist and reports
-write_netlist -flat $env(SYNTH_NETLIST)
+# The derivative's cells inside kept modules are named by their instance, as u_tables.g_copy[0].u_copy._12_
+if {$seu_tmr} {
+    write_netlist -flat -paths $env(SYNTH_NETLIST)
+} else {
+    write_netlist -flat $env(SYNTH_NETLIST)
+}
 report_results > $env(SYNTH_REPORTS)/results.txt
 report_cell_usage > $env(SYNTH_REPORTS)/cells.txt
 report_design_area > $env(SYNTH_REPORTS)/area.txt

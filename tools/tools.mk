@@ -116,6 +116,22 @@ sim:
 	  echo "sim: the bench did not end in BENCH PASS"; status=1; fi; \
 	exit $$status
 
+# The derivative's force bench, on the RTL alone: it forces nets inside the block, which a
+# sign-off bench may not do
+SIM_FORCE_BENCH ?= tb/eg_cluster_seu_force_tb.sv
+
+.PHONY: sim-force
+sim-force:
+	@test "$(LEVEL)" = eg_cluster_ihp_seu || { echo "sim-force: the force bench is for eg_cluster_ihp_seu"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	@echo "sim: force bench on $(LEVEL)"
+	@$(SIM) --top eg_cluster_seu_force_tb --seed $(SIM_SEED) --threads $(THREADS) $(addprefix -D ,$(LEVEL_DEFINES)) \
+	  $(RTL_FILES) $(SIM_FORCE_BENCH) > $(SIM_DIR)/seu_force.log 2>&1; \
+	status=$$?; tail -n 5 $(SIM_DIR)/seu_force.log; echo "sim: exit $$status"; \
+	if [ $$status -eq 0 ] && ! tail -n 1 $(SIM_DIR)/seu_force.log | grep -q '^BENCH PASS'; then \
+	  echo "sim: the force bench did not end in BENCH PASS"; status=1; fi; \
+	exit $$status
+
 include tools/eqcheck.mk
 
 # Simulation of a netlist with the kit's cell models, from unknown state; the netlist checks
