@@ -155,7 +155,8 @@ module eg_seu_apb
   end
 
   // Writes at the end of the access phase
-  logic write_accepted;
+  // The strobe keeps its name in the flat netlist, where the fan-in check of the copies allows it
+  (* keep *) logic write_accepted;
   logic status_write;
   logic upsets_write;
 
