@@ -76,3 +76,46 @@ layout-figures:
 	if [ $$status -eq 0 ] && ! grep -q '^layout_figures: pass' $(CHECKS_DIR)/layout_figures.txt; then \
 	  tail -n 20 $(CHECKS_DIR)/layout_figures.log; status=1; fi; \
 	exit $$status
+
+# Copies, fan-in, spacing and bands of the SEU-tolerant level:
+# make LEVEL=eg_cluster_ihp_seu CHECK_STAGE=synth|placed|final seu-checks
+# Each band's utilization at the floorplan is held under 65 %: the released split of the height
+# would have started the lower band near 75 %.
+SEU_NETLIST       ?= $(if $(filter synth,$(CHECK_STAGE)),$(SYNTH_NETLIST),$(CHECK_NETLIST))
+SEU_FANIN_PINS    ?= $(if $(filter synth,$(CHECK_STAGE)),D RESET_B,D SCE RESET_B)
+SEU_STROBE_NET    ?= u_apb\.write_accepted
+SEU_MIN_DISTANCE  ?= 20
+SEU_BANDS_DEF     ?= $(FLOW_DIR)/4_scan.def
+SEU_BAND_LIMIT    ?= 65
+
+.PHONY: seu-checks seu-copies seu-fanin seu-distance seu-bands
+seu-checks: seu-copies seu-fanin $(if $(filter synth,$(CHECK_STAGE)),,seu-distance seu-bands)
+
+seu-copies:
+	$(call need_file,$(SEU_NETLIST))
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/seu_copies.py --netlist $(SEU_NETLIST) --liberty $(LIB_TYP) \
+	  --register-masters "$(REGISTER_MASTERS)" > $(CHECKS_DIR)/seu_copies.txt 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/seu_copies.txt; exit $$status
+
+seu-fanin:
+	$(call need_file,$(SEU_NETLIST))
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/seu_fanin.py --netlist $(SEU_NETLIST) --liberty $(LIB_TYP) --pins $(SEU_FANIN_PINS) \
+	  --strobe-net '$(SEU_STROBE_NET)' > $(CHECKS_DIR)/seu_fanin.txt 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/seu_fanin.txt; exit $$status
+
+seu-distance:
+	$(call need_file,$(CHECK_DEF))
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/seu_distance.py --def $(CHECK_DEF) --lef $(TECH_LEF) $(SC_LEF) \
+	  --min-distance $(SEU_MIN_DISTANCE) > $(CHECKS_DIR)/seu_distance.txt 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/seu_distance.txt; exit $$status
+
+seu-bands:
+	$(call need_file,$(SEU_BANDS_DEF))
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/seu_bands.py --def $(SEU_BANDS_DEF) --lef $(TECH_LEF) $(SC_LEF) \
+	  --band-share $(SLICE_BAND_SHARE) --register-masters "$(REGISTER_MASTERS) $(CLOCK_GATE_MASTERS)" \
+	  --limit $(SEU_BAND_LIMIT) > $(CHECKS_DIR)/seu_bands.txt 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/seu_bands.txt; exit $$status
