@@ -107,7 +107,7 @@ signoff:
 signoff-level:
 	@status=0; \
 	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) final final-picture power-sources || status=1; \
-	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) CHECK_STAGE=final checks check-final equiv-final || status=1; \
+	$(MAKE) LEVEL=$(LEVEL) KIT=$(KIT) THREADS=$(THREADS) CHECK_STAGE=final checks check-final equiv-final $(LEVEL_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME) || status=1; \
 	exit $$status
 

@@ -37,14 +37,18 @@ set apb_inputs   [get_ports {psel penable pwrite paddr* pwdata*}]
 set apb_outputs  [get_ports {prdata* pready pslverr}]
 set test_inputs  [get_ports {scan_en scan_mode}]
 
-# Scan chains, the two highest on pclk
+# Scan chains, the highest pclk_scan_chains on pclk: two, and six where the tables are in three
+# copies (the level's own file sets it, as the package's PCLK_SCAN_CHAINS follows SEU_TMR)
+if {![info exists pclk_scan_chains]} {
+    set pclk_scan_chains 2
+}
 set scan_chains [llength [get_ports scan_in*]]
 set clk_scan_in {}
 set clk_scan_out {}
 set pclk_scan_in {}
 set pclk_scan_out {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    if {$chain < $scan_chains - 2} {
+    if {$chain < $scan_chains - $pclk_scan_chains} {
         lappend clk_scan_in "scan_in\[$chain\]"
         lappend clk_scan_out "scan_out\[$chain\]"
     } else {

@@ -42,6 +42,17 @@ proc repair_hold {args} {
   }
 }
 
+# Slew, load and fanout; a level may keep margins of the limits in hand
+# (DESIGN_REPAIR_MARGINS, options of repair_design) where sign-off's extraction
+# reads its long nets slower than the flow's
+proc repair_limits {} {
+  set margins {}
+  if {[info exists ::env(DESIGN_REPAIR_MARGINS)]} {
+    set margins $::env(DESIGN_REPAIR_MARGINS)
+  }
+  repair_design {*}$margins
+}
+
 # The port budgets count from the mean arrival of the tree, which the
 # constraints measure when they are read with the tree built and wires known
 proc propagate_clocks {} {

@@ -49,7 +49,7 @@ if {$setup_misses || $hold_misses || $limits > 0 || $scan_limits > 0} {
   }
   global_route -start_incremental
   if {$limits > 0} {
-    repair_design
+    repair_limits
   }
   if {$scan_limits > 0} {
     shift_constraints

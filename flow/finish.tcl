@@ -140,6 +140,12 @@ foreach line $chain_lines {
   }
 }
 
+# A level's own: each copy's branch of some pins as built
+if {[info exists ::env(PORT_BRANCH_PORTS)] && $::env(PORT_BRANCH_PORTS) ne ""} {
+  source [file join [file dirname [info script]] port_branches.tcl]
+  check_port_branches
+}
+
 # Router's check with the technology rules, supply wires included
 drt::check_drc -output_file $::env(FLOW_DIR)/13_drc.rpt
 set violations 0

@@ -8,6 +8,10 @@ SDC_FUNC ?= constraints/$(LEVEL)_func.sdc
 SDC_VALUES ?= constraints/$(KIT).sdc
 SDC_VALUES_NAME := $(patsubst constraints/%.sdc,%,$(SDC_VALUES))
 LEVEL_SDC ?=
+# Settings of a level's own, and the scripts that its stages source besides the shared
+# ones, named in its make file
+LEVEL_FLOW_VARIABLES ?=
+LEVEL_FLOW_SCRIPTS ?=
 
 # stage settings shared by both kits
 DESIGN               := eg_cluster
@@ -38,12 +42,12 @@ FLOW_VARIABLES := NETLIST SDC_FUNC FLOW_DIR DESIGN PLATFORM_DIR \
   MAX_FANOUT SCAN_MAX_FLOPS SCAN_ORDER SCAN_OUT_BUFFER SCAN_OUT_BUFFER_PINS \
   PLACE_DENSITY GPL_TIMING_DRIVEN REPORT_PATHS \
   SPARE_COLUMNS SPARE_ROWS SPARE_CELLS SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_FANOUT SPARE_GROUP_ROWS \
-  SPARE_MAX_DENSITY SPARE_PCLK_GROUPS
+  SPARE_MAX_DENSITY SPARE_PCLK_GROUPS $(LEVEL_FLOW_VARIABLES)
 export THREADS $(FLOW_VARIABLES)
 
 # The flow's settings go into a file of their own, rewritten only when they
 # change, so that other lines of the kit's make file leave the stages alone.
-FLOW_SETTINGS := $(FLOW_DIR)/settings.txt flow/load.tcl
+FLOW_SETTINGS := $(FLOW_DIR)/settings.txt flow/load.tcl $(LEVEL_FLOW_SCRIPTS)
 # The views' constraints stay out of the stages' inputs, which they don't change
 VIEW_SDC      := constraints/eg_cluster_views.sdc
 FLOW_SDC      := $(filter-out $(VIEW_SDC),$(sort $(wildcard constraints/*.sdc))) $(LEVEL_SDC)

@@ -29,7 +29,7 @@ report_stage $report
 
 # Repair on the routes' wires, the routes kept up by an incremental session
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

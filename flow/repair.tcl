@@ -6,6 +6,13 @@ file delete $report
 estimate_parasitics -placement
 propagate_clocks
 
+# A level's own: pins that will take a buffer for each copy, held whole until here
+set port_branches [expr {[info exists ::env(PORT_BRANCH_PORTS)] && $::env(PORT_BRANCH_PORTS) ne ""}]
+if {$port_branches} {
+  source [file join [file dirname [info script]] port_branches.tcl]
+  hold_port_nets 0
+}
+
 # Every port that switches meets a buffer alone; inputs under case
 # analysis are left out by buffer_ports and get theirs one by one
 set block [ord::get_db_block]
@@ -30,6 +37,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "Repair: $added ports buffered one by one"
 
+# A buffer for each copy on those pins, in place of the one above
+if {$port_branches} {
+  build_port_branches
+}
+
 # Sizing for hold would turn port buffers into delay cells
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -45,7 +57,7 @@ detailed_placement
 if {$::env(MAX_FANOUT) ne ""} {
   set_max_fanout $::env(MAX_FANOUT) [current_design]
 }
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 
@@ -64,6 +76,10 @@ unset_case_analysis [get_ports {scan_mode rst_n presetn}]
 read_constraints
 detailed_placement
 check_placement
+
+if {$port_branches} {
+  check_port_branches
+}
 
 estimate_parasitics -placement
 report_stage $report

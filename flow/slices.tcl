@@ -120,4 +120,12 @@ foreach inst [$block getInsts] {
 }
 puts "Slices: $gates clock gates in their columns' strips"
 
+# A level's own: the cell area of each band, and the table copies' regions
+if {[info exists ::env(SLICE_BAND_REPORT)] && $::env(SLICE_BAND_REPORT)} {
+  source [file join [file dirname [info script]] band_area.tcl]
+}
+if {[info exists ::env(TABLE_GROUPS)] && $::env(TABLE_GROUPS) ne ""} {
+  source [file join [file dirname [info script]] table_regions.tcl]
+}
+
 save_stage 2_slices

@@ -290,6 +290,13 @@ set pclk_groups [lmap entry [lrange [lsort -real -index 0 $by_distance] 0 [expr 
 puts [format "Spares: APB registers' centre at %.2f %.2f um; pclk groups %s" \
   [expr {$apb_x / $dbu}] [expr {$apb_y / $dbu}] $pclk_groups]
 
+# A level that branches scan_en by copy holds its net whole; the spare flops join it here
+set held [expr {[info exists ::env(PORT_BRANCH_PORTS)] && $::env(PORT_BRANCH_PORTS) ne ""}]
+if {$held} {
+  source [file join [file dirname [info script]] port_branches.tcl]
+  hold_port_nets 0
+}
+
 # The groups
 set list [open $::env(FLOW_DIR)/spares.txt w]
 puts $list "# name function master column row clock"
@@ -389,6 +396,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "Spares: %d groups, %d cells of which %d tie cells, %.2f um2" [dict size $places] $total $tie_total $area]
+
+if {$held} {
+  hold_port_nets 1
+}
 
 global_connect
 save_stage 5_1_spares

@@ -23,20 +23,32 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock [list $inst $x $y]
 }
 
-# Chains per clock in proportion to its flops, at least one each
+# Chains per clock in proportion to its flops, at least one each. A level whose
+# package fixes the pclk chain count gives it in PCLK_SCAN_CHAINS, and those
+# chains come last, where the constraints expect them.
 set num_chains [llength [get_ports scan_in*]]
 set clocks [lsort -command {apply {{a b} {
   upvar domains domains
   expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
 }}} [dict keys $domains]]
+set counts [dict create]
+set fixed {}
+if {[info exists ::env(PCLK_SCAN_CHAINS)] && $::env(PCLK_SCAN_CHAINS) ne ""} {
+  if {![dict exists $domains pclk]} {
+    error "PCLK_SCAN_CHAINS is set, but no scan flop is on pclk"
+  }
+  dict set counts pclk $::env(PCLK_SCAN_CHAINS)
+  set fixed pclk
+  set num_chains [expr {$num_chains - $::env(PCLK_SCAN_CHAINS)}]
+  set clocks [lsearch -all -inline -exact -not $clocks pclk]
+}
 set total 0
-dict for {clock flops} $domains {
-  incr total [llength $flops]
+foreach clock $clocks {
+  incr total [llength [dict get $domains $clock]]
 }
 if {[llength $clocks] > $num_chains} {
   error "[llength $clocks] clocks for $num_chains scan chains"
 }
-set counts [dict create]
 set assigned 0
 foreach clock $clocks {
   set share [expr {max(1, int(double([llength [dict get $domains $clock]]) * $num_chains / $total))}]
@@ -73,6 +85,7 @@ while {$assigned > $num_chains} {
   dict incr counts $best -1
   incr assigned -1
 }
+lappend clocks {*}$fixed
 
 # Location order: a snake in bands of a few rows
 set site [[lindex [$block getRows] 0] getSite]
