@@ -13,3 +13,10 @@ power-groups:
 	  > $(POWER_GROUPS).new || { rm -f $(POWER_GROUPS) $(POWER_GROUPS).new; exit 1; }
 	@mv $(POWER_GROUPS).new $(POWER_GROUPS)
 	@cat $(POWER_GROUPS)
+
+# Workload power split into the tables, the copies' own logic, the clock tree and the rest:
+# make LEVEL=eg_cluster_ihp|eg_cluster_ihp_seu power-split [POWER_SIGNOFF_DIR=folder]
+.PHONY: power-split
+power-split:
+	@$(PYTHON) scripts/power_split.py --power $(POWER_SIGNOFF_DIR)/power/instances.tsv \
+	  --report $(POWER_SIGNOFF_DIR)/report.json
