@@ -200,6 +200,21 @@ module eg_seu_copy
     end
   end
 
+  // The entry gates take their clock from one gate of the copy, which opens only in a cycle
+  // with a write, a fix or an injection, so that pclk does not toggle 192 gate clock pins in
+  // every cycle
+  logic table_write;
+  logic table_clk;
+
+  assign table_write = cal_write | thr_write | cal_rewrite | thr_rewrite;
+
+  eg_clock_gate u_table_gate (
+    .clk(pclk),
+    .enable(table_write),
+    .test_enable(scan_en),
+    .gclk(table_clk)
+  );
+
   // Calibration entries, two gates each as in eg_tables
   for (genvar e = 0; e < CAL_DEPTH; e++) begin : g_cal
     logic write_entry;
@@ -212,14 +227,14 @@ module eg_seu_copy
                        | (cal_rewrite & (read_index == CAL_INDEX_WIDTH'(e)));
 
     eg_clock_gate u_gate_low (
-      .clk(pclk),
+      .clk(table_clk),
       .enable(write_entry),
       .test_enable(scan_en),
       .gclk(low_clk)
     );
 
     eg_clock_gate u_gate_high (
-      .clk(pclk),
+      .clk(table_clk),
       .enable(write_entry),
       .test_enable(scan_en),
       .gclk(high_clk)
@@ -248,14 +263,14 @@ module eg_seu_copy
                        | (thr_rewrite & (read_index[THR_INDEX_WIDTH-1:0] == THR_INDEX_WIDTH'(e)));
 
     eg_clock_gate u_gate_low (
-      .clk(pclk),
+      .clk(table_clk),
       .enable(write_entry),
       .test_enable(scan_en),
       .gclk(low_clk)
     );
 
     eg_clock_gate u_gate_high (
-      .clk(pclk),
+      .clk(table_clk),
       .enable(write_entry),
       .test_enable(scan_en),
       .gclk(high_clk)

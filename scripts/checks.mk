@@ -119,3 +119,10 @@ seu-bands:
 	  --band-share $(SLICE_BAND_SHARE) --register-masters "$(REGISTER_MASTERS) $(CLOCK_GATE_MASTERS)" \
 	  --limit $(SEU_BAND_LIMIT) > $(CHECKS_DIR)/seu_bands.txt 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/seu_bands.txt; exit $$status
+
+# Picture of the table region, the copies in three colours
+.PHONY: seu-picture
+seu-picture:
+	$(call need_file,$(FLOW_DIR)/final.def)
+	@QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/copies_picture.py --def $(FLOW_DIR)/final.def \
+	  --lef $(TECH_LEF) $(SC_LEF) --out $(FLOW_DIR)/copies.png
