@@ -15,7 +15,13 @@ if {$::env(ROUTED_CLOCK_HOOK) ne ""} {
 tee -file $report -append -quiet {puts "Before the ECO round"}
 report_stage $report
 
-set setup_misses [expr {min([worst_slack -max -corner slow], [worst_slack -max -corner fast]) < 0}]
+# A level may ask for setup in hand on the routed wires too (ECO_SETUP_MARGIN), where sign-off
+# reads its long nets slower than this extraction
+set setup_target 0
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_target $::env(ECO_SETUP_MARGIN)
+}
+set setup_misses [expr {min([worst_slack -max -corner slow], [worst_slack -max -corner fast]) < $setup_target}]
 # Hold is repaired up to a margin of its own, because routing moves it after the placed repair
 set hold_target $::env(ECO_HOLD_MARGIN)
 set hold_misses [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $hold_target}]
@@ -57,7 +63,7 @@ if {$setup_misses || $hold_misses || $limits > 0 || $scan_limits > 0} {
     functional_constraints
   }
   if {$setup_misses} {
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_target
   }
   if {$hold_misses} {
     repair_hold -setup_margin 0 -hold_margin $hold_target

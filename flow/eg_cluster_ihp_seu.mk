@@ -11,7 +11,7 @@ LEVEL_FLOW_VARIABLES := SLICE_BAND_REPORT \
   TABLE_EXTRA_GROUP TABLE_BLOCK TABLE_TILES_ACROSS TABLE_ROW_GAP TABLE_TILE_GAP TABLE_COPY_GAP \
   TABLE_DENSITY TABLE_VOTER_DENSITY TABLE_MIN_SPACING \
   PCLK_SCAN_CHAINS VOTER_CELL_REGEXP PORT_BRANCH_PORTS PORT_BRANCH_COPIES PORT_BRANCH_COPY_REGEXP \
-  PORT_BRANCH_BUFFER DESIGN_REPAIR_MARGINS
+  PORT_BRANCH_BUFFER DESIGN_REPAIR_MARGINS ECO_SETUP_MARGIN
 LEVEL_FLOW_SCRIPTS := flow/band_area.tcl flow/table_regions.tcl flow/voter_nets.tcl flow/port_branches.tcl
 
 # floorplan: the first synthesis (710,252 um2 of cells, 121,797 um2 more after the scan swap)
@@ -68,6 +68,14 @@ PORT_BRANCH_BUFFER      := sg13g2_buf_8
 # of the load limit in hand: the votes' nets to the read multiplexers run up to 700 um, and
 # sign-off's extraction read their slew 14 % above the flow's, over the limit
 DESIGN_REPAIR_MARGINS := -slew_margin 25 -cap_margin 20
+
+# Repair keeps 0.45 ns of setup in hand where the kit keeps 0.05: the slot read multiplexers
+# take the votes across the table block, and sign-off's extraction read the first layout's
+# worst path 0.36 ns slower than the flow did
+SETUP_MARGIN := 0.45
+# and so does the ECO round on the routed wires, since the global routes read those paths
+# 0.7 ns faster than the routed extraction
+ECO_SETUP_MARGIN := 0.5
 
 # global route: the kit's adjustments overflowed by 20 to 50 tracks, all on the gcells beside
 # the TopMetal1 straps' via stacks over the table block. These are the platform's own 0.05 on
