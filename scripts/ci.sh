@@ -41,6 +41,13 @@ flow_level() {
         make LEVEL="$level" THREADS="$THREADS" equiv-placed
 }
 
+# The SEU-tolerant derivative also has its copies counted, traced, spaced and banded on the placed
+# layout
+flow_seu() {
+    flow_level eg_cluster_ihp_seu &&
+        make LEVEL=eg_cluster_ihp_seu THREADS="$THREADS" CHECK_STAGE=placed seu-checks
+}
+
 function_check() {
     local level=$1
     signoff_verdict "$LOGS/function_$level.out" run "signoff/$level.toml" \
@@ -62,6 +69,7 @@ grade_model() {
 run_check model make model-test &
 run_check vectors make vectors-check &
 run_check grade1250_copy grade_model &
+run_check seu_force make LEVEL=eg_cluster_ihp_seu THREADS=2 sim-force &
 wait
 
 # stage 2: the four flows and one level's function checks side by side
@@ -69,6 +77,7 @@ wait
 (run_check flow_eg_cluster_ihp flow_level eg_cluster_ihp) &
 (run_check flow_eg_cluster16_asap7 flow_level eg_cluster16_asap7) &
 (run_check flow_eg_cluster16_1250_asap7 flow_level eg_cluster16_1250_asap7) &
+(run_check flow_eg_cluster_ihp_seu flow_seu) &
 (run_check function_eg_cluster_asap7 function_check eg_cluster_asap7) &
 wait
 
@@ -81,6 +90,9 @@ wait
 (run_check early_eg_cluster16_asap7 early_check eg_cluster16_asap7) &
 (run_check early_eg_cluster16_1250_asap7 early_check eg_cluster16_1250_asap7) &
 (run_check function_eg_cluster16_1250_asap7 function_check eg_cluster16_1250_asap7) &
+wait
+(run_check function_eg_cluster_ihp_seu function_check eg_cluster_ihp_seu) &
+(run_check early_eg_cluster_ihp_seu early_check eg_cluster_ihp_seu) &
 wait
 
 passed=$(grep -c ': pass' "$LOGS/summary.txt" || true)
