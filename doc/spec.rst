@@ -1779,6 +1779,35 @@ A project check traces the fan-in of every copy's pins on the final netlist and
 fails on any other shared cell. Another counts the copies in the netlist, and
 a third measures the distance between the copies on the layout.
 
+Floorplan of the derivative
+---------------------------
+
+The floorplan of eg_cluster_ihp is kept, with the slices at the tower pin pitch
+and the pins in their released order (scan_in and scan_out are 15 wide). The
+outline comes from the first synthesis, 710,252 um2 of cells and 121,797 um2
+more after the scan swap, at 58 % and 2:1: 223 rows of 3,546 sites, a core of
+1,702.08 x 842.94 um and a die of 1,716.48 x 858.06 um (1,472,826 um2, under
+the limit of 1,600,000). The split of the height between the slice band and the
+lower band follows each band's cell area. The slice band holds 316,780 um2 and
+the lower band 516,044 um2, which share the height evenly at a slice band of 38
+%. The lower band takes one point more (the slice band 37 %) because the votes
+leave the table block along it, and at 36 % the slice strips no longer hold
+their registers. Both bands then start near 58 % (59.7 % and 57.1 %).
+
+The tables sit at the bottom right of the lower band, beside the APB pins, in
+eight entry groups of eight calibration and four threshold entries. The groups
+stand in two rows of four tiles with a 65 um channel between the rows. Each
+tile holds copy 0, the group's read voters, copy 1, voters again and copy 2,
+side by side, each copy in a fence 51.36 um wide (three scan flops to a row)
+with its own entry gates, and 17 um between neighbours. Every bit's three
+flops are therefore at least 20 um apart, centre to centre. CTRL.enable, the
+scrub index and the enable synchronizer of each copy are fenced with that
+copy's entries of group 2. The layout keeps the nets inside the voters and the
+four branched pins (presetn, rst_n, scan_en and scan_mode) out of repair until
+the branches are built, and checks the branches after repair and again at
+the end. The run record The SEU-tolerant derivative gives the figures of the
+signed-off layout.
+
 Scan of the derivative
 ----------------------
 
