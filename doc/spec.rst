@@ -1788,11 +1788,12 @@ outline comes from the first synthesis, 710,252 um2 of cells and 121,797 um2
 more after the scan swap, at 58 % and 2:1: 223 rows of 3,546 sites, a core of
 1,702.08 x 842.94 um and a die of 1,716.48 x 858.06 um (1,472,826 um2, under
 the limit of 1,600,000). The split of the height between the slice band and the
-lower band follows each band's cell area. The slice band holds 316,780 um2 and
-the lower band 516,044 um2, which share the height evenly at a slice band of 38
-%. The lower band takes one point more (the slice band 37 %) because the votes
-leave the table block along it, and at 36 % the slice strips no longer hold
-their registers. Both bands then start near 58 % (59.7 % and 57.1 %).
+lower band follows each band's cell area. In the first synthesis the slice band
+holds 316,780 um2 and the lower band 516,044 um2, which share the height evenly
+at a slice band of 38 %. The lower band takes one point more (the slice band 37
+%) because the votes leave the table block along it, and at 36 % the slice
+strips no longer hold their registers. Both bands then start near 58 % (59.6 %
+and 57.0 % in the release 1.8 layout, run record The SEU-tolerant derivative).
 
 The tables sit at the bottom right of the lower band, beside the APB pins, in
 eight entry groups of eight calibration and four threshold entries. The groups

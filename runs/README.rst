@@ -553,16 +553,98 @@ placed cells without taps and fill, area is the cell area.
      - +0.014 (fast)
      - 0
      - 0
+   * - release 1.8 closing (same GDS as 1.7)
+     - 666063b
+     - eg_cluster_asap7
+     - to GDS, SIGNOFF PASS (--record, rows unchanged)
+     - 26,635
+     - 4,434
+     - +0.041
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - release 1.8 closing (same GDS as 1.7)
+     - 666063b
+     - eg_cluster_ihp
+     - to GDS, SIGNOFF PASS (--record, rows unchanged)
+     - 32,573
+     - 677,423
+     - +0.752
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (whole die)
+   * - release 1.8 closing (same GDS as 1.7)
+     - 666063b
+     - eg_cluster16_asap7
+     - to GDS, SIGNOFF PASS (--record, rows unchanged)
+     - 23,547
+     - 3,904
+     - +0.050
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - release 1.8 closing (same GDS as 1.7)
+     - 666063b
+     - eg_cluster16_1250_asap7
+     - to GDS, SIGNOFF PASS (--record, rows unchanged)
+     - 26,340
+     - 4,246
+     - +0.031
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - seu-derivative (first layout)
+     - 00bc921
+     - eg_cluster_ihp_seu
+     - to GDS, SIGNOFF FAIL (power 37.773 mW, goal 37.7)
+     - 46,440
+     - 927,053
+     - +0.202
+     - 0
+     - +0.052
+     - 1
+     - 0 (whole die)
+   * - seu-derivative (release 1.8 closing, stopped)
+     - 666063b
+     - eg_cluster_ihp_seu
+     - to GDS; antenna, routing and LVS failed on one short
+     - 46,549
+     - 938,491
+     - +0.548
+     - 0
+     - +0.036
+     - 9
+     - 1 short (router)
+   * - seu-derivative (release 1.8)
+     - d510722
+     - eg_cluster_ihp_seu
+     - to GDS, SIGNOFF PASS (--record)
+     - 46,549
+     - 938,491
+     - +0.548
+     - 0
+     - +0.036 (worst corner)
+     - 9
+     - 0 (whole die)
 
 Records
 =======
 
+- seu-derivative.rst: the SEU-tolerant derivative eg_cluster_ihp_seu: the
+  first synthesis against the estimate, the floorplan and why, the tries, the
+  faults found, the project's checks and their bad inputs, the function
+  checks, eg_cluster_ihp at release 1.7 against the derivative, and the
+  hand-off package.
 - first-synthesis.rst: cell counts at the first synthesis, and the choice of
   NUM_ETA.
 - placement.rst: placed timing on both kits at NUM_ETA 20, and why no RTL
   change was needed for long paths.
 - mutants.rst: mutant survivors and the tests that answered them.
-- signoff.rst: the closing runs of releases 1.7 and 1.6, of release 1.3 (clean clone of a7bcf99, its
+- signoff.rst: the closing runs of releases 1.8, 1.7 and 1.6, of release 1.3 (clean clone of a7bcf99, its
   ECO part at a27fa8e), of release 1.2 (clean clone of f5bdc08), of
   release 1.1 (clean clone of eb76f75) and of
   release 1.0, from a clean clone of commit

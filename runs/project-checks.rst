@@ -189,6 +189,29 @@ the checkout, on the grade's files unless named:
        false failure, which led to the change, and the check has passed on
        every final layout since
 
+The SEU-tolerant derivative
+===========================
+
+The derivative's own checks (make LEVEL=eg_cluster_ihp_seu CHECK_STAGE=...
+seu-checks, part of its signoff-level, and at the placed stage in CI), the
+power split and the force bench were each seen to fail on bad inputs made from
+its real netlists and layouts. The run record The SEU-tolerant derivative,
+section Checks and their bad inputs, lists the inputs and what each check
+printed:
+
+* scripts/seu_copies.py counts the three copies of every protected bit and
+  the voters in a netlist.
+* scripts/seu_fanin.py traces the fan-in of every copy's D, scan-enable and
+  reset pins and of the enable pins of every clock gate on its clock, and
+  fails where one cell reaches two copies other than the write data or the
+  strobe.
+* scripts/seu_distance.py gives the smallest distance between the copies of
+  every bit on a layout, at least 20 um, and the voters' input wire.
+* scripts/seu_bands.py gives each band's utilization at the floorplan, at
+  most 65 %.
+* scripts/power_split.py splits sign-off's workload power into the tables,
+  the copies' own logic, the clock tree and the rest.
+
 Known limits
 ============
 

@@ -2,6 +2,51 @@
 Whole sign-off on both levels
 =============================
 
+Release 1.8 closing run
+=======================
+
+The closing run of release 1.8 began as ``make signoff THREADS=4
+SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a fresh clone of 666063b, laid out
+beside a copy of the locked files, to build and sign off all five levels in one
+invocation. The four released levels passed, in 51 minutes (14:14 to 15:05)::
+
+   SIGNOFF PASS eg_cluster_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_1250_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Their GDS have the bytes of release 1.7 (eg_cluster_asap7 2b097a8fe5107ec5,
+eg_cluster_ihp ae2cf9db12f7b8d7, eg_cluster16_asap7 90bb108fd045fe19, the grade
+198f7c1c51ea7b39), and --record left their rows of runs/signoff.csv as they
+were. The fifth level, eg_cluster_ihp_seu, failed antenna (55 nets), routing
+(one Metal1 short to VSS) and LVS (the same short): its detailed routing had not
+closed, and the flow had gone on to GDS. The run was stopped there, before its
+DRC.
+
+The ECO round of d510722 routes again the nets that the router left in
+violation or with an antenna violation, and moves the cells beside a short by a
+site. ``make LEVEL=eg_cluster_ihp_seu THREADS=4 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record signoff-level`` in a fresh clone of d510722 then built
+the derivative from the committed files, ran its project checks and proofs, and
+passed in 2,518 s::
+
+   SIGNOFF PASS eg_cluster_ihp_seu: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The project's checks passed: scan shift through 15 chains, the four-state check
+with 11 candidates, the slice report, the layout figures, the floorplan, scan
+and spare-cell check, the proof of the routed netlist (exit 0), and the copy,
+fan-in, distance and band checks. --record added the derivative's rows to
+runs/signoff.csv. The four released levels were rebuilt in the checkout at
+d510722 to the same GDS, but were not signed off again there.
+
+``signoff run signoff/eg_cluster_ihp_seu.toml --release -j 12`` in the same
+clone then judged the derivative with the record among the checks, in 465 s::
+
+   SIGNOFF PASS eg_cluster_ihp_seu: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The power goal was judged among the goals in both runs: 36.43 mW against at
+most 37.7 mW. RELEASED_LINE The README's figures are those of these runs.
+
 Release 1.7 closing run
 =======================
 
