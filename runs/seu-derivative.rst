@@ -391,8 +391,9 @@ What failed or was not run
 * The closing run's layout of the derivative at 666063b failed antenna, routing
   and LVS on the router's short; the ECO round of d510722 mended it, and the
   closing run was stopped after the fourth released level had passed.
-* The four released levels were not signed off again at d510722, and
-  ``--release`` was run on the derivative alone.
+* The four released levels were not signed off again at d510722. They passed
+  ``make signoff`` and ``--release`` in the clone of 666063b, and the derivative
+  in the clone of d510722.
 * The derivative's UPSETS saturation is reached only in the force bench, so
   sign-off's coverage of the derivative is 99.4 % of lines and 98.4 % of
   branches.

@@ -45,7 +45,22 @@ clone then judged the derivative with the record among the checks, in 465 s::
    SIGNOFF PASS eg_cluster_ihp_seu: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
 The power goal was judged among the goals in both runs: 36.43 mW against at
-most 37.7 mW. RELEASED_LINE The README's figures are those of these runs.
+most 37.7 mW.
+
+``signoff run signoff/NAME.toml --release -j 14`` in the clone of 666063b then
+judged the four released levels with the record among the checks, one at a
+time (16:36 to 16:54)::
+
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_1250_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+So every level passed ``make signoff`` and ``--release``, but in two clones: the
+four released levels at 666063b and the derivative at d510722. The changes
+between them are the ECO round's, which leaves the released levels' GDS as it
+was (rebuilt in the checkout at d510722), and records. The README's figures
+are those of these runs.
 
 Release 1.7 closing run
 =======================

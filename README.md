@@ -90,10 +90,10 @@ Open, each with its cause:
   clean clone of 666063b passed the four released levels, with GDS byte for byte as in release
   1.7, and failed the derivative on one Metal1 short and 55 antenna violations that detailed
   routing left; it was stopped there. The ECO round that mends them came in d510722, and the
-  derivative's `make signoff-level` from a clean clone of d510722 passed. The released levels
-  were then rebuilt in the checkout at d510722 to the same GDS, but not signed off again, and
-  `signoff run --release` was run on the derivative alone (run record Whole sign-off on both
-  levels, section Release 1.8 closing run).
+  derivative's `make signoff-level` from a clean clone of d510722 passed. `signoff run --release`
+  then passed on all five, the released levels in the clone of 666063b and the derivative in the
+  clone of d510722. The released levels were rebuilt in the checkout at d510722 to the same GDS
+  (run record Whole sign-off on both levels, section Release 1.8 closing run).
 - Two mutants survive on the derivative: the pclk reset of copy 1 or copy 2 stuck at 0. The copy
   loads the vote of the other two one edge after they clear, so nothing shows it; argued, not
   proved.
