@@ -1557,8 +1557,10 @@ Copy c of the pclk state, with its decodes, its scrub logic and its voters, is
 the instance u_tables.g_copy[c].u_copy. Each copy keeps the two gates per entry
 of revision C, and the 192 entry gates of a copy take their clock from one more
 gate of that copy, which opens only in a cycle in which the copy writes an
-entry. Without it pclk would toggle the clock pins of 576 gates in every cycle,
-which alone cost about 2.7 mW of workload power in the first layout. The rule for what is triplicated is that
+entry. Without it pclk would toggle the clock pins of 576 gates in every cycle.
+In the first layout, which had no such gate, the table entries with their gates
+took 2.68 mW of workload power, and 2.31 mW with it (run record The
+SEU-tolerant derivative). The rule for what is triplicated is that
 an upset must not outlast the current region or start the block while
 CTRL.enable is 0. Every register that keeps its value longer than one row is
 listed below with what an upset in it does.

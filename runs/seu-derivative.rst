@@ -146,7 +146,7 @@ the TopMetal1 straps' via stacks.
      - a vote's net to the read multiplexers read 14 % slower at sign-off: repair keeps 25 % of the slew and 20 % of the load limit in hand
    * - first whole sign-off
      - power 37.773 mW, limit 37.7
-     - 2.7 mW of it was the 576 entry gates' clock pins: one gate per copy above them
+     - the table entries with their 576 gates took 2.68 mW of it: one gate per copy above the entry gates, 2.31 mW after
 
 The first layout passed every other check of the whole sign-off, DRC included
 (1,850 s), with setup at +0.202 ns and hold at +0.052 ns. With the gate above
