@@ -1,8 +1,10 @@
 // Resets and the enable handshake of the derivative with protected tables. Each copy of the
 // pclk state has its own pclk and clk reset synchronizers and its own two-flop synchronizer of
-// its CTRL.enable into clk. The three second stages are voted and the vote is registered as
-// active, so active follows CTRL.enable one clk cycle later than in eg_control. STATUS.active,
-// the drop flag and STATUS.dropped are those of eg_control and use copy 0's resets.
+// its CTRL.enable into clk. Every user of a reset takes the vote of its three synchronizers,
+// so that the copies, the APB slave and the datapath leave and enter reset at one edge even
+// when the synchronizers resolve the pin on different edges. The three enable synchronizers
+// are voted and the vote is registered as active, so active follows CTRL.enable one clk cycle
+// later than in eg_control. STATUS.active and the drop flag are those of eg_control.
 
 module eg_seu_control (
   input  logic       clk,
@@ -15,12 +17,14 @@ module eg_seu_control (
 
   output logic       clk_in_reset,
   output logic       active,
-  output logic [2:0] pclk_in_reset,
+  output logic       pclk_in_reset,
+  output logic [2:0] pclk_reset_copies,
   output logic       status_active,
   output logic       status_dropped
 );
 
   // Reset and enable synchronizers of each copy
+  logic [2:0] clk_reset_copies;
   logic [2:0] copy_clk_in_reset;
   logic [2:0] enable_synced;
 
@@ -29,14 +33,23 @@ module eg_seu_control (
       .clk(clk),
       .rst_n(rst_n[c]),
       .scan_mode(scan_mode[c]),
-      .in_reset(copy_clk_in_reset[c])
+      .in_reset(clk_reset_copies[c])
     );
 
     eg_reset_sync u_pclk_reset_sync (
       .clk(pclk),
       .rst_n(presetn[c]),
       .scan_mode(scan_mode[c]),
-      .in_reset(pclk_in_reset[c])
+      .in_reset(pclk_reset_copies[c])
+    );
+
+    // Each copy votes the three reset states itself, so that one upset synchronizer
+    // clears no copy
+    eg_seu_vote #(.WIDTH(1)) u_clk_reset_vote (
+      .copy0(clk_reset_copies[0]),
+      .copy1(clk_reset_copies[1]),
+      .copy2(clk_reset_copies[2]),
+      .vote(copy_clk_in_reset[c])
     );
 
     eg_sync2 u_enable_sync (
@@ -47,7 +60,20 @@ module eg_seu_control (
     );
   end
 
-  assign clk_in_reset = copy_clk_in_reset[0];
+  // Reset states of the datapath and of the APB slave
+  eg_seu_vote #(.WIDTH(1)) u_clk_reset_vote (
+    .copy0(clk_reset_copies[0]),
+    .copy1(clk_reset_copies[1]),
+    .copy2(clk_reset_copies[2]),
+    .vote(clk_in_reset)
+  );
+
+  eg_seu_vote #(.WIDTH(1)) u_pclk_reset_vote (
+    .copy0(pclk_reset_copies[0]),
+    .copy1(pclk_reset_copies[1]),
+    .copy2(pclk_reset_copies[2]),
+    .vote(pclk_in_reset)
+  );
 
   // The vote is registered, so that the active synchronizer sees one register
   logic enable_vote;
@@ -66,7 +92,7 @@ module eg_seu_control (
   // active into pclk
   eg_sync2 u_active_sync (
     .clk(pclk),
-    .clear(pclk_in_reset[0]),
+    .clear(pclk_in_reset),
     .d(active),
     .q(status_active)
   );

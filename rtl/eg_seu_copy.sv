@@ -11,7 +11,7 @@ module eg_seu_copy
 ) (
   input  logic                                      pclk,
   input  logic                                      scan_en,
-  input  logic                                      pclk_in_reset,
+  input  logic [2:0]                                reset_copies,
 
   input  logic                                      ctrl_setup,
   input  logic                                      cal_setup,
@@ -38,6 +38,16 @@ module eg_seu_copy
 
   localparam int CAL_HALF = FACTOR_WIDTH / 2;
   localparam int THR_HALF = THRESHOLD_WIDTH / 2;
+
+  // Reset state, the vote of the three copies' synchronizers
+  logic pclk_in_reset;
+
+  eg_seu_vote #(.WIDTH(1)) u_reset_vote (
+    .copy0(reset_copies[0]),
+    .copy1(reset_copies[1]),
+    .copy2(reset_copies[2]),
+    .vote(pclk_in_reset)
+  );
 
   // Setup-phase decodes, so that the selects are 1 only in a write's access phase
   logic                       ctrl_select;

@@ -9,7 +9,7 @@ module eg_seu_tables
 (
   input  logic                                 pclk,
   input  logic [2:0]                           scan_en,
-  input  logic [2:0]                           pclk_in_reset,
+  input  logic [2:0]                           pclk_reset_copies,
 
   input  logic                                 ctrl_setup,
   input  logic                                 cal_setup,
@@ -42,7 +42,7 @@ module eg_seu_tables
     eg_seu_copy #(.COPY(c)) u_copy (
       .pclk(pclk),
       .scan_en(scan_en[c]),
-      .pclk_in_reset(pclk_in_reset[c]),
+      .reset_copies(pclk_reset_copies),
       .ctrl_setup(ctrl_setup),
       .cal_setup(cal_setup),
       .thr_setup(thr_setup),
