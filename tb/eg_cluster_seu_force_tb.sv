@@ -1,4 +1,5 @@
-// Forces on internal nets of the SEU-tolerant derivative: the shared write strobe and UPSETS
+// Forces on internal nets of the SEU-tolerant derivative: the shared write strobe, UPSETS and the
+// reset synchronizer copies
 
 `timescale 1ns / 1ps
 
@@ -77,6 +78,7 @@ module eg_cluster_seu_force_tb;
 
   int errors;
   int checks;
+  int max_errors = MAX_ERRORS;
   logic [9:0] cal_value [0:CAL_DEPTH-1];
   logic [11:0] thr_value [0:THR_DEPTH-1];
 
@@ -92,6 +94,16 @@ module eg_cluster_seu_force_tb;
     forever #(PCLK_HALF) pclk = !pclk;
   end
 
+  initial void'($value$plusargs("max_errors=%d", max_errors));
+
+  // Cycle numbers, counted at the rising edges. A pin changed at the falling edge in cycle k is
+  // sampled at the edge that ends cycle k.
+  int clk_cycle = 0;
+  int pclk_cycle = 0;
+
+  always @(posedge clk) clk_cycle++;
+  always @(posedge pclk) pclk_cycle++;
+
   initial begin
     #2ms;
     $display("BENCH FAIL watchdog at %0t", $realtime);
@@ -103,7 +115,7 @@ module eg_cluster_seu_force_tb;
     if (actual !== expected) begin
       errors++;
       $display("BENCH FAIL %s at %0t: expected 0x%0h actual 0x%0h", what, $realtime, expected, actual);
-      if (errors >= MAX_ERRORS) begin
+      if (errors >= max_errors) begin
         $display("BENCH FAIL stopped after %0d mismatches", errors);
         $finish;
       end
@@ -262,6 +274,182 @@ module eg_cluster_seu_force_tb;
             dut.u_tables.g_copy[0].u_copy.scrub_index};
   endfunction
 
+  function automatic logic [9:0] cal_copy(int copy, int entry);
+    case (copy)
+      0: return dut.u_tables.g_copy[0].u_copy.cal_entries[entry];
+      1: return dut.u_tables.g_copy[1].u_copy.cal_entries[entry];
+      default: return dut.u_tables.g_copy[2].u_copy.cal_entries[entry];
+    endcase
+  endfunction
+
+  task automatic check_cal_copies(string what, int entry, logic [9:0] expected [3]);
+    for (int copy = 0; copy < 3; copy++) begin
+      check($sformatf("CAL[%0d] copy %0d %s", entry, copy, what), 32'(expected[copy]), 32'(cal_copy(copy, entry)));
+    end
+  endtask
+
+  // Reset synchronizer inputs of single copies held by force. The held level follows
+  // pclk_hold or clk_hold, so one force serves both directions.
+  logic [2:0] pclk_hold;
+  logic [2:0] clk_hold;
+
+  task automatic hold_pclk_reset(int copy, logic level);
+    pclk_hold[copy] = level;
+    case (copy)
+      0: force dut.u_control.g_copy[0].u_pclk_reset_sync.rst_n = pclk_hold[0];
+      1: force dut.u_control.g_copy[1].u_pclk_reset_sync.rst_n = pclk_hold[1];
+      default: force dut.u_control.g_copy[2].u_pclk_reset_sync.rst_n = pclk_hold[2];
+    endcase
+  endtask
+
+  task automatic free_pclk_reset(int copy);
+    case (copy)
+      0: release dut.u_control.g_copy[0].u_pclk_reset_sync.rst_n;
+      1: release dut.u_control.g_copy[1].u_pclk_reset_sync.rst_n;
+      default: release dut.u_control.g_copy[2].u_pclk_reset_sync.rst_n;
+    endcase
+  endtask
+
+  task automatic hold_clk_reset(int copy, logic level);
+    clk_hold[copy] = level;
+    case (copy)
+      0: force dut.u_control.g_copy[0].u_clk_reset_sync.rst_n = clk_hold[0];
+      1: force dut.u_control.g_copy[1].u_clk_reset_sync.rst_n = clk_hold[1];
+      default: force dut.u_control.g_copy[2].u_clk_reset_sync.rst_n = clk_hold[2];
+    endcase
+  endtask
+
+  task automatic free_clk_reset(int copy);
+    case (copy)
+      0: release dut.u_control.g_copy[0].u_clk_reset_sync.rst_n;
+      1: release dut.u_control.g_copy[1].u_clk_reset_sync.rst_n;
+      default: release dut.u_control.g_copy[2].u_clk_reset_sync.rst_n;
+    endcase
+  endtask
+
+  function automatic logic [2:0] pclk_reset_inputs();
+    return {dut.u_control.g_copy[2].u_pclk_reset_sync.rst_n, dut.u_control.g_copy[1].u_pclk_reset_sync.rst_n,
+            dut.u_control.g_copy[0].u_pclk_reset_sync.rst_n};
+  endfunction
+
+  function automatic logic [2:0] clk_reset_inputs();
+    return {dut.u_control.g_copy[2].u_clk_reset_sync.rst_n, dut.u_control.g_copy[1].u_clk_reset_sync.rst_n,
+            dut.u_control.g_copy[0].u_clk_reset_sync.rst_n};
+  endfunction
+
+  // The cycle that ends at the edge where the second of the three first stages samples the pin
+  function automatic int second_sample(int cycle0, int cycle1, int cycle2);
+    int low;
+    int high;
+    low = cycle0 < cycle1 ? cycle0 : cycle1;
+    low = low < cycle2 ? low : cycle2;
+    high = cycle0 > cycle1 ? cycle0 : cycle1;
+    high = high > cycle2 ? high : cycle2;
+    return cycle0 + cycle1 + cycle2 - low - high;
+  endfunction
+
+  // presetn low for six cycles, then high with the copies in late sampling it one edge after the
+  // others. The first transfer is a write with its setup phase in the first cycle with pready at
+  // 1, which must be cycle b + 2.
+  task automatic pclk_reset_write(string what, logic [2:0] late, logic [9:0] address, logic [31:0] data);
+    int rise;
+    int b;
+    int first_ready;
+    logic error;
+    logic [31:0] read_data;
+
+    idle();
+    presetn = 1'b0;
+    idle(6);
+    for (int copy = 0; copy < 3; copy++) if (late[copy]) hold_pclk_reset(copy, 1'b0);
+    presetn = 1'b1;
+    rise = pclk_cycle;
+    b = second_sample(rise + int'(late[0]), rise + int'(late[1]), rise + int'(late[2]));
+    #1;
+    check($sformatf("presetn at the synchronizer inputs, %s", what), 32'(3'(~late)), 32'(pclk_reset_inputs()));
+
+    first_ready = -1;
+    for (int cycles = 0; cycles < 8; cycles++) begin
+      if (pclk_cycle == rise + 1) for (int copy = 0; copy < 3; copy++) if (late[copy]) free_pclk_reset(copy);
+      check($sformatf("pready in cycle b + %0d, %s", pclk_cycle - b, what), 32'(pclk_cycle >= b + 2), 32'(pready));
+      if (pready === 1'b1) begin
+        first_ready = pclk_cycle;
+        break;
+      end
+      @(negedge pclk);
+    end
+    for (int copy = 0; copy < 3; copy++) if (late[copy]) free_pclk_reset(copy);
+    check($sformatf("first cycle with pready at 1 after b, %s", what), 2, 32'(first_ready - b));
+    if (first_ready < 0) return;
+
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = address;
+    pwdata = data;
+    access(error, read_data);
+    check($sformatf("pslverr of the first write to 0x%03h, %s", address, what), 0, 32'(error));
+  endtask
+
+  // rst_n low for eight clk cycles with CTRL.enable at 1. Copies in early sample the fall one
+  // edge before the others, copies in late_fall one edge after, and copies in late_rise sample
+  // the rise one edge after the others.
+  task automatic clk_reset(string what, logic [2:0] early, logic [2:0] late_fall, logic [2:0] late_rise);
+    int fall;
+    int rise;
+    int a;
+    int b;
+    int first_reset;
+    int first_out;
+    int first_active;
+
+    // Fall
+    @(negedge clk);
+    for (int copy = 0; copy < 3; copy++) if (early[copy]) hold_clk_reset(copy, 1'b0);
+    #1;
+    check($sformatf("rst_n at the synchronizer inputs a cycle before the fall, %s", what), 32'(3'(~early)),
+          32'(clk_reset_inputs()));
+    @(negedge clk);
+    for (int copy = 0; copy < 3; copy++) if (late_fall[copy]) hold_clk_reset(copy, 1'b1);
+    rst_n = 1'b0;
+    fall = clk_cycle;
+    a = second_sample(fall - int'(early[0]) + int'(late_fall[0]), fall - int'(early[1]) + int'(late_fall[1]),
+                      fall - int'(early[2]) + int'(late_fall[2]));
+    #1;
+    check($sformatf("rst_n at the synchronizer inputs, %s", what), 32'(late_fall), 32'(clk_reset_inputs()));
+    check($sformatf("clk_in_reset in the cycle of the fall, %s", what), 0, 32'(dut.clk_in_reset));
+    @(negedge clk);
+    for (int copy = 0; copy < 3; copy++) if (early[copy] || late_fall[copy]) free_clk_reset(copy);
+    first_reset = -1;
+    while (clk_cycle < fall + 8) begin
+      if (first_reset < 0 && dut.clk_in_reset === 1'b1) first_reset = clk_cycle;
+      @(negedge clk);
+    end
+    check($sformatf("first cycle of clk_in_reset at 1 after a, %s", what), 2, 32'(first_reset - a));
+
+    // Rise
+    for (int copy = 0; copy < 3; copy++) if (late_rise[copy]) hold_clk_reset(copy, 1'b0);
+    rst_n = 1'b1;
+    rise = clk_cycle;
+    b = second_sample(rise + int'(late_rise[0]), rise + int'(late_rise[1]), rise + int'(late_rise[2]));
+    #1;
+    check($sformatf("rst_n at the synchronizer inputs at the rise, %s", what), 32'(3'(~late_rise)),
+          32'(clk_reset_inputs()));
+    check($sformatf("active before the rise, %s", what), 0, 32'(dut.u_control.active));
+    @(negedge clk);
+    for (int copy = 0; copy < 3; copy++) if (late_rise[copy]) free_clk_reset(copy);
+    first_out = -1;
+    first_active = -1;
+    while (clk_cycle <= rise + 10) begin
+      if (first_out < 0 && dut.clk_in_reset === 1'b0) first_out = clk_cycle;
+      if (first_active < 0 && dut.u_control.active === 1'b1) first_active = clk_cycle;
+      @(negedge clk);
+    end
+    check($sformatf("first cycle of clk_in_reset at 0 after b, %s", what), 2, 32'(first_out - b));
+    check($sformatf("first cycle of active at 1 after b, %s", what), 5, 32'(first_active - b));
+    check($sformatf("active after the rise, %s", what), 1, 32'(dut.u_control.active));
+  endtask
+
   // Idle until the scrub index reads index in the cycle after the next falling edge
   task automatic idle_to_index(int index);
     for (int cycles = 0; cycles < 2 * SCRUB_ROUND; cycles++) begin
@@ -276,6 +464,10 @@ module eg_cluster_seu_force_tb;
   initial begin
     logic [31:0] data;
     int entry;
+    int copy;
+    logic [2:0] late_cases [3];
+    string late_names [3];
+    logic [9:0] expected_cal [3];
     errors = 0;
     checks = 0;
     rst_n = 1'b0;
@@ -413,6 +605,77 @@ module eg_cluster_seu_force_tb;
     write(UPSETS, 0);
     expect_read("UPSETS cleared in the edge of a count", UPSETS, 1);
     check_tables("at the end");
+
+    // Reset releases in which one or two copies' synchronizers sample presetn a pclk edge after
+    // the others. The first transfer, a CTRL write of 1 in the first cycle with pready at 1,
+    // must load all three copies, and the copies must agree with no upset counted.
+    late_cases = '{3'b100, 3'b110, 3'b001};
+    late_names = '{"copy 2 late", "copies 1 and 2 late", "copy 0 late"};
+    write(CTRL, 0);
+    wait_active(1'b0);
+    cal_value[5] = 10'h0AA;
+    write(CAL + 10'(4 * 5), 32'(cal_value[5]));
+    for (int i = 0; i < 3; i++) begin
+      pclk_reset_write(late_names[i], late_cases[i], CTRL, 1);
+      check($sformatf("CTRL copies after the first write, %s", late_names[i]), 32'b111, 32'(ctrl_copies()));
+      expect_read($sformatf("CTRL after the first write, %s", late_names[i]), CTRL, 1);
+      wait_active(1'b1);
+      idle(SCRUB_ROUND + 4);
+      expect_read($sformatf("UPSETS after the first write, %s", late_names[i]), UPSETS, 0);
+      expect_read($sformatf("STATUS after the first write, %s", late_names[i]), STATUS, 32'b001);
+    end
+
+    // The first transfer a table write, which must land in all three copies
+    for (int i = 0; i < 2; i++) begin
+      write(CTRL, 0);
+      wait_active(1'b0);
+      write(CAL + 10'(4 * 5), 32'h0AA);
+      expected_cal = '{10'h0AA, 10'h0AA, 10'h0AA};
+      check_cal_copies($sformatf("before the reset, %s", late_names[i]), 5, expected_cal);
+      pclk_reset_write(late_names[i], late_cases[i], CAL + 10'(4 * 5), 32'h155);
+      cal_value[5] = 10'h155;
+      expected_cal = '{10'h155, 10'h155, 10'h155};
+      check_cal_copies($sformatf("after the first write, %s", late_names[i]), 5, expected_cal);
+      expect_read($sformatf("CAL[5] after the first write, %s", late_names[i]), CAL + 10'(4 * 5), 32'h155);
+      write(CTRL, 1);
+      wait_active(1'b1);
+      idle(SCRUB_ROUND + 4);
+      expect_read($sformatf("UPSETS after the first table write, %s", late_names[i]), UPSETS, 0);
+      expect_read($sformatf("STATUS after the first table write, %s", late_names[i]), STATUS, 32'b001);
+    end
+    write(CTRL, 0);
+    wait_active(1'b0);
+
+    // The first transfer an injection into a late copy, which must flip that copy alone. The
+    // entry is written again afterwards, since the block is disabled and nothing scrubs it.
+    for (int i = 0; i < 2; i++) begin
+      copy = i == 0 ? 2 : 1;
+      write(CAL + 10'(4 * 5), 32'h155);
+      pclk_reset_write(late_names[i], late_cases[i], INJECT, 32'(5) | 32'(3) << 8 | 32'(copy) << 12);
+      idle(2);
+      expected_cal = '{10'h155, 10'h155, 10'h155};
+      expected_cal[copy] = 10'h15D;
+      check_cal_copies($sformatf("after the first write injecting into copy %0d, %s", copy, late_names[i]), 5,
+                       expected_cal);
+      write(CAL + 10'(4 * 5), 32'h155);
+      expected_cal = '{10'h155, 10'h155, 10'h155};
+      check_cal_copies($sformatf("written again after the injection, %s", late_names[i]), 5, expected_cal);
+    end
+
+    // clk reset alone with CTRL.enable at 1, the copies' synchronizers a clk edge apart at the
+    // fall and at the rise
+    write(CTRL, 1);
+    wait_active(1'b1);
+    clk_reset("copy 0 early at the fall and copy 2 late at the rise", 3'b001, 3'b000, 3'b100);
+    clk_reset("copy 0 late at the fall and copies 1 and 2 late at the rise", 3'b000, 3'b001, 3'b110);
+    clk_reset("copy 0 late at the rise", 3'b000, 3'b000, 3'b001);
+    check("CTRL copies after the clk resets", 32'b111, 32'(ctrl_copies()));
+    expect_read("CTRL after the clk resets", CTRL, 1);
+    wait_active(1'b1);
+    idle(SCRUB_ROUND + 4);
+    expect_read("UPSETS after the clk resets", UPSETS, 0);
+    expect_read("STATUS after the clk resets", STATUS, 32'b001);
+    check_tables("after the reset releases");
 
     write(CTRL, 0);
     idle(4);
