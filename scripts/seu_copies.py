@@ -37,6 +37,8 @@ VOTER_KINDS = [
     ("scrub_index", r"u_tables\.g_copy\[\d\]\.u_copy\.u_index_vote", 3, 18),
     ("ctrl", r"u_tables\.g_copy\[\d\]\.u_copy\.u_ctrl_vote|u_apb\.u_ctrl_vote", 4, 4),
     ("enable", r"u_control\.u_enable_vote", 1, 1),
+    ("reset", r"u_tables\.g_copy\[\d\]\.u_copy\.u_reset_vote|u_control\.g_copy\[\d\]\.u_clk_reset_vote"
+              r"|u_control\.u_(clk|pclk)_reset_vote", 8, 8),
 ]
 REGISTER_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+$")
 

@@ -28,36 +28,40 @@ reason = "the scan flops are swapped in and the chains stitched by placement, af
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset pin enters only the first stages of its three two-flop synchronizers, one for each copy; in shift mode the tester holds both resets high, so no reset path is live there"
+reason = "each reset pin enters only the first stages of its three two-flop synchronizers, one for each copy; in shift mode the tester holds both resets high, so no reset path is live there. The three second stages of a pin meet only in two-of-three majority voters in the pin's own clock, one in each copy and one each for the APB slave and the datapath, so every part of the domain leaves and enters reset at the edge at which the second of the three synchronizers changes, although each may resolve the pin on its own edge; the force bench releases and asserts the copies' synchronizers on different edges and checks pready, the first transfer, CTRL, the tables, UPSETS and the release cycles of clk_in_reset and active"
 
 # enable handshake: each copy's CTRL.enable into clk through its own synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tables.g_copy[0].u_copy.ctrl_enable*"]
 to = ["u_control.g_copy[0].u_enable_sync.stage0*"]
-gated_by = ["u_control.g_copy[0].u_clk_reset_sync.u_sync.stage1*"]
-reason = "copy 0 of CTRL.enable crosses into clk through a two-flop synchronizer cleared by copy 0's clk reset"
+gated_by = ["u_control.g_copy[0].u_clk_reset_sync.u_sync.stage1*", "u_control.g_copy[1].u_clk_reset_sync.u_sync.stage1*",
+            "u_control.g_copy[2].u_clk_reset_sync.u_sync.stage1*"]
+reason = "copy 0 of CTRL.enable crosses into clk through a two-flop synchronizer cleared by copy 0's own vote of the three clk reset synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tables.g_copy[1].u_copy.ctrl_enable*"]
 to = ["u_control.g_copy[1].u_enable_sync.stage0*"]
-gated_by = ["u_control.g_copy[1].u_clk_reset_sync.u_sync.stage1*"]
-reason = "copy 1 of CTRL.enable crosses into clk through a two-flop synchronizer cleared by copy 1's clk reset"
+gated_by = ["u_control.g_copy[0].u_clk_reset_sync.u_sync.stage1*", "u_control.g_copy[1].u_clk_reset_sync.u_sync.stage1*",
+            "u_control.g_copy[2].u_clk_reset_sync.u_sync.stage1*"]
+reason = "copy 1 of CTRL.enable crosses into clk through a two-flop synchronizer cleared by copy 1's own vote of the three clk reset synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tables.g_copy[2].u_copy.ctrl_enable*"]
 to = ["u_control.g_copy[2].u_enable_sync.stage0*"]
-gated_by = ["u_control.g_copy[2].u_clk_reset_sync.u_sync.stage1*"]
-reason = "copy 2 of CTRL.enable crosses into clk through a two-flop synchronizer cleared by copy 2's clk reset"
+gated_by = ["u_control.g_copy[0].u_clk_reset_sync.u_sync.stage1*", "u_control.g_copy[1].u_clk_reset_sync.u_sync.stage1*",
+            "u_control.g_copy[2].u_clk_reset_sync.u_sync.stage1*"]
+reason = "copy 2 of CTRL.enable crosses into clk through a two-flop synchronizer cleared by copy 2's own vote of the three clk reset synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.active*"]
 to = ["u_control.u_active_sync.stage0*"]
-gated_by = ["u_control.g_copy[0].u_pclk_reset_sync.u_sync.stage1*"]
-reason = "active, the registered vote of the three synchronized enables, returns as STATUS.active through a two-flop synchronizer cleared by copy 0's pclk reset"
+gated_by = ["u_control.g_copy[0].u_pclk_reset_sync.u_sync.stage1*", "u_control.g_copy[1].u_pclk_reset_sync.u_sync.stage1*",
+            "u_control.g_copy[2].u_pclk_reset_sync.u_sync.stage1*"]
+reason = "active, the registered vote of the three synchronized enables, returns as STATUS.active through a two-flop synchronizer cleared by the vote of the three pclk reset synchronizers"
 
 # drop flag into pclk
 [[crossing]]
