@@ -109,7 +109,10 @@ Clocks and resets
 clk and pclk are asynchronous. clk runs at 1.0 GHz on ASAP7 and at 6.0 ns on
 IHP, pclk at 5.0 ns and 20.0 ns. The grade runs clk at 0.8 ns with pclk at
 5.0 ns. clk must be at least twice as fast as pclk, because the table write
-rule depends on it.
+rule depends on it. On eg_cluster_ihp_seu, where active can take four clk
+periods, clk must be more than twice as fast as pclk, and at its ratio of 3.3 a
+pulse of one transfer may not show in STATUS.active, so a table write right
+after it can be accepted. Such a write lands after active has fallen.
 
 Each clock has its own tree in the block. The port budgets count from the
 clock's mean arrival at the registers, so the chip's timing of the block's
@@ -137,7 +140,8 @@ a synchronizer in its own clock. Each must be held low for at least 4 cycles of
 its own clock with that clock running. When the chip resets both, rst_n must
 rise no earlier than presetn, so that the clk domain leaves reset with
 CTRL.enable already cleared. pready rises two pclk cycles after presetn is
-first sampled high. An APB master whose own reset ends with presetn should
+first sampled high (on eg_cluster_ihp_seu, by two of its three synchronizers).
+An APB master whose own reset ends with presetn should
 start the setup phase of its first transfer no earlier than that cycle, or the
 transfer ends with pslverr and must be repeated. The exact cycles are given in the
 specification, section Resets.

@@ -109,8 +109,10 @@ Ports
 +----------------------+-----+--------------+-------+----------------------+
 
 Every output comes straight from a flop, except pready, which comes from the
-last stage of the pclk reset synchronizer through the scan bypass mux. No path
-runs from an input to an output without a flop. In the layout every port but
+last stage of the pclk reset synchronizer through the scan bypass mux (on
+eg_cluster_ihp_seu, from the vote of its three synchronizers). No path runs
+from an input to an output without a flop, except from presetn and scan_mode
+to pready through the bypass mux. In the layout every port but
 clk and pclk also passes one buffer of its own between the pin and the logic.
 The ports of a domain take nothing while that domain is in reset (clk_in_reset
 or pclk_in_reset, see the specification, section Resets, for when each is
@@ -310,6 +312,11 @@ shorter than one pclk period. An enable pulse of a single transfer then always
 shows in STATUS.active in the setup phase of the next transfer after the one
 that clears it, so a table write right after such a pulse is refused.
 
+On eg_cluster_ihp_seu, where active can take four clk periods, clk must be more
+than twice as fast as pclk, and at its ratio of 3.3 a pulse of one transfer may
+not show in STATUS.active, so a table write right after it can be accepted.
+Such a write lands after active has fallen.
+
 Dropped maxima
 ==============
 
@@ -383,9 +390,10 @@ Outcomes where requests meet
 +-------------------------------------+------------------------------------+
 | tower_first before row 23 of the    | that row becomes row 0 of a new    |
 | current region                      | region. Rows of the old region     |
-|                                     | that have not reported yet never   |
-|                                     | do, and candidates already in the  |
-|                                     | pipeline leave normally.           |
+|                                     | taken before it report normally,   |
+|                                     | at t + 13, and its window rows     |
+|                                     | that needed later rows never       |
+|                                     | report.                            |
 +-------------------------------------+------------------------------------+
 | rows after row 23, or tower_first   | the rows are taken outside a       |
 | later than the cycle after row 23   | region and report nothing. The     |
@@ -481,14 +489,14 @@ that ends at edge E + 1 + i + 64 n and THR[j] in the one that ends at E + 1 +
 j + 32 n, where E is the edge that ends the write setting CTRL.enable. Each
 cycle in which an injection lands is left out and moves the later visits one
 cycle on. A flipped copy is therefore corrected and counted at most 65 pclk
-cycles (1.3 us at 20 ns) after the flip.
+cycles (1.3 us at 20 ns) after the flip, plus one cycle for each later
+injection that lands before the visit. A CTRL write of 1 while CTRL.enable is 1
+leaves the visits as they were.
 
 active takes a new value of CTRL.enable one clk edge later than on the other
 levels, from the third or fourth clk edge after the pclk edge that wrote it,
-because the three synchronizers are voted and the vote is registered. The
-clock
-ratio condition of section Clock ratio still holds at the kit's ratio of 3.3:
-four clk periods are 1.2 pclk periods.
+because the three synchronizers are voted and the vote is registered (section
+Clock ratio gives what this means for the write rule).
 
 +-------------------------------------+------------------------------------+
 | Case on eg_cluster_ihp_seu          | Outcome                            |
@@ -537,10 +545,11 @@ four clk periods are 1.2 pclk periods.
 |                                     | STATUS bit 2 and UPSETS clear at   |
 |                                     | the end of the first reset cycle.  |
 |                                     | A visit in that cycle still        |
-|                                     | corrects, and an injection whose   |
-|                                     | write completed before the reset   |
-|                                     | still lands. The tables keep their |
-|                                     | values.                            |
+|                                     | corrects the copy, and its find is |
+|                                     | neither counted nor flagged. An    |
+|                                     | injection whose write completed    |
+|                                     | before the reset still lands. The  |
+|                                     | tables keep their values.          |
 +-------------------------------------+------------------------------------+
 | clk reset during a scrub period     | the scrubber runs on, since        |
 |                                     | CTRL.enable keeps its value; active|

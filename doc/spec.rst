@@ -132,11 +132,13 @@ that is, the windows whose lower corner is a core tower of a core row. Window
     W(r,k) >= W(r-1,k-1), W(r-1,k), W(r-1,k+1), W(r,k-1)
     W(r,k) >  W(r,k+1),   W(r+1,k-1), W(r+1,k), W(r+1,k+1)
 
-The first line holds the four neighbours that come earlier in phi-then-eta
-order and the second the four that come later. A plateau of equal windows
-therefore yields one candidate, its last window in that order. The
-neighbours of owned windows reach window columns 1 to NUM_ETA + 2, and their
-4x4 squares reach tower columns 1 to NUM_ETA + 3 and rows 1 to 23. Column 0
+The first line holds the four neighbours that come earlier in phi-then-eta order
+and the second the four that come later. Of two equal neighbouring windows only
+the later can be a candidate. A plateau of equal windows yields its last window
+in that order, and also each other window of it that has no later neighbour in
+it (equal towers at (r, k) and (r + 1, k - 2) give two candidates). The
+neighbours of owned windows reach window columns 1 to NUM_ETA + 2, and their 4x4
+squares reach tower columns 1 to NUM_ETA + 3 and rows 1 to 23. Column 0
 (halo_lo_in[9:0]) and row 0 are received but read by no owned window. We keep
 two halo towers each way anyway, so that every module sends the same two edge
 towers to each side.
@@ -451,7 +453,8 @@ The two clocks are asynchronous. Setup is timed at ASAP7 SS, 0.63 V, 100 C
 and at IHP slow, 1.08 V, 125 C, and hold at the fast corners. The uncertainty is
 30 ps setup and 10 ps hold on ASAP7 and 180 ps and 50 ps on IHP, with 5 % OCV
 at every corner. clk must be at least twice as fast as pclk for the table write
-rule. The kits run it 5 and 3.3 times as fast.
+rule (more than twice on eg_cluster_ihp_seu, interface document, section Clock
+ratio). The kits run it 5 and 3.3 times as fast.
 
 Resets
 ======
@@ -523,13 +526,23 @@ With the cycles counted as above, rst_n first sampled high in cycle b, and
 CTRL.enable at 1 throughout, clk_in_reset is 0 from cycle b + 2. The enable
 synchronizer was cleared in cycle b + 1 and needs two cycles to fill, so active
 is 1 from cycle b + 4. The first row is taken in cycle b + 4, and the first
-region starts at a tower_first in cycle b + 4 or later.
+region starts at a tower_first in cycle b + 4 or later. On eg_cluster_ihp_seu
+the registered vote adds a cycle: active is 1 from cycle b + 5, and the first
+region starts at a tower_first in b + 5 or later.
 
 With presetn first sampled high in pclk cycle b, pready is 1 from cycle b + 2.
 The first transfer taken has its setup phase in cycle b + 2 and its access
 phase in cycle b + 3. A setup phase in cycle b + 1 or earlier falls into the
 reset and is not registered, so its access phase ends in cycle b + 2 with
 pslverr and changes nothing.
+
+On eg_cluster_ihp_seu each reset pin has three synchronizers, one for each copy
+of the protected state, and each may resolve the pin on an edge of its own.
+Each copy, the APB slave and the datapath take the majority vote of a pin's
+three synchronizers as their reset state, each through a voter of its own, so
+the whole domain enters and leaves reset at one edge. There a and b are the
+cycles at whose end the second of the three first stages samples the pin low
+or high, and every cycle above holds as stated.
 
 Both resets
 -----------
@@ -1631,11 +1644,14 @@ revision C. The voter adds one gate ahead of the 64:1 and 32:1 multiplexers.
 Each copy has its own voter for each of the other triplicated registers: the
 CTRL.enable copy loads its own vote of the three copies, the scrub index copy
 its own vote plus one, and each copy's scrubber votes the three copies of the
-visited entry itself. The APB slave has one more voter of the three CTRL.enable
-copies for reading CTRL and for refusing table writes. Synthesis keeps each
-copy and each voter as an instance of its own, since the copies compute equal
-functions and would otherwise be merged, and an equivalence proof cannot see
-such a merge.
+visited entry itself. Each copy's pclk state also votes the three pclk reset
+synchronizers, and its enable synchronizer the three clk reset synchronizers.
+The APB slave has one more voter of the three CTRL.enable copies for reading
+CTRL and for refusing table writes, and u_control one more voter of each pin's
+reset states for the APB slave and the STATUS.active synchronizer (pclk) and for
+the datapath and active (clk). Synthesis keeps each copy and each voter as an
+instance of its own, since the copies compute equal functions and would
+otherwise be merged, and an equivalence proof cannot see such a merge.
 
 Writes to the copies
 --------------------
@@ -1747,15 +1763,15 @@ Enable and drop flag across the clocks
 --------------------------------------
 
 Each copy of CTRL.enable passes its own two-flop synchronizer into clk, cleared
-by its own clk reset synchronizer. The three second stages are voted, and the
-vote is registered as active, which drives the datapath and alone feeds the
-synchronizer that returns STATUS.active. A synchronizer's first stage must see
-one register of the other domain and no gate, and a voter in front of it could
-also glitch at the sampling edge. active therefore follows CTRL.enable one clk
-cycle later than in revision C, from the third or fourth clk edge after the
-pclk edge that wrote it. The drop flag and its synchronizer are those of
-revision C. Every bound and crossing rule of section Clock-domain
-crossings holds, with the registered votes as the sources.
+by that copy's vote of the three clk reset synchronizers. The three second
+stages are voted, and the vote is registered as active, which drives the
+datapath and alone feeds the synchronizer that returns STATUS.active. A
+synchronizer's first stage must see one register of the other domain and no
+gate, and a voter in front of it could also glitch at the sampling edge. active
+therefore follows CTRL.enable one clk cycle later than in revision C, from the
+third or fourth clk edge after the pclk edge that wrote it. The drop flag and
+its synchronizer are those of revision C. Every bound and crossing rule of
+section Clock-domain crossings holds, with the registered votes as the sources.
 
 The single-cell rule
 --------------------
@@ -1768,9 +1784,10 @@ reaches a copy only through one input of a majority voter does not count,
 since the voter masks it. The rule holds the same for the cells that the
 layout adds:
 
-* Each copy has its own pclk and clk reset synchronizers. A transient on a
-  shared reset would clear CTRL.enable, or the synchronizer and drop flag, in
-  all three copies.
+* Each copy has its own pclk and clk reset synchronizers, and votes the three
+  of each pin itself (section Release). A transient on a shared reset would
+  clear CTRL.enable, or the synchronizer and drop flag, in all three copies,
+  and one on a single synchronizer clears none.
 * The layout puts three buffers on each of the pins presetn, rst_n, scan_en
   and scan_mode, one per copy, and each drives only its copy's branch (copy 0's
   branch also the rest of the block). A transient on a shared scan_en buffer
