@@ -631,9 +631,78 @@ placed cells without taps and fill, area is the cell area.
      - 9
      - 0 (whole die)
 
+   * - release 1.9 closing (same GDS as 1.7)
+     - 491a0c3
+     - eg_cluster_asap7
+     - to GDS, SIGNOFF PASS (--record, rows unchanged)
+     - 26,635
+     - 4,434
+     - +0.041
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - release 1.9 closing (same GDS as 1.7)
+     - 491a0c3
+     - eg_cluster_ihp
+     - to GDS, SIGNOFF PASS (--record, rows unchanged)
+     - 32,573
+     - 677,423
+     - +0.752
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (whole die)
+   * - release 1.9 closing (same GDS as 1.7)
+     - 491a0c3
+     - eg_cluster16_asap7
+     - to GDS, SIGNOFF PASS (--record, rows unchanged)
+     - 23,547
+     - 3,904
+     - +0.050
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - release 1.9 closing (same GDS as 1.7)
+     - 491a0c3
+     - eg_cluster16_1250_asap7
+     - to GDS, SIGNOFF PASS (--record, rows unchanged)
+     - 26,340
+     - 4,246
+     - +0.031
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+   * - reset-vote (checkout)
+     - 491a0c3
+     - eg_cluster_ihp_seu
+     - to GDS, signoff-level: 28 passed, record failed (setup recorded as +0.548)
+     - 47,032
+     - 934,913
+     - +0.425
+     - 0
+     - +0.051
+     - 1
+     - 0 (whole die)
+   * - reset-vote (release 1.9 closing)
+     - 491a0c3
+     - eg_cluster_ihp_seu
+     - to GDS, SIGNOFF PASS (--record)
+     - 47,032
+     - 934,913
+     - +0.425
+     - 0
+     - +0.051 (fast, shift)
+     - 1
+     - 0 (whole die)
+
 Records
 =======
 
+- reset-vote.rst: the derivative's reset states voted: the fault, the mend,
+  the force bench before and after, and the new layout against release 1.8's.
 - seu-derivative.rst: the SEU-tolerant derivative eg_cluster_ihp_seu: the
   first synthesis against the estimate, the floorplan and why, the tries, the
   faults found, the project's checks and their bad inputs, the function
@@ -644,7 +713,7 @@ Records
 - placement.rst: placed timing on both kits at NUM_ETA 20, and why no RTL
   change was needed for long paths.
 - mutants.rst: mutant survivors and the tests that answered them.
-- signoff.rst: the closing runs of releases 1.8, 1.7 and 1.6, of release 1.3 (clean clone of a7bcf99, its
+- signoff.rst: the closing runs of releases 1.9, 1.8, 1.7 and 1.6, of release 1.3 (clean clone of a7bcf99, its
   ECO part at a27fa8e), of release 1.2 (clean clone of f5bdc08), of
   release 1.1 (clean clone of eb76f75) and of
   release 1.0, from a clean clone of commit

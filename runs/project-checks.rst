@@ -212,6 +212,11 @@ printed:
 * scripts/power_split.py splits sign-off's workload power into the tables,
   the copies' own logic, the clock tree and the rest.
 
+The copy check's count of the reset voters and the force bench's reset cases
+came with the reset vote of release 1.9. The copy check failed on the release
+1.8 netlist, which has no reset voters, and the force bench failed 27 of its
+checks on the release 1.8 RTL (run record The derivative's reset vote).
+
 Known limits
 ============
 

@@ -151,16 +151,16 @@ eg_cluster_ihp_eco2,timed_endpoints,32560
 eg_cluster_ihp_eco2,wire_length_um,1.97767e+06
 eg_cluster_ihp_seu,bench_latency_cycles,13
 eg_cluster_ihp_seu,bench_region_cycles,24
-eg_cluster_ihp_seu,cell_area_um2,938491
+eg_cluster_ihp_seu,cell_area_um2,934913
 eg_cluster_ihp_seu,core_area_um2,1.43475e+06
 eg_cluster_ihp_seu,die_area_um2,1.47284e+06
 eg_cluster_ihp_seu,excepted_endpoints,384
 eg_cluster_ihp_seu,exceptions,13
-eg_cluster_ihp_seu,hold_slack_ns,0.035702
+eg_cluster_ihp_seu,hold_slack_ns,0.051137
 eg_cluster_ihp_seu,max_delays_ns,66
 eg_cluster_ihp_seu,period_ns,6
-eg_cluster_ihp_seu,power_mw,36.4283
-eg_cluster_ihp_seu,setup_slack_ns,0.548193
-eg_cluster_ihp_seu,synth_cells,37705
+eg_cluster_ihp_seu,power_mw,36.9049
+eg_cluster_ihp_seu,setup_slack_ns,0.424816
+eg_cluster_ihp_seu,synth_cells,38148
 eg_cluster_ihp_seu,timed_endpoints,44692
-eg_cluster_ihp_seu,wire_length_um,3.95529e+06
+eg_cluster_ihp_seu,wire_length_um,3.90024e+06

@@ -2,6 +2,46 @@
 Whole sign-off on both levels
 =============================
 
+Release 1.9 closing run
+=======================
+
+The closing run of release 1.9 was ``make signoff THREADS=4 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` in a fresh clone of 491a0c3, laid out beside a copy
+of the locked files. It built all five levels from the committed files, ran
+the project's checks and proofs on each, and passed all five in one
+invocation, in 4,140 s (69 minutes, 01:14 to 02:23)::
+
+   SIGNOFF PASS eg_cluster_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster16_1250_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eg_cluster_ihp_seu: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The four released levels' GDS have the bytes of release 1.7 (eg_cluster_asap7
+2b097a8fe5107ec5, eg_cluster_ihp ae2cf9db12f7b8d7, eg_cluster16_asap7
+90bb108fd045fe19, the grade 198f7c1c51ea7b39), and --record left their rows of
+runs/signoff.csv as they were. The derivative's new layout (GDS
+271686aa26f9c292, the same as the checkout's at 491a0c3) renewed its rows:
+setup +0.425 ns, hold +0.051 ns, 36.905 mW against at most 37.7. Every
+project check passed on every level, the derivative's copy, fan-in, distance
+and band checks among them, and every routed netlist was proved equal to its
+RTL.
+
+``signoff run signoff/NAME.toml --release -j 12`` in the same clone then judged
+each level with the record among the checks (02:23 to 02:47)::
+
+   SIGNOFF PASS eg_cluster_ihp_seu: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eg_cluster16_1250_asap7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``make LEVEL=eg_cluster_ihp_seu handoff handoff-check handoff-compare`` in
+the same clone built the derivative's package, read it back (pass, 495 LEF
+pins against as many GDS labels) and timed its views against the sign-off run:
+every port group within 6 ps (limit 30 ps). The README's figures are those of
+these runs.
+
 Release 1.8 closing run
 =======================
 
