@@ -2,12 +2,168 @@
 eg_cluster releases
 ===================
 
-eg_cluster was released eight times before the SEU-tolerant derivative, as releases 1.0 to 1.7.
-This document keeps the targets tables of the levels as they stood at release 1.7 (revision C of
+eg_cluster was released eight times before the SEU-tolerant derivative, as releases 1.0 to 1.7,
+and the derivative came with release 1.8. This document keeps the derivative's targets at release
+1.8, the targets tables of the levels as they stood at release 1.7 (revision C of
 all four levels), at release 1.6 (all four levels and the ECO 2
 levels) and at release 1.5 (revision B, ECO 2 and ECO 1), and the record of each release: its
 closing run, what it closed and what it left open. The release 1.6 commit 08313db builds every
 configuration of releases 1.4 to 1.6.
+
+Targets of the derivative at release 1.8
+========================================
+
+Figures are sign-off's or the project's checks' in ``make LEVEL=eg_cluster_ihp_seu signoff-level``
+from a clean clone of d510722 (run record Whole sign-off on both levels, section Release 1.8
+closing run), unless the row names another run. Release 1.9 replaced this layout (run record The
+derivative's reset vote).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - eg_cluster_ihp_seu
+     - Run
+   * - workload power at the typical corner, at most 85 % of release 1.6 (release 1.6's figure)
+     - 36.43 mW, at most 37.7, 110 % of eg_cluster_ihp's 34.26 (its own goal)
+     - signoff (goals)
+   * - main clock, setup at the slow corner (1.0 GHz, the grade 1.25 GHz, SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C)
+     - +0.548 ns
+     - signoff
+   * - APB clock (200 MHz; 50 MHz), both modes and corners
+     - met
+     - signoff
+   * - hold at every corner, both modes (project's target +10 ps on ASAP7)
+     - +0.036 ns
+     - signoff
+   * - shift mode (100 MHz; 25 MHz), setup at the slow corner
+     - +12.78 ns
+     - signoff
+   * - port budgets, drivers, loads, uncertainty, 5 % derates
+     - met
+     - signoff (sdc, constrained)
+   * - latency, at most 14 cycles; cycles per region, at most 24
+     - 13; 24
+     - bench workload run
+   * - every bench case, cutoff included, on the RTL and the final netlist; routed netlist proved equal to the RTL
+     - passes (its own folder, case seu added); proved
+     - signoff (bench, gatesim, equiv, rtl), equiv-final
+   * - revision C against revision B with ECO 2, every output every cycle
+     - not run: the derivative reads differently at CONFIG, STATUS and the free offsets
+     - lockstep (checkout)
+   * - placed cells (the grade's ceiling 52,000); clock gates
+     - 46,549 (ceiling 78,000); 730
+     - signoff, synthesis
+   * - hold buffers (release 1.6)
+     - 243 (eg_cluster_ihp 232)
+     - final netlist
+   * - utilization 58 % at the floorplan, 2:1 outline
+     - 59.6 % and 57.0 % by band, 65.4 % final
+     - floorplan, signoff
+   * - outline (die area locked: at most 7,251, 1,075,700, 6,430 and 7,400 um2), as released
+     - 1716.48 x 858.06 um, 1,472,843 um2 (at most 1,600,000)
+     - signoff (goals)
+   * - wire length
+     - 3,955,294 um (read voters' inputs 8.7 %)
+     - signoff
+   * - SLVT at most 35 % of cells
+     - no SLVT in the kit
+     - project checks
+   * - static IR drop, 3 % and 2 % per rail
+     - 0.33 %
+     - signoff
+   * - bit slices
+     - 3,428 registers, none outside its slice
+     - project checks (slice report)
+   * - DRC and LVS
+     - 0 markers on the whole die, LVS clean
+     - signoff, drc-windows (checkout draws, run record DRC windows on ASAP7)
+   * - scan chains of at most 600 flops, shift through every chain
+     - 15 chains (6 on pclk), at most 582 flops, all shift
+     - project checks
+   * - no control output unknown after reset, with the block running and STATUS read
+     - pass, 11 candidates
+     - project checks (four-state)
+   * - floorplan, scan and spare-cell check on the final layout
+     - pass
+     - project checks (check-final)
+   * - mutants, coverage
+     - 100 % (control 18 of 20, two survivors, section Release 1.8), 99.4 % lines and 98.4 % branches (UPSETS saturation only in the force bench)
+     - signoff
+   * - hand-off package: LEF against GDS; views against sign-off
+     - pass, 495 pins; within 6 ps
+     - handoff-check, handoff-compare (checkout; the derivative in the clone of d510722)
+   * - strip of eight timed flat: inside each instance against alone; halo arcs, views against flat
+     - not made (16-tower levels only)
+     - strip-timing (checkout package)
+   * - copies of every protected bit; fan-in of every copy (one cell reaches two copies only as the write data or the strobe); copies at least 20 um apart; bands at most 65 % at the floorplan
+     - 3,099 copies of 1,033 bits, 110 voters; pass; 33.60 um at the least; 59.6 % and 57.0 %
+     - project checks (seu-checks)
+   * - cases that force internal nets: strobe pulsed while enabled, single-copy upsets, UPSETS saturation
+     - 951 checks pass on the RTL
+     - force bench (sim-force, CI)
+   * - clk and pclk arrival spread at the slow corner
+     - 185.8 and 274.7 ps
+     - project checks (layout figures)
+
+Release 1.8
+===========
+
+Release 1.8 adds the SEU-tolerant derivative eg_cluster_ihp_seu and leaves the four released levels
+with the GDS of release 1.7. Its closing run passed the four released levels in a clean clone of
+666063b and the derivative in one of d510722 (run record Whole sign-off on both levels, section
+Release 1.8 closing run).
+
+Closed in release 1.8: the SEU-tolerant derivative eg_cluster_ihp_seu, specified before its RTL
+(specification, section The SEU-tolerant derivative; interface, section Registers of the
+SEU-tolerant derivative; integration notes, section The SEU-tolerant derivative; review items S1 to
+S6); the model with SEU_TMR and its own vector folder from the same seeds, the released folders
+byte for byte; the RTL in modules that only the derivative's file list names, proved equal to
+release 1.7's at SEU_TMR 0, with the four released netlists and GDS byte for byte as before; its
+layout with SIGNOFF PASS and the power goal, and the project's checks of the copies (counted,
+fan-in traced, spaced at least 20 um, bands at most 65 %), each seen to fail on bad inputs; the
+force bench on the RTL for the cases that need internal nets; CI through placement with those
+checks, the equivalence proof, the function checks and the early sign-off.
+
+Open, each with its cause:
+
+* The closing run of release 1.8 was not one invocation for all five levels. ``make signoff`` from a
+  clean clone of 666063b passed the four released levels, with GDS byte for byte as in release
+  1.7, and failed the derivative on one Metal1 short and 55 antenna violations that detailed
+  routing left; it was stopped there. The ECO round that mends them came in d510722, and the
+  derivative's ``make signoff-level`` from a clean clone of d510722 passed. ``signoff run --release``
+  then passed on all five, the released levels in the clone of 666063b and the derivative in the
+  clone of d510722. The released levels were rebuilt in the checkout at d510722 to the same GDS
+  (run record Whole sign-off on both levels, section Release 1.8 closing run).
+* Two mutants survive on the derivative: the pclk reset of copy 1 or copy 2 stuck at 0. The copy
+  loads the vote of the other two one edge after they clear, so nothing shows it; argued, not
+  proved.
+* The drop flag, UPSETS and STATUS.corrected outlast a region but stay single, since the logic
+  that sets them exists once (specification, section Protected state).
+* The fan-in check is structural and trusts the voters' names and shape and the strobe's net name;
+  the distance check measures the copies' flops, not their gates, multiplexers or voters.
+* The derivative's pclk arrival spread is 275 ps (eg_cluster_ihp 121 ps), since the tree now
+  reaches 579 gates over the table block; its clk spread is 186 ps against the tree's 150 ps
+  target (eg_cluster_ihp 167 ps). Sign-off's clocks check passes.
+* The derivative's global routes end with 9 tracks of overflow on the TopMetal1 strap via columns
+  (eg_cluster_ihp 6); detailed routing and the ECO round close them.
+* The IHP clk arrival spread of eg_cluster_ihp stays 167 ps against the tree builder's 150 ps
+  target (run record Revision C).
+* Hold buffers on eg_cluster16_asap7 (710) and the grade (582) stay above release 1.6's.
+* A copy of the RTL without s4_valid in the stage 5 enable, and the mutant that holds one term of
+  that enable at 1, change no output; only the power figure covers them.
+* From release 1.5 the abstract reserves the signal-routing layers whole, so a top can no longer
+  route over the block on M1 to M7 (Metal1 to Metal5) through gaps in its wiring.
+* The Liberty views hold each reset as an ordinary setup arc, since the view writer drops every
+  max delay, so the chip must restate the reset bounds.
+* Carried from earlier releases: the strip's assumptions, the scan shift check's blindness to swaps
+  inside a chain, the four-state check's one enable and one region, mutant survivors that no input
+  can show (ten redundant qualifiers of the drop bit among them, argued, not proved), one
+  slot-energy bit at 20 towers on ASAP7 that no vector shows, the ASAP7 read-rule reads of case
+  dropped, SCAN_CHAINS from a count, the model's default of 16 towers, and the chip's clock ratio
+  and reset order.
+
+Nothing stood in signoff/pending.
 
 Targets at release 1.7
 ======================

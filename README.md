@@ -12,7 +12,8 @@ SEU-tolerant derivative of the IHP level (eg_cluster_ihp_seu). Eight 16-tower bl
 strips of the Level-1 trigger ASIC, the space-borne ASIC takes the derivative, and the integration
 notes say which level serves which product.
 
-The RTL is revision C (release 1.7) with the derivative added in release 1.8. Revision C has the
+The RTL is revision C (release 1.7) with the derivative added in release 1.8, whose reset states
+are voted from release 1.9. Revision C has the
 function of revision B with ECO 2: rows that lose maxima are flagged in STATUS bit 1 (dropped), a
 threshold entry with bit 11 set turns the isolation cut off, and clock gates on each core column's
 sums of stages 5, 6 and 7 take about 30 % off the workload power. The derivative
@@ -20,7 +21,8 @@ sums of stages 5, 6 and 7 take about 30 % off the workload power. The derivative
 threshold tables, CTRL.enable, the scrub index and the enable synchronizer in three copies, reads
 them through majority voters, corrects them with a scrubber in pclk, reports corrections in STATUS
 bit 2 and UPSETS, and takes test flips through INJECT (specification, section The SEU-tolerant
-derivative). The four released levels keep revision C's function, netlists and GDS exactly.
+derivative). Each of its copies, its APB slave and its datapath take the vote of each reset pin's
+three synchronizers (specification, section Resets, Release). The four released levels keep revision C's function, netlists and GDS exactly.
 
 ![ASAP7 routed layout](runs/eg_cluster_asap7_final.png)
 
@@ -28,84 +30,86 @@ derivative). The four released levels keep revision C's function, netlists and G
 
 ## Targets and results
 
-The four released levels' figures are those of release 1.7, whose GDS they keep byte for byte:
-`make signoff` from a clean clone of 666063b passed them again with the same figures (run record
-Whole sign-off on both levels, section Release 1.8 closing run). The derivative's figures are
-sign-off's or the project's checks' in `make LEVEL=eg_cluster_ihp_seu signoff-level` from a clean
-clone of d510722, which passed (the same section); its run record The SEU-tolerant derivative has
-the first synthesis, the floorplan, the tries and the comparison with eg_cluster_ihp. Earlier
-releases' figures are in the document eg_cluster releases.
+Figures are sign-off's or the project's checks' in the closing run of release 1.9, one `make
+signoff` from a clean clone of 491a0c3 that built and signed off all five levels (run record Whole
+sign-off on both levels, section Release 1.9 closing run), unless the row names another run. The
+four released levels keep the GDS of release 1.7 byte for byte, and with it its figures. The
+derivative's run record The SEU-tolerant derivative has the first synthesis, the floorplan, the
+tries and the comparison with eg_cluster_ihp, and The derivative's reset vote the layout of
+release 1.9 against release 1.8's. Earlier releases' figures are in the document eg_cluster
+releases.
 
 | Target | eg_cluster_asap7 | eg_cluster_ihp | eg_cluster16_asap7 | eg_cluster16_1250_asap7 | eg_cluster_ihp_seu | Run |
 |---|---|---|---|---|---|---|
-| workload power at the typical corner, at most 85 % of release 1.6 (release 1.6's figure) | 6.21 mW, at most 7.66 (9.02) | 34.26 mW, at most 41.59 (48.93) | 5.02 mW, at most 5.96 (7.02) | 6.32 mW, at most 7.64 (9.00) | 36.43 mW, at most 37.7, 110 % of eg_cluster_ihp's 34.26 (its own goal) | signoff (goals) |
-| main clock, setup at the slow corner (1.0 GHz, the grade 1.25 GHz, SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +41.3 ps | +0.752 ns | +49.7 ps | +31.4 ps | +0.548 ns | signoff |
+| workload power at the typical corner, at most 85 % of release 1.6 (release 1.6's figure) | 6.21 mW, at most 7.66 (9.02) | 34.26 mW, at most 41.59 (48.93) | 5.02 mW, at most 5.96 (7.02) | 6.32 mW, at most 7.64 (9.00) | 36.91 mW, at most 37.7, 110 % of eg_cluster_ihp's 34.26 (its own goal) | signoff (goals) |
+| main clock, setup at the slow corner (1.0 GHz, the grade 1.25 GHz, SS 0.63 V 100 C; 6.0 ns slow 1.08 V 125 C) | +41.3 ps | +0.752 ns | +49.7 ps | +31.4 ps | +0.425 ns | signoff |
 | APB clock (200 MHz; 50 MHz), both modes and corners | met | met | met | met | met | signoff |
-| hold at every corner, both modes (project's target +10 ps on ASAP7) | +14.1 ps | +0.061 ns | +13.9 ps | +13.5 ps | +0.036 ns | signoff |
-| shift mode (100 MHz; 25 MHz), setup at the slow corner | +3.41 ns | +12.70 ns | +3.31 ns | +3.68 ns | +12.78 ns | signoff |
+| hold at every corner, both modes (project's target +10 ps on ASAP7) | +14.1 ps | +0.061 ns | +13.9 ps | +13.5 ps | +0.051 ns | signoff |
+| shift mode (100 MHz; 25 MHz), setup at the slow corner | +3.41 ns | +12.70 ns | +3.31 ns | +3.68 ns | +13.53 ns | signoff |
 | port budgets, drivers, loads, uncertainty, 5 % derates | met | met | met | met | met | signoff (sdc, constrained) |
 | latency, at most 14 cycles; cycles per region, at most 24 | 13; 24 | 13; 24 | 13; 24 | 13; 24 | 13; 24 | bench workload run |
 | every bench case, cutoff included, on the RTL and the final netlist; routed netlist proved equal to the RTL | passes; proved | passes; proved | passes (cutoff as column_edges_cutoff); proved | passes (the same); proved | passes (its own folder, case seu added); proved | signoff (bench, gatesim, equiv, rtl), equiv-final |
 | revision C against revision B with ECO 2, every output every cycle | 3 x 100,000 and 2,000,000 cycles, no mismatch | the same | the same | the same | not run: the derivative reads differently at CONFIG, STATUS and the free offsets | lockstep (checkout) |
-| placed cells (the grade's ceiling 52,000); clock gates | 26,635; 343 | 32,573; 343 | 23,547; 319 | 26,340; 319 | 46,549 (ceiling 78,000); 730 | signoff, synthesis |
-| hold buffers (release 1.6) | 718 (737) | 232 (238) | 710 (549) | 582 (497) | 243 (eg_cluster_ihp 232) | final netlist |
-| utilization 58 % at the floorplan, 2:1 outline | 58.5 %, 64.8 % final | 58.3 %, 65.0 % | 58.2 %, 64.5 % | 58.3 %, 64.6 % | 59.6 % and 57.0 % by band, 65.4 % final | floorplan, signoff |
+| placed cells (the grade's ceiling 52,000); clock gates | 26,635; 343 | 32,573; 343 | 23,547; 319 | 26,340; 319 | 47,032 (ceiling 78,000); 730 | signoff, synthesis |
+| hold buffers (release 1.6) | 718 (737) | 232 (238) | 710 (549) | 582 (497) | 249 (eg_cluster_ihp 232) | final netlist |
+| utilization 58 % at the floorplan, 2:1 outline | 58.5 %, 64.8 % final | 58.3 %, 65.0 % | 58.2 %, 64.5 % | 58.3 %, 64.6 % | 59.8 % and 57.2 % by band, 65.2 % final | floorplan, signoff |
 | outline (die area locked: at most 7,251, 1,075,700, 6,430 and 7,400 um2), as released | 120.42 x 60.21 um, 7,250 um2 | 1466.88 x 733.32 um, 1,075,692 um2 | 113.40 x 56.70 um, 6,429.78 um2 | 118.26 x 59.13 um, 6,992.7 um2 | 1716.48 x 858.06 um, 1,472,843 um2 (at most 1,600,000) | signoff (goals) |
-| wire length | 156,991 um | 1,957,268 um | 139,025 um | 146,390 um | 3,955,294 um (read voters' inputs 8.7 %) | signoff |
+| wire length | 156,991 um | 1,957,268 um | 139,025 um | 146,390 um | 3,900,244 um (read voters' inputs 9.1 %) | signoff |
 | SLVT at most 35 % of cells | 0 % | no SLVT in the kit | 0 % | 3.2 % (835 cells) | no SLVT in the kit | project checks |
-| static IR drop, 3 % and 2 % per rail | 0.58 % | 0.36 % | 0.65 % | 0.62 % | 0.33 % | signoff |
+| static IR drop, 3 % and 2 % per rail | 0.58 % | 0.36 % | 0.65 % | 0.62 % | 0.38 % | signoff |
 | bit slices | 3,428 registers, none outside its slice | the same | 2,784 registers, none outside | the same | 3,428 registers, none outside its slice | project checks (slice report) |
 | DRC and LVS | 0 markers on all 91 windows, LVS clean | 0 markers on the whole die, LVS clean | 0 markers on all 72 windows, LVS clean | 0 markers on all 72 windows, LVS clean | 0 markers on the whole die, LVS clean | signoff, drc-windows (checkout draws, run record DRC windows on ASAP7) |
 | scan chains of at most 600 flops, shift through every chain | 11 chains, at most 582 flops, all shift | the same | 10 chains, at most 558, all shift | the same | 15 chains (6 on pclk), at most 582 flops, all shift | project checks |
 | no control output unknown after reset, with the block running and STATUS read | pass, 11 candidates | pass | pass | pass | pass, 11 candidates | project checks (four-state) |
 | floorplan, scan and spare-cell check on the final layout | pass | pass | pass | pass | pass | project checks (check-final) |
-| mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 % (control 18 of 20, two survivors listed below), 99.4 % lines and 98.4 % branches (UPSETS saturation only in the force bench) | signoff |
-| hand-off package: LEF against GDS; views against sign-off | pass, 487 pins; within 1.2 ps | pass, 487 pins; within 11 ps | pass, 445 pins; within 1.3 ps | pass, 445 pins; within 1.6 ps | pass, 495 pins; within 6 ps | handoff-check, handoff-compare (checkout; the derivative in the clone of d510722) |
+| mutants, coverage | 100 %, 100 % lines and branches | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | 100 % (control 20 of 20, 7 more proved equivalent), 99.4 % lines and 98.4 % branches (UPSETS saturation only in the force bench) | signoff |
+| hand-off package: LEF against GDS; views against sign-off | pass, 487 pins; within 1.2 ps | pass, 487 pins; within 11 ps | pass, 445 pins; within 1.3 ps | pass, 445 pins; within 1.6 ps | pass, 495 pins; within 6 ps | handoff-check, handoff-compare (checkout; the derivative in the clone of 491a0c3) |
 | strip of eight timed flat: inside each instance against alone; halo arcs, views against flat |  |  | 0.00 ps; within 1.01 ps | 0.00 ps; within 0.96 ps | not made (16-tower levels only) | strip-timing (checkout package) |
-| copies of every protected bit; fan-in of every copy (one cell reaches two copies only as the write data or the strobe); copies at least 20 um apart; bands at most 65 % at the floorplan | | | | | 3,099 copies of 1,033 bits, 110 voters; pass; 33.60 um at the least; 59.6 % and 57.0 % | project checks (seu-checks) |
-| cases that force internal nets: strobe pulsed while enabled, single-copy upsets, UPSETS saturation | | | | | 951 checks pass on the RTL | force bench (sim-force, CI) |
-| clk and pclk arrival spread at the slow corner | 34.8 and 31.5 ps | 167.1 and 120.5 ps | 26.8 and 22.9 ps | 30.7 and 9.4 ps | 185.8 and 274.7 ps | project checks (layout figures) |
+| copies of every protected bit; fan-in of every copy (one cell reaches two copies only as the write data or the strobe); copies at least 20 um apart; bands at most 65 % at the floorplan | | | | | 3,099 copies of 1,033 bits, 118 voters; pass; 33.60 um at the least; 59.8 % and 57.2 % | project checks (seu-checks) |
+| cases that force internal nets: strobe pulsed while enabled, single-copy upsets, UPSETS saturation, reset synchronizers one edge apart | | | | | 1,311 checks pass on the RTL | force bench (sim-force, CI) |
+| clk and pclk arrival spread at the slow corner | 34.8 and 31.5 ps | 167.1 and 120.5 ps | 26.8 and 22.9 ps | 30.7 and 9.4 ps | 183.0 and 345.6 ps | project checks (layout figures) |
 
 On the 16-tower levels the equivalence check of sign-off leaves a few ring-sum compare points to
-20,000 random cycles and passes with a note, and on the derivative its RTL check leaves 13 of
+20,000 random cycles and passes with a note, and on the derivative its RTL check leaves 12 of
 25,409 window-sum compare points to them; the project's proof of the routed netlist (`make
 equiv-final`, part of `make signoff`) covers them.
 
 ## What is closed and what is open
 
-Closed in release 1.8: the SEU-tolerant derivative eg_cluster_ihp_seu, specified before its RTL
-(specification, section The SEU-tolerant derivative; interface, section Registers of the
-SEU-tolerant derivative; integration notes, section The SEU-tolerant derivative; review items S1 to
-S6); the model with SEU_TMR and its own vector folder from the same seeds, the released folders
-byte for byte; the RTL in modules that only the derivative's file list names, proved equal to
-release 1.7's at SEU_TMR 0, with the four released netlists and GDS byte for byte as before; its
-layout with SIGNOFF PASS and the power goal, and the project's checks of the copies (counted,
-fan-in traced, spaced at least 20 um, bands at most 65 %), each seen to fail on bad inputs; the
-force bench on the RTL for the cases that need internal nets; CI through placement with those
-checks, the equivalence proof, the function checks and the early sign-off.
+Closed in release 1.9: the derivative's reset reconvergence. Its copies, its APB slave and its
+datapath now take the vote of each reset pin's three synchronizers, so a write acknowledged in the
+first cycle after a pclk reset reaches all three copies, and the release cycles of both domains
+hold although the synchronizers may resolve a pin on different edges (run record The derivative's
+reset vote). The force bench releases and asserts the copies' synchronizers one edge apart; it
+failed 27 checks on the release 1.8 RTL and passes now. The derivative was laid out again and
+signed off, and the four released levels were signed off again with release 1.7's GDS, all five
+in one `make signoff`. Eight statements of the specification, the interface document and the
+integration notes were made true or exact: the candidates of a plateau, the derivative's release
+cycle of active, the scrub bound with later injections, a visit in the first pclk reset cycle, a
+CTRL write of 1 while enabled, the rows before an early tower_first, the path from presetn and
+scan_mode to pready, and the derivative's clock ratio. Release 1.8's record is in the document
+eg_cluster releases.
 
 Open, each with its cause:
 
-- The closing run of release 1.8 was not one invocation for all five levels. `make signoff` from a
-  clean clone of 666063b passed the four released levels, with GDS byte for byte as in release
-  1.7, and failed the derivative on one Metal1 short and 55 antenna violations that detailed
-  routing left; it was stopped there. The ECO round that mends them came in d510722, and the
-  derivative's `make signoff-level` from a clean clone of d510722 passed. `signoff run --release`
-  then passed on all five, the released levels in the clone of 666063b and the derivative in the
-  clone of d510722. The released levels were rebuilt in the checkout at d510722 to the same GDS
-  (run record Whole sign-off on both levels, section Release 1.8 closing run).
-- Two mutants survive on the derivative: the pclk reset of copy 1 or copy 2 stuck at 0. The copy
-  loads the vote of the other two one edge after they clear, so nothing shows it; argued, not
-  proved.
+- The derivative's force bench makes a synchronizer late or early by a whole clock edge, with no
+  metastable value, and leaves out a setup phase in cycle b + 1 with the copies apart, threshold
+  writes, and cand_valid at a clk reset with the copies apart.
+- The derivative's new layout reads 0.48 mW more workload power (0.45 mW of it in the clock tree)
+  and 0.12 ns less setup slack than release 1.8's on the same floorplan, after synthesis mapped
+  the datapath differently around the new voters; we did not trace either further. Both stay
+  within their limits.
 - The drop flag, UPSETS and STATUS.corrected outlast a region but stay single, since the logic
   that sets them exists once (specification, section Protected state).
 - The fan-in check is structural and trusts the voters' names and shape and the strobe's net name;
   the distance check measures the copies' flops, not their gates, multiplexers or voters.
-- The derivative's pclk arrival spread is 275 ps (eg_cluster_ihp 121 ps), since the tree now
-  reaches 579 gates over the table block; its clk spread is 186 ps against the tree's 150 ps
-  target (eg_cluster_ihp 167 ps). Sign-off's clocks check passes.
-- The derivative's global routes end with 9 tracks of overflow on the TopMetal1 strap via columns
-  (eg_cluster_ihp 6); detailed routing and the ECO round close them.
+- The derivative's pclk arrival spread is 346 ps (eg_cluster_ihp 121 ps), since the tree reaches
+  579 gates over the table block; its clk spread is 183 ps against the tree's 150 ps target
+  (eg_cluster_ihp 167 ps). Sign-off's clocks check passes.
+- The derivative's global routes end with 1 track of overflow (eg_cluster_ihp 6); detailed routing
+  and the ECO round close it.
+- The lockstep bench was not run on the derivative, whose register map and enable timing differ
+  from revision B's by design.
 - The IHP clk arrival spread of eg_cluster_ihp stays 167 ps against the tree builder's 150 ps
   target (run record Revision C).
 - Hold buffers on eg_cluster16_asap7 (710) and the grade (582) stay above release 1.6's.
